@@ -1,0 +1,116 @@
+Clocks, resets and test
+=======================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - period
+     - uncertainty (setup, hold)
+     - drives
+   * - ``clk``
+     - ``func``
+     - 0.941176 ns (1.0625 GHz)
+     - 28 ps, 8 ps
+     - the data path, the partitions, the core registers
+   * - ``clk``
+     - ``shift``
+     - 10 ns
+     - 28 ps, 8 ps
+     - the core scan chains
+   * - ``pclk``
+     - ``func``, ``shift``
+     - 10 ns
+     - 28 ps, 8 ps
+     - the APB side of the bridge
+
+``pclk`` is asynchronous to ``clk``. Every crossing between them is inside
+``rxfe_bridge``: the request and the acknowledge of a four-phase level
+handshake, each through a two-flop synchronizer, and the address, write data
+and read data, which are held stable while the handshake is up and are read
+only behind it. The core's reset state reaches the APB side through a
+synchronizer of its own.
+
+The constraints bound every bridge path with ``set_max_delay`` of one core
+period (0.941 ns) with ``-ignore_clock_latency`` and cut their hold checks. The
+bound keeps the data skew below one core cycle, while the handshake gives the
+data at least two cycles of the receiving clock to settle.
+
+Budgets
+-------
+
+The port budgets are the specification's and count from the mean clock arrival
+at the port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget outside
+     - left inside at 0.941 ns
+   * - ``in_data``, ``in_valid``, ``in_block_start``
+     - 420 ps input delay
+     - 493 ps after uncertainty
+   * - ``out_data``, ``out_valid``
+     - 470 ps output delay
+     - 443 ps after uncertainty
+   * - APB inputs and outputs
+     - 4.0 ns against ``pclk``
+     - 5.97 ns
+   * - partition boundary
+     - 60% of the period (565 ps) given to the other side
+     - 348 ps after uncertainty
+
+Both sides of the partition boundary are registered, so a boundary path is a
+flop's clock-to-output, the wire, and the other flop's setup. Each side keeps
+40% of the period (376 ps) for its own part, and the remaining 20% (188 ps)
+covers the wire across the boundary and the difference of clock arrival
+between the top's band registers and the partition's port registers.
+
+Clock tree
+----------
+
+The clock pin of each level is at the middle of its south edge. In the
+partition the tree reaches the FIR, DC and AGC registers along the south edge
+first, and the SRAM clock pins are hung on the register tree, because a
+separate macro tree clocked them well before the flops. At the top, the band's
+registers are clocked at the partitions' internal arrival, so that the
+boundary paths see no skew beyond the tree's own. Flat timing across both
+levels checks this.
+
+Resets
+------
+
+``rst_n`` asserts asynchronously and is released by a two-flop synchronizer.
+These two flops are the only ones with an asynchronous reset, because no ASAP7
+scan flop has one. The synchronized reset then passes one top register, which
+drives the partitions' ``rst_n`` ports, and a second top register, which
+resets the pin registers, the ``in_valid`` gate and the rest of the top. The
+partitions register their ``rst_n`` once more at the boundary. The partitions
+therefore leave reset one cycle before the first word can reach them, and the
+first word taken is the one sampled at the fifth edge after ``rst_n`` rises.
+``out_valid`` is the output register's valid ANDed with the synchronizer's
+output, so it falls as soon as ``rst_n`` falls.
+
+``presetn`` has its own synchronizer in the ``pclk`` domain and resets only the
+APB side of the bridge.
+
+Test
+----
+
+``shift`` mode holds ``test_mode`` and ``scan_en`` at 1. ``test_mode`` bypasses
+both reset synchronizers, so the scan flops see the reset pins directly.
+``scan_en`` opens every clock gate through the ICG's test enable and selects
+the scan input of every flop.
+
+The scan flops are swapped in after synthesis in the placed database (every
+``DFFHQN`` to its ``SDFH`` twin) and stitched by location. ASAP7's ``SDFH`` has
+only ``QN``, so each chain inverts at every stage. Each partition has two
+chains. The top has ten scan ports: eight pass the partition chains through,
+one is the top's core chain and one its ``pclk`` chain. The reset
+synchronizers' flops stay out of the chains, and no chain ends on a
+synchronizer's first stage.

@@ -1,0 +1,437 @@
+Interface
+=========
+
+This note gives what is seen at the ports and registers of ``rxfe`` and of the
+partition ``rxfe_trib``. The arithmetic behind the registers is in
+:doc:`spec`.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - notes
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.0625 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - core reset, active low, asserts asynchronously
+   * - ``in_data``
+     - in
+     - 128
+     - clk
+     - tributary ``t`` in bits ``[32t+31:32t]``, sample ``s`` in bits ``[8s+7:8s]`` of its group, sample 0 earliest
+   * - ``in_valid``
+     - in
+     - 1
+     - clk
+     - the word is valid
+   * - ``in_block_start``
+     - in
+     - 1
+     - clk
+     - first word of a block, read only with ``in_valid``
+   * - ``out_data``
+     - out
+     - 160
+     - clk
+     - 40-bit groups X-I, X-Q, Y-I, Y-Q from bit 0 up, each four 10-bit samples, sample 0 lowest
+   * - ``out_valid``
+     - out
+     - 1
+     - clk
+     -
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     -
+     - APB reset, active low, asserts asynchronously
+   * - ``paddr`` [15:0], ``psel``, ``penable``, ``pwrite``, ``pwdata`` [31:0], ``pstrb`` [3:0], ``pprot`` [2:0]
+     - in
+     -
+     - pclk
+     - APB4; ``pprot`` is not used
+   * - ``prdata`` [31:0], ``pready``, ``pslverr``
+     - out
+     -
+     - pclk
+     - APB4
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - 1 bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - 1 shifts the scan chains and opens every clock gate
+   * - ``scan_in`` [9:0], ``scan_out`` [9:0]
+     - in, out
+     - 10
+     - clk, pclk
+     - chains 0 to 7 pass through the partitions (two each, partition ``t`` on ``2t`` and ``2t+1``), 8 is the top's core chain, 9 the pclk chain
+
+The group order of ``out_data`` follows the partitions, so tributary ``t``
+enters at ``in_data[32t+31:32t]`` and leaves at ``out_data[40t+39:40t]``.
+
+Partition ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - notes
+   * - ``clk``
+     - in
+     - 1
+     -
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset from the top, active low, registered at the boundary
+   * - ``in_data``, ``in_valid``, ``in_block_start``
+     - in
+     - 32, 1, 1
+     - one tributary, as at the top
+   * - ``out_data``, ``out_valid``, ``out_block_start``
+     - out
+     - 48, 1, 1
+     - four 12-bit samples, sample 0 lowest
+   * - ``reg_valid``, ``reg_sel``, ``reg_write``, ``reg_addr`` [11:0], ``reg_wdata`` [7:0], ``reg_wstrb``, ``reg_last``
+     - in
+     -
+     - register bus request
+   * - ``reg_ready``, ``reg_rdata`` [7:0], ``reg_error``
+     - out
+     -
+     - register bus response
+   * - ``test_mode``, ``scan_en``, ``scan_in`` [1:0]
+     - in
+     -
+     -
+   * - ``scan_out`` [1:0]
+     - out
+     -
+     -
+
+Every partition port is registered inside the partition, and every signal that
+the top drives into a partition or takes from one is registered at the top.
+
+Register bus
+------------
+
+The core register bank ``rxfe_regs`` turns each 32-bit APB access into four
+byte transfers on the register bus, bytes 0 to 3 in order, each with
+``reg_addr[1:0]`` equal to the byte number. ``reg_last`` marks byte 3 and
+``reg_wstrb`` carries the APB byte strobe of a write. A transfer is a one-cycle
+request pulse (``reg_valid`` with one ``reg_sel``) and a one-cycle response
+pulse (``reg_ready`` with ``reg_rdata`` and ``reg_error``) at least one cycle
+later. The bank sends the next byte only after the response, so registers on
+either path change only the delay. The clients are the four partitions and the
+centre units (client 4). The bank's own registers (0x0000 to 0x00FF) do not go
+over the bus, but follow the same rules.
+
+Each 32-bit access is atomic at the register:
+
+* A read latches the whole 32-bit value when byte 0 is read, and bytes 1 to 3
+  come from that latch.
+* A write collects the bytes and their strobes, and commits them together when
+  byte 3 (``reg_last``) arrives. A byte without its strobe keeps the register's
+  value. Byte 0 discards any earlier partial collection, so an access that was
+  withdrawn before its last byte commits nothing.
+* ``PSLVERR`` is the OR of the four responses' ``reg_error``.
+
+APB map
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - client
+     - contents
+   * - 0x0000 to 0x00FF
+     - register bank
+     - top control and status
+   * - 0x0100 to 0x0FFF
+     - centre
+     - statistics and coefficients
+   * - 0x1000 to 0x17FF
+     - centre
+     - X history, record ``r`` at ``0x1000 + 8 r``
+   * - 0x1800 to 0x1FFF
+     - centre
+     - Y history, record ``r`` at ``0x1800 + 8 r``
+   * - 0x4000 + 0x1000 t
+     - partition ``t``
+     - 4 KiB each, t = 0 to 3
+
+Other addresses read 0 and ignore writes, without an error. Register bits not
+listed read 0.
+
+Top registers
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x52580000 + TAPS
+     -
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - 0 ``EST_EN``, 1 ``HIST_EN``
+   * - 0x008
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - 0 ``FRAMING`` (W1C), 1 ``EST_BUSY``, 2 ``FLOOR_X`` (W1C), 3 ``FLOOR_Y`` (W1C)
+   * - 0x00C
+     - ``EMA_SHIFT``
+     - RW
+     - 4
+     - 3:0
+   * - 0x010
+     - ``GS_SCALE``
+     - RW
+     - 256
+     - 9:0, ``c``
+   * - 0x014
+     - ``POWER_FLOOR``
+     - RW
+     - 1024
+     - 23:0
+   * - 0x018
+     - ``HIST_PTR``
+     - RO
+     - 0
+     - 7:0 next record written, 16 ``HIST_WRAPPED`` (256 records written)
+   * - 0x100 + 4 i
+     - ``STAT_AVG[i]``
+     - RO
+     - 0
+     - 23:0, i = 0 to 6 as in the statistics table, sign-extended for 2 and 5
+   * - 0x120 + 4 i
+     - ``STAT_SUM[i]``
+     - RO
+     - 0
+     - the latched sums of the last block, as ``STAT_AVG``
+   * - 0x140, 0x144, 0x148
+     - ``COEF_X``
+     - RO
+     - 16384, 16384, 0
+     - ``gI``, ``gQ``, ``h`` of X now applied (``h`` sign-extended)
+   * - 0x14C, 0x150, 0x154
+     - ``COEF_Y``
+     - RO
+     - 16384, 16384, 0
+     - the same for Y
+
+A history record reads as two words: the low word (bits 31:0) at ``+0`` and
+the high word (bits 63:32) at ``+4``. Reading a low word reads the whole
+record from the SRAM and latches its high word, and reading any high-word
+address returns that latch, so a record read low word first never tears.
+Writes to the history return ``PSLVERR``.
+
+Partition registers
+~~~~~~~~~~~~~~~~~~~
+
+Offsets from the partition's base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - 0
+     - 0 ``ADAPT_EN``, 1 ``DC_EN``, 2 ``AGC_EN``, 3 ``HOLD``, 4 ``FREEZE``
+   * - 0x004
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - 0 ``FRAMING`` (W1C), 1 ``HELD``, 2 ``CUR_BUF`` (buffer last written), 3 ``FULL0``, 4 ``FULL1``, 5 ``LMS_BUSY``, 6 ``STATS_VALID``, 7 ``PRESET_BUSY``
+   * - 0x008
+     - ``DC_SHIFT``
+     - RW
+     - 8
+     - 3:0
+   * - 0x00C
+     - ``AGC_TARGET``
+     - RW
+     - 256
+     - 11:0
+   * - 0x010
+     - ``AGC_SHIFT``
+     - RW
+     - 4
+     - 3:0
+   * - 0x014
+     - ``AGC_GAIN``
+     - RW
+     - 16384
+     - 15:0, the gain used while ``AGC_EN`` is clear
+   * - 0x018
+     - ``AGC_GAIN_NOW``
+     - RO
+     - 16384
+     - 15:0, ``G``
+   * - 0x01C
+     - ``MU_SHIFT``
+     - RW
+     - 12
+     - 4:0
+   * - 0x020
+     - ``PRESET_LOAD``
+     - RW
+     - 0
+     - 3:0; a write with byte 0 strobed loads that preset into ``W``
+   * - 0x024
+     - ``LMS_LEVEL``
+     - RO
+     - 0
+     - 15:0, ``level``
+   * - 0x028
+     - ``LMS_MEAN``
+     - RO
+     - 0
+     - 9:0, ``mq``, sign-extended
+   * - 0x02C
+     - ``DC_MEAN``
+     - RO
+     - 0
+     - 13:0, ``dc_acc >>> 10``, sign-extended
+   * - 0x030
+     - ``PASS_COUNT``
+     - RO
+     - 0
+     - 15:0, passes since reset
+   * - 0x040 + 4 k
+     - ``TAP[k]``
+     - RW
+     - centre 16384, others 0
+     - 15:0 of ``W[k]``, sign-extended, k < TAPS
+   * - 0x080 + 4 k
+     - ``TARGET[k]``
+     - RW
+     - 0
+     - 15:0, sign-extended
+   * - 0x0C0 + 4 k
+     - ``SUM[k]``
+     - RO
+     - 0
+     - 19:0 of the last pass's ``S[k]``, sign-extended
+   * - 0x400 + 4 a
+     - preset table
+     - RW
+     - not reset
+     - 27:0 of word a, a = 0 to 63
+   * - 0x800 + 4 a
+     - snapshot buffer 0
+     - RW when held
+     - not reset
+     - word a, a = 0 to 255
+   * - 0xC00 + 4 a
+     - snapshot buffer 1
+     - RW when held
+     - not reset
+     - word a
+
+A write to a preset or snapshot word must strobe all four bytes. A partial
+write to a memory word, and any snapshot access while ``HELD`` is 0, returns
+``PSLVERR`` and changes nothing.
+
+Requests that meet on one resource
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - requests
+     - outcome
+   * - snapshot buffer
+     - capture, LMS pass, APB
+     - capture and the pass use opposite buffers. APB reaches a buffer only while ``HELD``, when neither runs, and otherwise gets ``PSLVERR`` at once.
+   * - preset table
+     - preset load, APB
+     - a load in progress finishes first; the APB access then completes
+   * - history SRAM
+     - record write, APB read
+     - the record write goes first, and the read completes in the next free cycle
+   * - ``W[k]``
+     - preset load, software write, LMS update in one cycle
+     - preset load, then software, then the LMS update
+   * - register bus
+     - one APB access
+     - accesses are serial; the bridge holds a new request until the last one is acknowledged
+
+Resets
+------
+
+``rst_n`` resets the whole core domain: the data path, the partitions, and
+every register except the SRAM contents. It asserts asynchronously and is
+released through a two-flop synchronizer, then pipelined to the partitions,
+which leave reset before the pin register and the ``in_valid`` gate.
+
+* While ``rst_n`` is low, ``in_valid`` is ignored, ``out_valid`` is low, and
+  every APB access ends with ``PSLVERR`` and changes nothing. The APB
+  side keeps its state.
+* Counting the first rising edge of ``clk`` at which ``rst_n`` is seen high as
+  edge 1, the words sampled at edges 1 to 4 are ignored and the word sampled at
+  edge 5 is the first one taken. A block start at edge 5 starts a block
+  normally.
+* After reset every register holds its reset value, the FIR history is zero,
+  no block is open, both snapshot buffers are empty, and no LMS statistics
+  exist.
+
+``presetn`` resets only the APB side of the bridge. The core keeps running on
+its register values.
+
+* An APB access in flight when ``presetn`` falls is dropped at the APB side.
+  At the core side it either completes (its last byte was already sent) or
+  commits nothing, and the core never acknowledges a request that has fallen.
+* The APB side's acknowledge synchronizer is reset with ``presetn``, and it
+  starts no new request until the synchronized acknowledge is low. An access
+  in the first cycle after ``presetn`` rises is accepted and completes with its
+  own data.
+
+Test
+----
+
+``shift`` mode holds ``test_mode`` and ``scan_en`` at 1. Every flip-flop is on
+a scan chain except the two stages of each reset synchronizer. Clock gates are
+ICG cells behind ``rxfe_clock_gate``, with ``scan_en`` on the test enable.

@@ -1,0 +1,376 @@
+Linth-RXFE specification
+========================
+
+Linth-RXFE is one slice of the IQ front-end correction of a 400G coherent
+receiver. Sixteen slices stand side by side in a column of the chip. Each slice
+takes four 8-bit samples per cycle from each of the four ADC tributaries (XI,
+XQ, YI and YQ) at 1.0625 GHz, removes skew, response, DC offset and gain error
+in each tributary, removes the IQ mismatch of each polarization by Gram-Schmidt
+orthogonalization, and hands four 10-bit I and Q samples per polarization per
+cycle to the dispersion equalizer.
+
+The design has two levels. The tributary partition ``rxfe_trib`` is hardened
+once and placed four times (``u_trib0`` to ``u_trib3`` for XI, XQ, YI and YQ).
+The top ``rxfe`` holds the four partitions, the Gram-Schmidt units, the
+statistics, the coefficient estimator, the statistics history and the register
+file. Ports, registers, resets and the ordering of requests are in
+:doc:`interface`. The floorplan, clocks and budgets are in :doc:`floorplan`
+and :doc:`clocking`.
+
+The implementation uses ASAP7 and OpenROAD-flow-scripts. The FIR length is the
+package parameter ``TAPS`` (5, 7 or 9) and is built at 7.
+
+Notation
+--------
+
+Samples are two's complement. ``a >>> s`` is an arithmetic shift right, which
+rounds toward minus infinity. ``sat_N(v)`` clamps ``v`` to the signed N-bit
+range. ``clamp(v, lo, hi)`` clamps to ``[lo, hi]``. ``isqrt(v)`` is the integer
+square root, the largest ``r`` with ``r * r <= v``. A "word" is one valid input
+cycle, four samples of one tributary, sample 0 earliest. Sample ``s`` of word
+``j`` has the stream index ``n = 4 j + s``.
+
+Data path and latency
+---------------------
+
+Every stage moves four samples per tributary per cycle. A valid bit travels
+with each word, and cycles without ``in_valid`` pass through as bubbles. The
+FIR history, the DC loop, the AGC measurement, the capture and the statistics
+advance only on valid words, so the output words depend only on the sequence
+of valid input words, never on the bubbles between them.
+
+.. list-table:: Register stages
+   :header-rows: 1
+
+   * - stage
+     - level
+     - contents
+   * - 1
+     - rxfe
+     - pin register (``in_data``, ``in_valid``, ``in_block_start``)
+   * - 2
+     - rxfe_trib
+     - partition input register
+   * - 3 to 5
+     - rxfe_trib
+     - FIR, four outputs per cycle
+   * - 6
+     - rxfe_trib
+     - DC removal
+   * - 7 to 8
+     - rxfe_trib
+     - AGC multiply, round and saturate to 12 bits
+   * - 9
+     - rxfe_trib
+     - partition output register
+   * - 10
+     - rxfe
+     - boundary register in the south band
+   * - 11 to 12
+     - rxfe
+     - Gram-Schmidt products
+   * - 13
+     - rxfe
+     - subtract, round and saturate to 10 bits
+   * - 14
+     - rxfe
+     - output register at the pins
+
+A word sampled at the pins on clock edge ``e`` leaves ``out_data`` after edge
+``e + 13``, so the latency is 14 cycles against the limit of 20.
+
+Blocks
+------
+
+A block is 256 valid words (1,024 samples a tributary), the size of a snapshot
+buffer. ``in_block_start`` marks the first word of a block. A block is complete
+when the next block start arrives after exactly 256 words. A block start after
+any other count, short or long, is a framing error: it sets the sticky
+``FRAMING`` status bit, the ended block's sums are not used, and its snapshot
+is not marked full. Words before the first block start after reset belong to no
+block. Each partition and the top's statistics keep their own word counter.
+
+Tributary partition
+-------------------
+
+FIR (``trib_fir``)
+~~~~~~~~~~~~~~~~~~
+
+Each output sample is
+
+.. code-block:: none
+
+   acc[n] = sum over k = 0 .. TAPS-1 of A[k] * x[n-k]
+   fir[n] = sat_14((acc[n] + 512) >>> 10)
+
+``x`` is the 8-bit input sample and ``A[k]`` the 16-bit signed active tap, in
+units of 2^-14 (16384 is 1.0). Tap 0 multiplies the newest sample. Samples
+before ``n = 4 j`` come from earlier valid words, across block boundaries. The
+history is zero after reset. ``fir`` is in units of 1/16 of an input LSB.
+
+The active taps ``A`` are loaded from the working taps ``W`` when a block start
+word enters the FIR, so a new tap set always applies from the first word of a
+block.
+
+DC removal (``trib_dc``)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The running mean is a 24-bit signed accumulator ``dc_acc`` with 10 fraction
+bits. For every valid word
+
+.. code-block:: none
+
+   wm          = (fir0 + fir1 + fir2 + fir3) >>> 2
+   mean        = dc_acc >>> 10                       (value before this word)
+   dc_out[s]   = sat_14(fir[s] - mean)
+   dc_acc next = dc_acc + (((wm <<< 10) - dc_acc) >>> dc_shift)   if DC_EN
+               = 0                                                 otherwise
+
+``dc_shift`` is 0 to 15. The update is a one-cycle loop.
+
+AGC (``trib_agc``)
+~~~~~~~~~~~~~~~~~~
+
+.. code-block:: none
+
+   out[s] = sat_12((dc_out[s] * G + 32768) >>> 16)
+
+``G`` is the 16-bit unsigned gain (16384 gives ``out = dc_out / 4``, a quarter
+of an input LSB per output LSB). ``M``, the sum of ``|out[s]|`` over the four
+samples of every word of a block, is 22 bits. ``G`` changes only when a block
+start word reaches the AGC:
+
+* At the start of block ``b`` the sum of block ``b - 1`` is latched as ``Mlat``
+  with a valid flag (set only if block ``b - 1`` was complete), and the sum
+  restarts with the new word.
+* If ``AGC_EN`` is set and ``Mlat`` was valid at the start of block ``b - 1``,
+  then at the start of block ``b`` the gain becomes
+  ``G = clamp(G + (((AGC_TARGET - (Mlat >> 10)) <<< 4) >>> agc_shift), 0, 65535)``,
+  using the ``Mlat`` latched at the start of block ``b - 1``. So the gain of
+  block ``b`` follows from the output of block ``b - 2``.
+* If ``AGC_EN`` is clear, ``G`` takes ``AGC_GAIN`` at every block start.
+
+``G`` is 16384 after reset.
+
+Capture (``trib_capture``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Capture writes the raw input words of each block into one of the two snapshot
+buffers, word ``j`` of the block at address ``j``. Words past 256 are not
+written. At every block start (the swap):
+
+1. The buffer just written is marked full if it received exactly 256 words,
+   else it stays empty and ``FRAMING`` is set.
+2. If an LMS pass is to run (see below), it starts on that buffer.
+3. Capture switches to the other buffer, marks it empty and writes the new word
+   at address 0.
+
+If the other buffer is still being read by a pass when the swap comes, capture
+skips that block. By construction a pass reads for 130 cycles and a block lasts
+at least 256, so this does not occur in operation, and an assertion in the RTL
+covers it.
+
+``HOLD`` stops capture and adaptation so that software can read or write the
+snapshot buffers. When ``HOLD`` is set, the next block start marks the buffer
+just written as in step 1 and then stops capture, and no pass starts. ``HELD``
+reads 1 once capture has stopped and no pass is running. When ``HOLD`` is
+cleared, both full flags are cleared and capture starts again at the next block
+start, so the first pass after a hold runs on a block captured after it.
+
+LMS engine (``trib_lms``)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pass starts at a swap when ``ADAPT_EN`` is set, ``HOLD`` is clear and the
+buffer just written is full. It latches the working taps ``W`` as its tap set
+``B`` and reads words 0 to 129 of that buffer, one per cycle, from the cycle
+after the swap. The pass counter ``p`` (passes since reset) selects the sample
+position ``pos = p mod 4``. For each word ``w`` from 2 to 129 the pass
+recomputes one FIR output at ``n = 4 w + pos``:
+
+.. code-block:: none
+
+   xc[i]  = 4 * x[i] - mq                        (11 bits, quarter LSB)
+   y      = sum over k of B[k] * xc[n-k]
+   ys     = y >>> 14                             (16 bits)
+   e      = ys - level   if ys >= 0
+          = ys + level   otherwise
+   sgn    = +1 if e >= 0, else -1
+   S[k]  += sgn * xc[n-k]                        (20 bits, every k)
+   Sabs  += |ys|
+   Sx    += x[4w] + x[4w+1] + x[4w+2] + x[4w+3]  (raw 8-bit samples)
+
+``mq`` and ``level`` come from the previous pass, and are 0 before the first.
+At the end of the pass, in this order:
+
+1. If ``stats_valid`` is set, ``FREEZE`` is clear and ``ADAPT_EN`` is set, each
+   side tap ``k != CENTRE`` becomes
+
+   .. code-block:: none
+
+      D[k] = S[k] - ((TARGET[k] * level) >>> 6)
+      W[k] = sat_16(W[k] - (D[k] >>> mu_shift))
+
+   The centre tap keeps its value, because the gain belongs to the AGC.
+2. ``level = Sabs >> 7``, ``mq = (Sx + 64) >>> 7``, the sums ``S[k]`` are kept
+   for readback, ``stats_valid`` is set and ``p`` counts up.
+
+The error is decision-directed against the mean of ``|y|`` over the previous
+pass, so the taps do not depend on the input level. Subtracting the previous
+pass's mean from ``x`` keeps an ADC offset out of both the recomputed output
+and the tap sums. ``TARGET[k]`` is the sum that tap ``k`` shows, relative to
+``level``, when the preset is correct. Software records it with ``FREEZE`` set
+from ``SUM[k]`` and ``LMS_LEVEL`` (``TARGET = SUM * 64 / LEVEL``), and the LMS
+then adapts only on the difference. With ``TARGET`` at 0 the engine is plain
+sign-error LMS, which suits a two-level signal. A dispersed, nearly Gaussian
+signal needs the recorded targets, because a correct skew preset otherwise
+shows a non-zero sum and is pulled toward zero.
+
+A pass with its update ends within 200 cycles of its swap, so its taps reach
+``W`` before the next block start and are applied from the block after that:
+the pass over block ``n`` sets the taps of block ``n + 2`` and later.
+
+Working taps
+~~~~~~~~~~~~
+
+``W`` is written by the LMS update, by software (``TAP`` registers) and by a
+preset load. After reset the centre tap is 16384 and the others are 0. When two
+writers meet in one cycle, the preset load wins over software, and software
+over the LMS update of the same tap.
+
+A preset is 112 bits in four 28-bit words of the preset table, word ``4 i + m``
+holding bits ``[28 m + 27 : 28 m]`` of preset ``i``. Tap ``k`` is bits
+``[PRESET_BITS * k + PRESET_BITS - 1 : PRESET_BITS * k]``, left-aligned into
+16 bits, with ``PRESET_BITS = min(16, floor(112 / TAPS))`` (16 at 5 and 7 taps,
+12 at 9). An elaboration check rejects any ``TAPS`` other than 5, 7 or 9.
+
+Top
+---
+
+Gram-Schmidt (``rxfe_gs``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One unit per polarization, X from partitions 0 (I) and 1 (Q), Y from 2 and 3.
+For each of the four samples
+
+.. code-block:: none
+
+   I_out = sat_10((gI * I + 8192) >>> 14)
+   Q_out = sat_10((gQ * Q - h * I + 8192) >>> 14)
+
+``I`` and ``Q`` are the partitions' 12-bit outputs, ``gI`` and ``gQ`` 16-bit
+unsigned and ``h`` 16-bit signed, all in units of 2^-14. After reset ``gI =
+gQ = 16384`` and ``h = 0``. A polarization's three coefficients change together
+when a block start word enters the unit.
+
+Statistics (``rxfe_stats``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The statistics use sample 0 of every word of each lane, reduced to its 8 MSBs,
+``v8 = v12 >>> 4``. Seven 24-bit accumulators run over each block, each closed
+in one cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - index
+     - statistic
+     - range
+   * - 0, 3
+     - ``sum I8 * I8`` of X, of Y
+     - unsigned, saturates at 2^24 - 1
+   * - 1, 4
+     - ``sum Q8 * Q8`` of X, of Y
+     - unsigned, saturates at 2^24 - 1
+   * - 2, 5
+     - ``sum I8 * Q8`` of X, of Y
+     - signed, saturates at -2^23 and 2^23 - 1
+   * - 6
+     - total power, ``XI8^2 + XQ8^2 + YI8^2 + YQ8^2`` per word
+     - unsigned, saturates at 2^24 - 1
+
+A block's seven sums reach 2^22 at most, except the total power, which
+saturates at full scale. At each block start the sums of the ended block are
+latched, and the accumulators restart with the new word. If the ended block was
+complete, each average is updated with ``avg = avg + ((sum - avg) >>> ema_shift)``
+(24 bits, signed for the correlations, 0 after reset), the history record is
+written, and the estimator starts.
+
+Estimator (``rxfe_isqrt_div``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When ``EST_EN`` is set, the estimator starts after each average update and
+latches the averages. It is shared by the two polarizations, uses a restoring
+divider and a restoring square root, and finishes both within 200 cycles. For a polarization with
+``PI = avg II``, ``PQ = avg QQ`` and ``R = avg IQ``:
+
+.. code-block:: none
+
+   floor = max(POWER_FLOOR, 1)
+   k     = clamp(trunc(R * 2^14 / PI), -32767, 32767)    (truncated toward zero)
+   PQo   = PQ - ((k * R) >>> 14)
+   gI    = min(65535, isqrt(floor(c^2 * 2^28 / PI)))
+   gQ    = min(65535, isqrt(floor(c^2 * 2^28 / PQo)))
+   h     = sat_16((gQ * k) >>> 14)
+
+``c`` is ``GS_SCALE``, the target output RMS in output LSBs. ``floor(a / sqrt(b))``
+equals ``isqrt(floor(a^2 / b))`` for positive integers, so a restoring divider
+and a restoring square root give the result exactly. If ``PI < floor`` or
+``PQo < floor``, that polarization keeps its coefficients and sets its
+``FLOOR`` status bit. New coefficients apply at the next block start that
+enters the Gram-Schmidt unit.
+
+History (``rxfe_hist``)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At the end of every complete block, with ``HIST_EN`` set, one 64-bit record per
+polarization is written to that polarization's history SRAM at ``HIST_PTR``,
+which then counts up modulo 256:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 20:0
+     - ``sum I8^2 >> 2``, unsigned
+   * - 41:21
+     - ``sum Q8^2 >> 2``, unsigned
+   * - 62:42
+     - ``sum I8 Q8 >>> 3``, signed
+   * - 63
+     - the total-power accumulator saturated in this block
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - count
+     - macro
+     - level
+     - wrapper
+     - use
+   * - 8
+     - fakeram7_256x32
+     - rxfe_trib
+     - ``rxfe_snap_ram``
+     - snapshot ping-pong, one input word per address
+   * - 4
+     - fakeram7_64x28
+     - rxfe_trib
+     - ``rxfe_preset_ram``
+     - 16 tap presets of four words
+   * - 2
+     - fakeram_256x64
+     - rxfe
+     - ``rxfe_hist_ram``
+     - statistics history, one per polarization
+
+Each wrapper registers the read data in the cycle after the read. The kit's
+fakeram models OR write data into the array and read X while idle, and the
+64x28 has no model, so the project has its own model of each macro with plain
+overwrite and the output held while idle (``rtl/macro``). The fakeram Liberty
+is typical only, so its timing carries a 10% derate and every figure that
+rests on it is an estimate. The design never reads and writes one address in
+the same cycle.

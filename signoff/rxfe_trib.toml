@@ -1,0 +1,54 @@
+include = "signoff/rxfe_trib.limits.toml"
+design = "designs/rxfe_trib.json"
+patience = 4
+
+[files]
+synth = "build/rxfe_trib/results/asap7/rxfe_trib/base/1_2_yosys.v"
+odb = "build/rxfe_trib/results/asap7/rxfe_trib/base/6_final.odb"
+gds = "build/rxfe_trib/results/asap7/rxfe_trib/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/rxfe_trib/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/rxfe_trib/shift.sdc"]
+
+# PARTITION PORT BUDGETS
+# Both sides of the boundary are registered, so each side keeps 40% of the
+# period and the outside is given 60% (0.565 ns).
+[[timing.port]]
+name = ["in_data*", "in_valid", "in_block_start", "rst_n", "reg_valid", "reg_sel", "reg_write", "reg_addr*", "reg_wdata*", "reg_wstrb", "reg_last"]
+modes = ["func"]
+input_ns = [0.0, 0.565]
+
+[[timing.port]]
+name = ["out_data*", "out_valid", "out_block_start", "reg_ready", "reg_rdata*", "reg_error"]
+modes = ["func"]
+output_ns = [0.0, 0.565]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# MACROS
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/macro/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/macro/fakeram7_64x28.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location in the placed database"
+
+[power]
+workload = "test=workload"
