@@ -7,6 +7,7 @@
     "rtl/rxfe_reset_sync.sv",
     "rtl/rxfe_snap_ram.sv",
     "rtl/rxfe_preset_ram.sv",
+    "rtl/trib_dot_product.sv",
     "rtl/trib_fir.sv",
     "rtl/trib_dc.sv",
     "rtl/trib_agc.sv",

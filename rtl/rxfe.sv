@@ -1,4 +1,4 @@
-// IQ front-end correction slice: four tributary partitions and the centre units.
+// Top of the IQ front-end correction slice, around the four tributary partitions.
 module rxfe
   import rxfe_pkg::*;
 (
@@ -17,19 +17,24 @@ module rxfe
   input  logic         pwrite,
   input  logic [31:0]  pwdata,
   input  logic [3:0]   pstrb,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [2:0]   pprot,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [31:0]  prdata,
   output logic         pready,
   output logic         pslverr,
   input  logic         test_mode,
   input  logic         scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [9:0]   scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [9:0]   scan_out
 );
 
   // CORE RESET
-  // The partitions leave reset one cycle before the rest of the top, so the
-  // first word taken is the one sampled at the fifth edge after rst_n rises.
+  // Stage A resets the partitions and stage B the rest of the top one cycle
+  // later, which makes the word sampled at the fifth edge after rst_n rises the
+  // first one taken.
   logic sync_rst_n;
   logic partition_rst_n;
   logic core_rst_n;
@@ -69,8 +74,10 @@ module rxfe
   logic                   bus_wstrb;
   logic                   bus_last;
   logic [3:0][47:0]       trib_data;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0]             trib_valid;
   logic [3:0]             trib_block_start;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]             trib_ready;
   logic [3:0][7:0]        trib_rdata;
   logic [3:0]             trib_error;
@@ -179,8 +186,8 @@ module rxfe
   assign scan_out[9:8] = 2'b00;
 
   // STAGE 10: BOUNDARY REGISTERS
-  // All partitions see the same valid words, so the framing of partition 0
-  // stands for all four.
+  // Every partition sees the same valid words, and partition 0 gives the
+  // framing for all four.
   logic [3:0][3:0][TRIB_OUT_BITS-1:0] boundary_data;
   logic                               boundary_valid;
   logic                               boundary_block_start;
@@ -235,7 +242,9 @@ module rxfe
     .coef_gi        (est_gi),
     .coef_gq        (est_gq),
     .coef_h         (est_h),
+    /* verilator lint_off PINCONNECTEMPTY */
     .out_valid      (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .out_i          (gs_data[2]),
     .out_q          (gs_data[3]),
     .applied_gi     (coef_y[0]),

@@ -93,8 +93,8 @@ module rxfe_bridge (
   end
 
   // RESET STATE, CORE SIDE
-  // A reset of a single core cycle would be missed by the APB clock, so the
-  // reset state is held for 32 core cycles after the reset ends.
+  // The reset state is held for 32 core cycles after the reset ends, because
+  // the APB clock could miss a reset of a single core cycle.
   logic [4:0] settle_count;
 
   always_ff @(posedge clk) begin
@@ -109,8 +109,8 @@ module rxfe_bridge (
   end
 
   // HANDSHAKE, CORE SIDE
-  // After a reset the core waits for the request to fall, so an access that was
-  // in flight across the reset is never served.
+  // After a reset the core waits for the request to fall, and an access that
+  // was in flight across the reset is never served.
   typedef enum logic [1:0] {
     SETTLE,
     READY,

@@ -91,26 +91,28 @@ module rxfe_gs
       return value[OUT_BITS-1:0];
   endfunction
 
-  // COEFFICIENTS
-  // h enters the tree negated, so its negation is kept beside it.
-  logic        pending;
-  logic [15:0] pending_gi;
-  logic [15:0] pending_gq;
-  logic [15:0] pending_h;
-  logic [16:0] pending_minus_h;
-  logic [16:0] applied_minus_h;
-  logic        take_pending;
-  logic [16:0] gi;
-  logic [16:0] gq;
-  logic [16:0] minus_h;
+  // STAGE 11: SAMPLES AND COEFFICIENTS
+  // A pending set is applied as the block start word enters this stage, and
+  // the multiplies read the applied registers directly.
+  logic                                valid_11;
+  logic [3:0][TRIB_OUT_BITS-1:0]       i_11;
+  logic [3:0][TRIB_OUT_BITS-1:0]       q_11;
+  logic                                pending;
+  logic [15:0]                         pending_gi;
+  logic [15:0]                         pending_gq;
+  logic [15:0]                         pending_h;
+  logic [16:0]                         pending_minus_h;
+  logic [16:0]                         applied_minus_h;
+  logic                                take_pending;
 
-  // A new set must already multiply the block start word, so it bypasses the
-  // applied registers in the cycle it is taken.
   assign take_pending = in_valid & in_block_start & pending;
-  assign gi = {1'b0, take_pending ? pending_gi : applied_gi};
-  assign gq = {1'b0, take_pending ? pending_gq : applied_gq};
-  assign minus_h = take_pending ? pending_minus_h : applied_minus_h;
 
+  always_ff @(posedge clk) begin
+    i_11 <= in_i;
+    q_11 <= in_q;
+  end
+
+  // coefficients, with h also negated for the tree
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= 1'b0;
@@ -141,7 +143,7 @@ module rxfe_gs
     end
   end
 
-  // STAGE 11: PARTIAL PRODUCT TREES
+  // STAGE 12: PARTIAL PRODUCT TREES
   // I carries gI * I, Q carries gQ * Q - h * I. Both trees end in carry-save
   // form, and only the carry out of the 14 rounded-away bits is kept.
   function automatic logic [1:0][WIDTH-1:0] i_tree(input logic [DIGITS-1:0][2:0] i_digits, input logic [16:0] gain);
@@ -187,51 +189,39 @@ module rxfe_gs
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      i_digits[s] = booth_digits(in_i[s]);
-      q_digits[s] = booth_digits(in_q[s]);
-      i_terms[s] = i_tree(i_digits[s], gi);
-      q_terms[s] = q_tree(q_digits[s], i_digits[s], gq, minus_h);
+      i_digits[s] = booth_digits(i_11[s]);
+      q_digits[s] = booth_digits(q_11[s]);
+      i_terms[s] = i_tree(i_digits[s], {1'b0, applied_gi});
+      q_terms[s] = q_tree(q_digits[s], i_digits[s], {1'b0, applied_gq}, applied_minus_h);
       i_low[s] = {1'b0, i_terms[s][0][13:0]} + {1'b0, i_terms[s][1][13:0]};
       q_low[s] = {1'b0, q_terms[s][0][13:0]} + {1'b0, q_terms[s][1][13:0]};
     end
   end
 
-  logic                      valid_11;
-  logic [3:0][HIGH_BITS-1:0] i_sum_11;
-  logic [3:0][HIGH_BITS-1:0] i_carry_11;
-  logic [3:0]                i_round_11;
-  logic [3:0][HIGH_BITS-1:0] q_sum_11;
-  logic [3:0][HIGH_BITS-1:0] q_carry_11;
-  logic [3:0]                q_round_11;
-
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 4; s++) begin
-      i_sum_11[s] <= i_terms[s][0][WIDTH-1:14];
-      i_carry_11[s] <= i_terms[s][1][WIDTH-1:14];
-      i_round_11[s] <= i_low[s][14];
-      q_sum_11[s] <= q_terms[s][0][WIDTH-1:14];
-      q_carry_11[s] <= q_terms[s][1][WIDTH-1:14];
-      q_round_11[s] <= q_low[s][14];
-    end
-  end
-
-  // STAGE 12: PRODUCTS
   logic                      valid_12;
-  logic [3:0][HIGH_BITS-1:0] i_product_12;
-  logic [3:0][HIGH_BITS-1:0] q_product_12;
+  logic [3:0][HIGH_BITS-1:0] i_sum_12;
+  logic [3:0][HIGH_BITS-1:0] i_carry_12;
+  logic [3:0]                i_round_12;
+  logic [3:0][HIGH_BITS-1:0] q_sum_12;
+  logic [3:0][HIGH_BITS-1:0] q_carry_12;
+  logic [3:0]                q_round_12;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
-      i_product_12[s] <= i_sum_11[s] + i_carry_11[s] + HIGH_BITS'(i_round_11[s]);
-      q_product_12[s] <= q_sum_11[s] + q_carry_11[s] + HIGH_BITS'(q_round_11[s]);
+      i_sum_12[s] <= i_terms[s][0][WIDTH-1:14];
+      i_carry_12[s] <= i_terms[s][1][WIDTH-1:14];
+      i_round_12[s] <= i_low[s][14];
+      q_sum_12[s] <= q_terms[s][0][WIDTH-1:14];
+      q_carry_12[s] <= q_terms[s][1][WIDTH-1:14];
+      q_round_12[s] <= q_low[s][14];
     end
   end
 
-  // STAGE 13: SATURATE
+  // STAGE 13: ADD, ROUND, SATURATE
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
-      out_i[s] <= saturate(i_product_12[s]);
-      out_q[s] <= saturate(q_product_12[s]);
+      out_i[s] <= saturate(i_sum_12[s] + i_carry_12[s] + HIGH_BITS'(i_round_12[s]));
+      out_q[s] <= saturate(q_sum_12[s] + q_carry_12[s] + HIGH_BITS'(q_round_12[s]));
     end
   end
 

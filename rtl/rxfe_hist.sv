@@ -45,7 +45,7 @@ module rxfe_hist (
   );
 
   // MEMORIES
-  // A record write takes the port first; a pending read waits one cycle.
+  // A record write takes the port first and a pending read waits one cycle.
   logic [63:0] record_x;
   logic [63:0] record_y;
   logic        read_y;

@@ -19,8 +19,9 @@ module rxfe_hist_ram (
     .ce_in   (enable)
   );
 
-  // The macro's clock-to-output is long, so its output is registered before
-  // any logic sees it. The macro holds its output between reads.
+  // The macro output is registered before any logic sees it because its
+  // clock-to-output is long. The macro holds its output between reads, and the
+  // register needs no enable.
   always_ff @(posedge clk) begin
     read_data <= macro_data;
   end

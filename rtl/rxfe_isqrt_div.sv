@@ -75,6 +75,7 @@ module rxfe_isqrt_div (
   logic [31:0]        shift;
   logic [23:0]        remainder;
   logic [23:0]        divisor;
+  logic [25:0]        divisor_3;
   logic [15:0]        root;
   logic signed [40:0] accumulate;
   logic [19:0]        scale_square;
@@ -109,37 +110,52 @@ module rxfe_isqrt_div (
   assign accumulate_next = (accumulate <<< 2) + (digit_negative ? ~multiple : multiple) + 41'(digit_negative);
 
   // RESTORING DIVISION AND SQUARE ROOT, TWO BITS A CYCLE
-  // Both share two chained trial subtractions. A divide step takes one dividend
-  // bit against the divisor, a root step two radicand bits against root.01.
+  // Both take a radix-4 digit from three trial subtractions side by side. A
+  // divide step subtracts D, 2D and 3D from the remainder with two dividend bits
+  // appended. A root step appends four radicand bits and subtracts 8r+1, 16r+4
+  // and 24r+9, where r is the root so far and 3r+1 is kept beside it.
   logic        root_mode;
-  logic [25:0] partial_a;
-  logic [25:0] trial_a;
-  logic [26:0] difference_a;
-  logic        bit_a;
-  logic [23:0] remainder_a;
-  logic [15:0] root_a;
-  logic [25:0] partial_b;
-  logic [25:0] trial_b;
-  logic [26:0] difference_b;
-  logic        bit_b;
-  logic [23:0] remainder_b;
-  logic [15:0] root_b;
+  logic [25:0] partial;
+  logic [25:0] trial_1;
+  logic [25:0] trial_2;
+  logic [25:0] trial_3;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [26:0] difference_1;
+  logic [26:0] difference_2;
+  logic [26:0] difference_3;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0]  digit;
+  logic [23:0] remainder_next;
+  logic [17:0] root_triple;
+  logic [17:0] root_triple_next;
 
-  assign root_mode = state == ROOT_G;
+  assign partial = root_mode ? {5'b0, remainder[16:0], shift[31:28]} : {remainder, shift[31:30]};
+  assign trial_1 = root_mode ? {7'b0, root, 3'b001} : {2'b0, divisor};
+  assign trial_2 = root_mode ? {6'b0, root, 4'b0100} : {1'b0, divisor, 1'b0};
+  assign trial_3 = root_mode ? {5'b0, root_triple, 3'b001} : divisor_3;
+  assign difference_1 = {1'b0, partial} - {1'b0, trial_1};
+  assign difference_2 = {1'b0, partial} - {1'b0, trial_2};
+  assign difference_3 = {1'b0, partial} - {1'b0, trial_3};
 
-  assign partial_a = root_mode ? {7'b0, remainder[16:0], shift[31:30]} : {1'b0, remainder, shift[31]};
-  assign trial_a = root_mode ? {8'b0, root, 2'b01} : {2'b0, divisor};
-  assign difference_a = {1'b0, partial_a} - {1'b0, trial_a};
-  assign bit_a = ~difference_a[26];
-  assign remainder_a = bit_a ? difference_a[23:0] : partial_a[23:0];
-  assign root_a = {root[14:0], bit_a};
-
-  assign partial_b = root_mode ? {7'b0, remainder_a[16:0], shift[29:28]} : {1'b0, remainder_a, shift[30]};
-  assign trial_b = root_mode ? {8'b0, root_a, 2'b01} : {2'b0, divisor};
-  assign difference_b = {1'b0, partial_b} - {1'b0, trial_b};
-  assign bit_b = ~difference_b[26];
-  assign remainder_b = bit_b ? difference_b[23:0] : partial_b[23:0];
-  assign root_b = {root_a[14:0], bit_b};
+  always_comb begin
+    if (!difference_3[26]) begin
+      digit = 2'd3;
+      remainder_next = difference_3[23:0];
+      root_triple_next = 18'({root_triple + 18'd1, 2'b10});
+    end else if (!difference_2[26]) begin
+      digit = 2'd2;
+      remainder_next = difference_2[23:0];
+      root_triple_next = 18'({root_triple, 2'b11});
+    end else if (!difference_1[26]) begin
+      digit = 2'd1;
+      remainder_next = difference_1[23:0];
+      root_triple_next = 18'({root_triple, 2'b00});
+    end else begin
+      digit = 2'd0;
+      remainder_next = partial[23:0];
+      root_triple_next = 18'({root_triple - 18'd1, 2'b01});
+    end
+  end
 
   // CHECKS
   logic [23:0] g_divisor;
@@ -161,6 +177,7 @@ module rxfe_isqrt_div (
     if (!rst_n) begin
       state <= IDLE;
       pol <= 1'b0;
+      root_mode <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -184,6 +201,7 @@ module rxfe_isqrt_div (
           if (!pol)
             scale_square <= accumulate[19:0];
           divisor <= power_i;
+          divisor_3 <= 26'(power_i) + {1'b0, power_i, 1'b0};
           if (low_i) begin
             pol <= 1'b1;
             state <= pol ? IDLE : CHECK_I;
@@ -199,8 +217,8 @@ module rxfe_isqrt_div (
         end
 
         DIVIDE_K: begin
-          remainder <= remainder_b;
-          shift <= {shift[29:0], bit_a, bit_b};
+          remainder <= remainder_next;
+          shift <= {shift[29:0], digit};
           count <= count - 4'd1;
           if (count == '0)
             state <= SIGN_K;
@@ -239,6 +257,7 @@ module rxfe_isqrt_div (
 
         SETUP_G: begin
           divisor <= g_divisor;
+          divisor_3 <= 26'(g_divisor) + {1'b0, g_divisor, 1'b0};
           remainder <= 24'(scale_square[19:4]);
           shift <= {scale_square[3:0], 28'b0};
           count <= 4'd15;
@@ -257,30 +276,34 @@ module rxfe_isqrt_div (
         end
 
         DIVIDE_G: begin
-          shift <= {shift[29:0], bit_a, bit_b};
+          shift <= {shift[29:0], digit};
           count <= count - 4'd1;
           if (count == '0) begin
             remainder <= '0;
             root <= '0;
+            root_triple <= 18'd1;
+            root_mode <= 1'b1;
             count <= 4'd7;
             state <= ROOT_G;
           end else begin
-            remainder <= remainder_b;
+            remainder <= remainder_next;
           end
         end
 
         ROOT_G: begin
-          remainder <= remainder_b;
-          root <= root_b;
+          remainder <= remainder_next;
+          root <= {root[13:0], digit};
+          root_triple <= root_triple_next;
           shift <= {shift[27:0], 4'b0};
           count <= count - 4'd1;
           if (count == '0) begin
+            root_mode <= 1'b0;
             if (!g_phase) begin
-              gi <= root_b;
+              gi <= {root[13:0], digit};
               g_phase <= 1'b1;
               state <= SETUP_G;
             end else begin
-              gq <= root_b;
+              gq <= {root[13:0], digit};
               shift <= {k, 16'b0};
               accumulate <= '0;
               count <= 4'd7;
@@ -309,15 +332,33 @@ module rxfe_isqrt_div (
   end
 
   // RESULTS
+  // The results leave through registers on the free clock because the load
+  // strobes fan out to every pending coefficient.
   logic signed [26:0] h_wide;
+  logic               low;
 
   assign h_wide = accumulate[40:14];
+  assign low = (state == CHECK_I && low_i) || (state == CHECK_Q && low_q);
   assign coef_gi = gi;
   assign coef_gq = gq;
-  assign coef_h = (h_wide > 27'sd32767) ? 16'h7fff : (h_wide < -27'sd32768) ? 16'h8000 : h_wide[15:0];
-  assign load_x = state == COMMIT && !pol;
-  assign load_y = state == COMMIT && pol;
-  assign floor_x = !pol && ((state == CHECK_I && low_i) || (state == CHECK_Q && low_q));
-  assign floor_y = pol && ((state == CHECK_I && low_i) || (state == CHECK_Q && low_q));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_x <= 1'b0;
+      load_y <= 1'b0;
+      floor_x <= 1'b0;
+      floor_y <= 1'b0;
+    end else begin
+      load_x <= state == COMMIT && !pol;
+      load_y <= state == COMMIT && pol;
+      floor_x <= low && !pol;
+      floor_y <= low && pol;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == COMMIT)
+      coef_h <= (h_wide > 27'sd32767) ? 16'h7fff : (h_wide < -27'sd32768) ? 16'h8000 : h_wide[15:0];
+  end
 
 endmodule

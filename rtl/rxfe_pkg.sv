@@ -2,7 +2,7 @@
 package rxfe_pkg;
 
   // FIR length: 5, 7 or 9
-  localparam int TAPS = 7;
+  localparam int TAPS = 5;
   localparam int CENTRE = (TAPS - 1) / 2;
   localparam int PRESET_BITS = (112 / TAPS < 16) ? 112 / TAPS : 16;
 

@@ -8,7 +8,9 @@ module rxfe_regs
 
   input  logic                   access_start,
   input  logic                   access_cancel,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0]            access_address,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                   access_write,
   input  logic [31:0]            access_wdata,
   input  logic [3:0]             access_strobe,
@@ -176,8 +178,8 @@ module rxfe_regs
     end
   end
 
-  // The status bits are set by events at any time, so they stay on the free clock.
-  // An event wins over a clear in the same cycle.
+  // The status bits stay on the free clock because events set them at any
+  // time. An event wins over a clear in the same cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       framing <= 1'b0;
@@ -237,7 +239,10 @@ module rxfe_regs
           if (access_cancel)
             cancelled <= 1'b1;
           if (response) begin
-            access_rdata[8*byte_index +: 8] <= access_write ? 8'h00 : response_data;
+            for (int b = 0; b < 4; b++) begin
+              if (byte_index == 2'(b))
+                access_rdata[8*b +: 8] <= access_write ? 8'h00 : response_data;
+            end
             access_error <= access_error | response_error;
             if (byte_index == 2'd3 || cancelled || access_cancel) begin
               access_done <= 1'b1;

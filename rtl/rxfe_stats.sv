@@ -1,4 +1,4 @@
-// Block statistics of the corrected-input power and IQ correlation, with averages.
+// Block statistics of the partition outputs and their running averages.
 module rxfe_stats
   import rxfe_pkg::*;
 (
@@ -22,7 +22,7 @@ module rxfe_stats
   localparam int STATS = 7;
   localparam int POWER = 6;
 
-  // index 2 and 5 are the signed correlations
+  // signed correlations
   function automatic logic is_signed(input int index);
     return index == 2 || index == 5;
   endfunction
@@ -32,8 +32,8 @@ module rxfe_stats
   endfunction
 
   // STAGE 1: PRODUCTS
-  // Radix-4 Booth rows with inverted sign bits, the sign extension folded into
-  // a constant that also holds the negative digits' carry-in bits.
+  // The rows are radix-4 Booth rows with inverted sign bits. Their sign
+  // extension and the carry-in of the negative digits sit in one constant.
   function automatic logic [1:0][15:0] compress(input logic [15:0] a, input logic [15:0] b, input logic [15:0] c);
     compress[0] = a ^ b ^ c;
     compress[1] = {(a[14:0] & b[14:0]) | (a[14:0] & c[14:0]) | (b[14:0] & c[14:0]), 1'b0};
@@ -93,9 +93,8 @@ module rxfe_stats
   logic                   power_sticky;
 
   always_comb begin
-    for (int i = 0; i < 6; i++)
-      increment[i] = is_signed(i) ? 17'($signed(product[i])) : 17'(product[i]);
     for (int i = 0; i < 6; i++) begin
+      increment[i] = is_signed(i) ? 17'($signed(product[i])) : 17'(product[i]);
       if (is_signed(i)) begin
         sum[i] = 25'($signed(accumulator[i])) + 25'($signed(increment[i]));
         accumulator_next[i] = (sum[i][24] != sum[i][23]) ? {sum[i][24], {23{~sum[i][24]}}} : sum[i][23:0];
@@ -123,7 +122,8 @@ module rxfe_stats
   end
 
   // FRAMING
-  // The word count stops one past a full block, so a long block never looks complete.
+  // The word count stops one past a full block, which keeps a long block from
+  // looking complete.
   logic       in_block;
   logic [8:0] word_count;
   logic       block_complete;
@@ -162,8 +162,8 @@ module rxfe_stats
   end
 
   // AVERAGES
-  // One statistic a cycle. The sums of a complete block are copied first, so a
-  // block start right behind it cannot change what the averages take.
+  // One statistic is updated a cycle, from a copy of the sums that a block
+  // start right behind a complete block cannot disturb.
   logic [STATS-1:0][23:0] pending_sum;
   logic                   stepping;
   logic [2:0]             step_item;

@@ -104,12 +104,14 @@ module rxfe_trib
   logic [15:0]                   agc_gain;
   logic [4:0]                    mu_shift;
   logic [TAPS-1:0][TAP_BITS-1:0] working_taps;
+  logic [TAPS-1:0][TAP_BITS-1:0] external_taps;
   logic [TAPS-1:0][TAP_BITS-1:0] targets;
 
   // DATA PATH
   logic                          fir_valid;
   logic                          fir_start;
   logic [3:0][FIR_BITS-1:0]      fir_data;
+  logic [FIR_BITS-1:0]           fir_word_mean;
   logic                          dc_valid;
   logic                          dc_start;
   logic [3:0][FIR_BITS-1:0]      dc_data;
@@ -120,30 +122,32 @@ module rxfe_trib
   logic [15:0]                   gain_now;
 
   trib_fir u_fir (
-    .clk          (clk),
-    .reset        (reset),
-    .scan_en      (scan_en),
-    .in_valid     (word_valid),
-    .in_start     (word_start),
-    .in_data      (word_data),
-    .working_taps (working_taps),
-    .out_valid    (fir_valid),
-    .out_start    (fir_start),
-    .out_data     (fir_data)
+    .clk           (clk),
+    .reset         (reset),
+    .scan_en       (scan_en),
+    .in_valid      (word_valid),
+    .in_start      (word_start),
+    .in_data       (word_data),
+    .working_taps  (working_taps),
+    .out_valid     (fir_valid),
+    .out_start     (fir_start),
+    .out_data      (fir_data),
+    .out_word_mean (fir_word_mean)
   );
 
   trib_dc u_dc (
-    .clk       (clk),
-    .reset     (reset),
-    .in_valid  (fir_valid),
-    .in_start  (fir_start),
-    .in_data   (fir_data),
-    .dc_enable (dc_enable),
-    .dc_shift  (dc_shift),
-    .out_valid (dc_valid),
-    .out_start (dc_start),
-    .out_data  (dc_data),
-    .dc_mean   (dc_mean)
+    .clk          (clk),
+    .reset        (reset),
+    .in_valid     (fir_valid),
+    .in_start     (fir_start),
+    .in_data      (fir_data),
+    .in_word_mean (fir_word_mean),
+    .dc_enable    (dc_enable),
+    .dc_shift     (dc_shift),
+    .out_valid    (dc_valid),
+    .out_start    (dc_start),
+    .out_data     (dc_data),
+    .dc_mean      (dc_mean)
   );
 
   trib_agc u_agc (
@@ -260,29 +264,30 @@ module rxfe_trib
   logic [TAPS-1:0][19:0]     sums;
 
   trib_lms u_lms (
-    .clk          (clk),
-    .reset        (reset),
-    .scan_en      (scan_en),
-    .pass_start   (pass_start),
-    .pass_buffer  (current_buffer),
-    .working_taps (working_taps),
-    .adapt_enable (adapt_enable),
-    .freeze       (freeze),
-    .mu_shift     (mu_shift),
-    .targets      (targets),
-    .read_enable  (lms_read),
-    .read_address (lms_address),
-    .read_data    (lms_data),
-    .busy         (lms_busy),
-    .buffer       (lms_buffer),
-    .tap_write    (tap_write),
-    .tap_index    (tap_index),
-    .tap_value    (tap_value),
-    .stats_valid  (stats_valid),
-    .level        (level),
-    .mean         (lms_mean),
-    .pass_count   (pass_count),
-    .sums         (sums)
+    .clk           (clk),
+    .reset         (reset),
+    .scan_en       (scan_en),
+    .pass_start    (pass_start),
+    .pass_buffer   (current_buffer),
+    .working_taps  (working_taps),
+    .external_taps (external_taps),
+    .adapt_enable  (adapt_enable),
+    .freeze        (freeze),
+    .mu_shift      (mu_shift),
+    .targets       (targets),
+    .read_enable   (lms_read),
+    .read_address  (lms_address),
+    .read_data     (lms_data),
+    .busy          (lms_busy),
+    .buffer        (lms_buffer),
+    .tap_write     (tap_write),
+    .tap_index     (tap_index),
+    .tap_value     (tap_value),
+    .stats_valid   (stats_valid),
+    .level         (level),
+    .mean          (lms_mean),
+    .pass_count    (pass_count),
+    .sums          (sums)
   );
 
   // REGISTERS
@@ -316,6 +321,7 @@ module rxfe_trib
     .agc_gain          (agc_gain),
     .mu_shift          (mu_shift),
     .working_taps      (working_taps),
+    .external_taps     (external_taps),
     .targets           (targets),
     .framing_error     (framing_error),
     .held              (held),

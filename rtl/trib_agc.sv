@@ -17,8 +17,7 @@ module trib_agc
   output logic [15:0]                   gain_now
 );
 
-  localparam int HALF_BITS = FIR_BITS + 9;
-  localparam int SUM_BITS = FIR_BITS + 18;
+  localparam int SUM_BITS = FIR_BITS + 17;
   localparam int ROUNDED_BITS = SUM_BITS - 16;
   localparam int MAGNITUDE_BITS = TRIB_OUT_BITS + 2;
   localparam int MEASURE_BITS = 22;
@@ -34,9 +33,9 @@ module trib_agc
 
   // GAIN
   // The gain for the next block start is kept ready in a register, so the
-  // multiplier sees flops through one mux. After a block start has reached
-  // the measurement, the register is up to date four cycles later, which
-  // every block of four words or more allows.
+  // multiplier sees flops through one mux. That register takes in the
+  // measurement latched at a block start four cycles after the start word
+  // entered stage 7, which every block of four words or more allows.
   logic        block_entry;
   logic [15:0] gain;
   logic [15:0] gain_next;
@@ -76,31 +75,47 @@ module trib_agc
       gain_next <= gain_sum[15:0];
   end
 
-  // STAGE 7 HALF PRODUCTS
-  // dc_out * G is formed as two 14x9 products on the gain bytes, summed in stage 8
-  logic signed [HALF_BITS-1:0] product_high [4];
-  logic signed [HALF_BITS-1:0] product_low [4];
-  logic                        product_valid;
-  logic                        product_start;
+  // STAGE 7 PRODUCTS
+  // dc_out * G + 32768 in carry-save form, added in stage 8
+  logic [3:0][SUM_BITS-1:0] product_sum;
+  logic [3:0][SUM_BITS-1:0] product_carry;
+  logic                product_valid;
+  logic                product_start;
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 4; s++) begin
-      product_high[s] <= HALF_BITS'($signed(in_data[s])) * HALF_BITS'($signed({1'b0, gain_used[15:8]}));
-      product_low[s] <= HALF_BITS'($signed(in_data[s])) * HALF_BITS'($signed({1'b0, gain_used[7:0]}));
+  for (genvar s = 0; s < 4; s++) begin : g_sample
+    logic [SUM_BITS-1:0] sum;
+    logic [SUM_BITS-1:0] carry;
+
+    trib_dot_product #(
+      .TERMS  (1),
+      .A_BITS (17),
+      .B_BITS (FIR_BITS),
+      .WIDTH  (SUM_BITS),
+      .OFFSET (SUM_BITS'(32768))
+    ) u_product (
+      .a     ({1'b0, gain_used}),
+      .b     (in_data[s]),
+      .sum   (sum),
+      .carry (carry)
+    );
+
+    always_ff @(posedge clk) begin
+      product_sum[s] <= sum;
+      product_carry[s] <= carry;
     end
   end
 
-  // STAGE 8 SUM, ROUND AND SATURATE
-  logic signed [SUM_BITS-1:0] product_sum [4];
+  // STAGE 8 ADD, ROUND AND SATURATE
+  logic [3:0][SUM_BITS-1:0] total;
 
   always_comb begin
     for (int s = 0; s < 4; s++)
-      product_sum[s] = (SUM_BITS'(product_high[s]) <<< 8) + SUM_BITS'(product_low[s]) + SUM_BITS'(32768);
+      total[s] = product_sum[s] + product_carry[s];
   end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++)
-      out_data[s] <= saturate(product_sum[s][SUM_BITS-1:16]);
+      out_data[s] <= saturate(total[s][SUM_BITS-1:16]);
   end
 
   always_ff @(posedge clk) begin

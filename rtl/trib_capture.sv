@@ -43,15 +43,15 @@ module trib_capture
   assign framing_error = block_entry & block_open & ~block_complete;
 
   // CAPTURE STATE
-  logic capturing;
-  logic stopped;
-  logic hold_before;
-  logic other_in_pass;
-  logic switch_buffer;
-  logic write_now;
-  logic write_enable;
-  logic write_buffer;
-  logic [7:0] write_address;
+  logic        capturing;
+  logic        stopped;
+  logic        hold_before;
+  logic        other_in_pass;
+  logic        switch_buffer;
+  logic        write_now;
+  logic        write_enable;
+  logic        write_buffer;
+  logic [7:0]  write_address;
   logic [31:0] write_data;
 
   assign other_in_pass = lms_busy & (lms_buffer != current_buffer);

@@ -7,6 +7,7 @@ module trib_dc
   input  logic                     in_valid,
   input  logic                     in_start,
   input  logic [3:0][FIR_BITS-1:0] in_data,
+  input  logic [FIR_BITS-1:0]      in_word_mean,
   input  logic                     dc_enable,
   input  logic [3:0]               dc_shift,
   output logic                     out_valid,
@@ -28,25 +29,26 @@ module trib_dc
   endfunction
 
   // RUNNING MEAN
+  // DC_SHIFT is copied next to the loop, because its fanout into the shifter
+  // would otherwise start the loop's path from the register file.
+  logic [3:0]                   shift;
   logic signed [ACC_BITS-1:0]   dc_acc;
-  logic signed [FIR_BITS+1:0]   word_sum;
-  logic signed [FIR_BITS-1:0]   word_mean;
   logic signed [ACC_BITS:0]     difference;
   logic signed [ACC_BITS-1:0]   step;
   logic signed [ACC_BITS-1:0]   acc_next;
 
   assign dc_mean = dc_acc[ACC_BITS-1:FRACTION];
 
-  always_comb begin
-    word_sum = '0;
-    for (int s = 0; s < 4; s++)
-      word_sum = word_sum + (FIR_BITS + 2)'($signed(in_data[s]));
-  end
-
-  assign word_mean = word_sum[FIR_BITS+1:2];
-  assign difference = (ACC_BITS + 1)'($signed({word_mean, {FRACTION{1'b0}}})) - (ACC_BITS + 1)'(dc_acc);
-  assign step = ACC_BITS'(difference >>> dc_shift);
+  assign difference = (ACC_BITS + 1)'($signed({in_word_mean, {FRACTION{1'b0}}})) - (ACC_BITS + 1)'(dc_acc);
+  assign step = ACC_BITS'(difference >>> shift);
   assign acc_next = dc_acc + step;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      shift <= 4'd8;
+    else
+      shift <= dc_shift;
+  end
 
   // one-cycle loop, closed on valid words only
   always_ff @(posedge clk) begin

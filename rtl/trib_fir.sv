@@ -11,13 +11,14 @@ module trib_fir
   input  logic [TAPS-1:0][TAP_BITS-1:0] working_taps,
   output logic                          out_valid,
   output logic                          out_start,
-  output logic [3:0][FIR_BITS-1:0]      out_data
+  output logic [3:0][FIR_BITS-1:0]      out_data,
+  output logic [FIR_BITS-1:0]           out_word_mean
 );
 
   localparam int HISTORY = TAPS - 1;
   localparam int WINDOW = HISTORY + 4;
   localparam int PRODUCT_BITS = TAP_BITS + IN_BITS;
-  localparam int SUM_BITS = PRODUCT_BITS + 4;
+  localparam int SUM_BITS = PRODUCT_BITS + $clog2(TAPS);
   localparam int SHIFTED_BITS = SUM_BITS - 10;
 
   function automatic logic [FIR_BITS-1:0] saturate(input logic signed [SHIFTED_BITS-1:0] value);
@@ -79,33 +80,60 @@ module trib_fir
 
   assign window = {oldest, history};
 
-  // STAGE 4 PRODUCTS
-  logic signed [PRODUCT_BITS-1:0] product [4][TAPS];
-  logic                           product_valid;
-  logic                           product_start;
+  // STAGE 4 PRODUCT SUMS
+  // Each output's seven products are reduced to carry-save form here, and
+  // the rounding constant of the final shift rides along.
+  logic [3:0][SUM_BITS-1:0] product_sum;
+  logic [3:0][SUM_BITS-1:0] product_carry;
+  logic                product_valid;
+  logic                product_start;
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 4; s++) begin
-      for (int k = 0; k < TAPS; k++) begin
-        product[s][k] <= PRODUCT_BITS'($signed(active_taps[k])) * PRODUCT_BITS'($signed(window[3-s+k]));
-      end
+  for (genvar s = 0; s < 4; s++) begin : g_output
+    logic [TAPS-1:0][IN_BITS-1:0] samples;
+    logic [SUM_BITS-1:0]          sum;
+    logic [SUM_BITS-1:0]          carry;
+
+    for (genvar k = 0; k < TAPS; k++) begin : g_tap
+      assign samples[k] = window[3-s+k];
+    end
+
+    trib_dot_product #(
+      .TERMS  (TAPS),
+      .A_BITS (TAP_BITS),
+      .B_BITS (IN_BITS),
+      .WIDTH  (SUM_BITS),
+      .OFFSET (SUM_BITS'(512))
+    ) u_products (
+      .a     (active_taps),
+      .b     (samples),
+      .sum   (sum),
+      .carry (carry)
+    );
+
+    always_ff @(posedge clk) begin
+      product_sum[s] <= sum;
+      product_carry[s] <= carry;
     end
   end
 
-  // STAGE 5 SUM, ROUND AND SATURATE
-  logic signed [SUM_BITS-1:0] total [4];
+  // STAGE 5 ADD, ROUND AND SATURATE
+  // the word mean for the DC loop is formed here, out of that loop
+  logic [3:0][SUM_BITS-1:0] total;
+  logic [3:0][FIR_BITS-1:0] saturated;
+  logic [FIR_BITS+1:0]      word_sum;
 
   always_comb begin
+    word_sum = '0;
     for (int s = 0; s < 4; s++) begin
-      total[s] = SUM_BITS'(512);
-      for (int k = 0; k < TAPS; k++)
-        total[s] = total[s] + SUM_BITS'(product[s][k]);
+      total[s] = product_sum[s] + product_carry[s];
+      saturated[s] = saturate(total[s][SUM_BITS-1:10]);
+      word_sum = word_sum + (FIR_BITS + 2)'($signed(saturated[s]));
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int s = 0; s < 4; s++)
-      out_data[s] <= saturate(total[s][SUM_BITS-1:10]);
+    out_data <= saturated;
+    out_word_mean <= word_sum[FIR_BITS+1:2];
   end
 
   // VALID AND BLOCK START

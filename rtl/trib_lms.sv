@@ -8,6 +8,7 @@ module trib_lms
   input  logic                          pass_start,
   input  logic                          pass_buffer,
   input  logic [TAPS-1:0][TAP_BITS-1:0] working_taps,
+  input  logic [TAPS-1:0][TAP_BITS-1:0] external_taps,
   input  logic                          adapt_enable,
   input  logic                          freeze,
   input  logic [4:0]                    mu_shift,
@@ -28,15 +29,22 @@ module trib_lms
 );
 
   localparam int INDEX_BITS = $clog2(TAPS);
-  localparam int XC_BITS = IN_BITS + 3;
-  localparam int PRODUCT_BITS = TAP_BITS + XC_BITS;
-  localparam int Y_BITS = PRODUCT_BITS + 4;
+  localparam int TAP_SUM_BITS = TAP_BITS + $clog2(TAPS);
+  localparam int CORRECTION_BITS = TAP_SUM_BITS + 10;
+  localparam int PRODUCT_BITS = TAP_BITS + IN_BITS + $clog2(TAPS);
+  localparam int Y_BITS = TAP_BITS + IN_BITS + 7;
+  localparam int RAW_SUM_BITS = 16;
   localparam int SUM_BITS = 20;
   localparam int ABS_BITS = 23;
   localparam int SX_BITS = 18;
   localparam int TARGET_BITS = TAP_BITS + 17;
   localparam int DIFFERENCE_BITS = TARGET_BITS - 5;
+  localparam int DELTA_BITS = TAP_BITS + 2;
   localparam logic [7:0] LAST_ADDRESS = 8'(LMS_LAST_WORD);
+
+  // With xc = 4x - mq, the pass works on the raw samples and applies mq once:
+  //   y    = 4 * sum(B[k] * x[n-k]) - mq * sum(B[k])
+  //   S[k] = 4 * sum(sgn * x[n-k]) - mq * sum(sgn)
 
   // CLOCK GATE
   logic engine_clock;
@@ -50,7 +58,7 @@ module trib_lms
 
   // READ SEQUENCE
   logic                          reading;
-  logic [1:0]                    fetch;          // read data due, per cycle of latency
+  logic [2:0]                    fetch;          // read data due, per cycle of latency
   logic [7:0]                    word_index;
   logic [1:0]                    position;
   logic [TAPS-1:0][TAP_BITS-1:0] pass_taps;      // B
@@ -62,7 +70,7 @@ module trib_lms
       reading <= 1'b0;
       fetch <= '0;
     end else begin
-      fetch <= {fetch[0], reading};
+      fetch <= {fetch[1:0], reading};
       if (pass_start)
         reading <= 1'b1;
       else if (read_address == LAST_ADDRESS)
@@ -81,28 +89,37 @@ module trib_lms
     end
   end
 
-  // STAGE 1 CENTRED WINDOW
-  // window[i] holds xc[4w+3-i] for the words w, w-1 and w-2
-  logic [3:0][XC_BITS-1:0]  centred;
-  logic [11:0][XC_BITS-1:0] window;
+  // STAGE 0 FETCHED WORD
+  // the buffers sit at the far end of the partition, so their data is registered here first
+  logic [4*IN_BITS-1:0] fetched;
+
+  always_ff @(posedge engine_clock) begin
+    if (fetch[1])
+      fetched <= read_data;
+  end
+
+  // STAGE 1 SAMPLE WINDOW
+  // window[i] holds x[4w+3-i] for the words w, w-1 and w-2
+  logic [11:0][IN_BITS-1:0] window;
   logic [IN_BITS+1:0]       raw_sum;
+  logic [IN_BITS+1:0]       word_raw_sum;
+  logic                     raw_valid;
   logic                     window_valid;
   logic                     window_last;
 
   always_comb begin
     raw_sum = '0;
-    for (int s = 0; s < 4; s++) begin
-      centred[s] = XC_BITS'($signed({read_data[IN_BITS*s +: IN_BITS], 2'b00})) - XC_BITS'($signed(mean));
-      raw_sum = raw_sum + (IN_BITS + 2)'($signed(read_data[IN_BITS*s +: IN_BITS]));
-    end
+    for (int s = 0; s < 4; s++)
+      raw_sum = raw_sum + (IN_BITS + 2)'($signed(fetched[IN_BITS*s +: IN_BITS]));
   end
 
   always_ff @(posedge engine_clock) begin
-    if (fetch[1]) begin
+    if (fetch[2]) begin
       for (int i = 0; i < 4; i++)
-        window[i] <= centred[3-i];
+        window[i] <= fetched[IN_BITS*(3-i) +: IN_BITS];
       for (int i = 4; i < 12; i++)
         window[i] <= window[i-4];
+      word_raw_sum <= raw_sum;
     end
   end
 
@@ -110,15 +127,17 @@ module trib_lms
     if (reset) begin
       window_valid <= 1'b0;
       window_last <= 1'b0;
+      raw_valid <= 1'b0;
     end else begin
-      window_valid <= fetch[1] && word_index >= 8'(LMS_FIRST_WORD);
-      window_last <= fetch[1] && word_index == LAST_ADDRESS;
+      window_valid <= fetch[2] && word_index >= 8'(LMS_FIRST_WORD);
+      window_last <= fetch[2] && word_index == LAST_ADDRESS;
+      raw_valid <= fetch[2] && word_index >= 8'(LMS_FIRST_WORD);
     end
   end
 
   // STAGE 2 CHOSEN SAMPLES
   // the output position is fixed for the pass, so this mux is static
-  logic [TAPS-1:0][XC_BITS-1:0] chosen;
+  logic [TAPS-1:0][IN_BITS-1:0] chosen;
   logic                         chosen_valid;
   logic                         chosen_last;
 
@@ -127,42 +146,58 @@ module trib_lms
       chosen[k] <= window[3 + k - int'(position)];
   end
 
-  // STAGE 3 PRODUCTS
-  logic signed [PRODUCT_BITS-1:0]      product [TAPS];
-  logic        [TAPS-1:0][XC_BITS-1:0] product_sample;
-  logic                                product_valid;
-  logic                                product_last;
+  // STAGE 3 PRODUCT SUM
+  logic [PRODUCT_BITS-1:0]      dot_sum;
+  logic [PRODUCT_BITS-1:0]      dot_carry;
+  logic [PRODUCT_BITS-1:0]      product_sum;
+  logic [PRODUCT_BITS-1:0]      product_carry;
+  logic [TAPS-1:0][IN_BITS-1:0] product_sample;
+  logic                         product_valid;
+  logic                         product_last;
+
+  trib_dot_product #(
+    .TERMS  (TAPS),
+    .A_BITS (TAP_BITS),
+    .B_BITS (IN_BITS),
+    .WIDTH  (PRODUCT_BITS)
+  ) u_products (
+    .a     (pass_taps),
+    .b     (chosen),
+    .sum   (dot_sum),
+    .carry (dot_carry)
+  );
 
   always_ff @(posedge engine_clock) begin
-    for (int k = 0; k < TAPS; k++)
-      product[k] <= PRODUCT_BITS'($signed(pass_taps[k])) * PRODUCT_BITS'($signed(chosen[k]));
+    product_sum <= dot_sum;
+    product_carry <= dot_carry;
     product_sample <= chosen;
   end
 
   // STAGE 4 RECOMPUTED OUTPUT
+  logic signed [CORRECTION_BITS-1:0]   correction;     // mq * sum(B), then mq * sum(sgn)
+  logic signed [PRODUCT_BITS-1:0]      product_total;
   logic signed [Y_BITS-1:0]            y;
   logic signed [15:0]                  output_now;     // ys
-  logic        [TAPS-1:0][XC_BITS-1:0] output_sample;
+  logic        [TAPS-1:0][IN_BITS-1:0] output_sample;
   logic                                output_valid;
   logic                                output_last;
 
-  always_comb begin
-    y = '0;
-    for (int k = 0; k < TAPS; k++)
-      y = y + Y_BITS'(product[k]);
-  end
+  assign product_total = product_sum + product_carry;
+  assign y = (Y_BITS'(product_total) <<< 2) - Y_BITS'(correction);
 
   always_ff @(posedge engine_clock) begin
     output_now <= 16'(y >>> 14);
     output_sample <= product_sample;
   end
 
-  // STAGE 5 SUMS
-  logic [15:0]                          magnitude;
-  logic                                 error_positive;
-  logic signed [SUM_BITS-1:0]           tap_sum [TAPS];   // S
-  logic        [ABS_BITS-1:0]           abs_sum;          // Sabs
-  logic signed [SX_BITS-1:0]            raw_total;        // Sx
+  // STAGE 5 ERROR SIGN
+  logic [15:0]                  magnitude;
+  logic                         error_positive;
+  logic [15:0]                  sign_magnitude;
+  logic                         sign_positive;
+  logic [TAPS-1:0][IN_BITS-1:0] sign_sample;
+  logic                         sign_valid;
+  logic                         sign_last;
 
   assign magnitude = output_now[15] ? 16'(-output_now) : output_now;
 
@@ -170,24 +205,77 @@ module trib_lms
   assign error_positive = output_now[15] ? (magnitude <= level) : ({1'b0, output_now[14:0]} >= level);
 
   always_ff @(posedge engine_clock) begin
+    sign_magnitude <= magnitude;
+    sign_positive <= error_positive;
+    sign_sample <= output_sample;
+  end
+
+  // STAGE 6 SUMS
+  logic [TAPS-1:0][RAW_SUM_BITS-1:0] raw_tap_sum;    // sum(sgn * x[n-k])
+  logic signed [8:0]              sign_count;           // sum(sgn)
+  logic        [ABS_BITS-1:0]     abs_sum;              // Sabs
+  logic signed [SX_BITS-1:0]      raw_total;            // Sx
+
+  always_ff @(posedge engine_clock) begin
     if (pass_start) begin
       for (int k = 0; k < TAPS; k++)
-        tap_sum[k] <= '0;
+        raw_tap_sum[k] <= '0;
+      sign_count <= '0;
       abs_sum <= '0;
       raw_total <= '0;
     end else begin
-      if (output_valid) begin
+      if (sign_valid) begin
         for (int k = 0; k < TAPS; k++) begin
-          if (error_positive)
-            tap_sum[k] <= tap_sum[k] + SUM_BITS'($signed(output_sample[k]));
+          if (sign_positive)
+            raw_tap_sum[k] <= raw_tap_sum[k] + RAW_SUM_BITS'($signed(sign_sample[k]));
           else
-            tap_sum[k] <= tap_sum[k] - SUM_BITS'($signed(output_sample[k]));
+            raw_tap_sum[k] <= raw_tap_sum[k] - RAW_SUM_BITS'($signed(sign_sample[k]));
         end
-        abs_sum <= abs_sum + ABS_BITS'(magnitude);
+        sign_count <= sign_positive ? sign_count + 9'sd1 : sign_count - 9'sd1;
+        abs_sum <= abs_sum + ABS_BITS'(sign_magnitude);
       end
-      if (fetch[1] && word_index >= 8'(LMS_FIRST_WORD))
-        raw_total <= raw_total + SX_BITS'($signed(raw_sum));
+      if (raw_valid)
+        raw_total <= raw_total + SX_BITS'($signed(word_raw_sum));
     end
+  end
+
+  // MEAN CORRECTION
+  // One product of mq, shared: mq * sum(B) after the pass start, then
+  // mq * sum(sgn) once the last word is in.
+  logic                              correction_end;
+  logic signed [TAP_SUM_BITS-1:0]    tap_total;
+  logic signed [TAP_SUM_BITS-1:0]    correction_factor;
+  logic [CORRECTION_BITS-1:0]        correction_sum;
+  logic [CORRECTION_BITS-1:0]        correction_carry;
+  logic [CORRECTION_BITS-1:0]        saved_correction_sum;
+  logic [CORRECTION_BITS-1:0]        saved_correction_carry;
+
+  always_comb begin
+    tap_total = '0;
+    for (int k = 0; k < TAPS; k++)
+      tap_total = tap_total + TAP_SUM_BITS'($signed(pass_taps[k]));
+  end
+
+  always_ff @(posedge engine_clock) begin
+    correction_factor <= correction_end ? TAP_SUM_BITS'(sign_count) : tap_total;
+  end
+
+  trib_dot_product #(
+    .TERMS  (1),
+    .A_BITS (TAP_SUM_BITS),
+    .B_BITS (10),
+    .WIDTH  (CORRECTION_BITS)
+  ) u_correction (
+    .a     (correction_factor),
+    .b     (mean),
+    .sum   (correction_sum),
+    .carry (correction_carry)
+  );
+
+  always_ff @(posedge engine_clock) begin
+    saved_correction_sum <= correction_sum;
+    saved_correction_carry <= correction_carry;
+    correction <= saved_correction_sum + saved_correction_carry;
   end
 
   // PASS END
@@ -198,17 +286,28 @@ module trib_lms
   logic signed [TAP_BITS-1:0]        target_selected;
   logic [INDEX_BITS-1:0]             selected_index;
   logic                              selected_valid;
-  logic signed [TAP_BITS+8:0]        target_high;
-  logic signed [TAP_BITS+8:0]        target_low;
+  logic [TARGET_BITS-1:0]            target_sum;
+  logic [TARGET_BITS-1:0]            target_carry;
+  logic [TARGET_BITS-1:0]            saved_sum;
+  logic [TARGET_BITS-1:0]            saved_carry;
+  logic [INDEX_BITS-1:0]             saved_index;
+  logic                              saved_valid;
+  logic signed [TARGET_BITS-1:0]     target_product;
   logic [INDEX_BITS-1:0]             target_index;
   logic                              target_valid;
-  logic signed [TARGET_BITS-1:0]     target_product;
+  logic signed [SUM_BITS-1:0]        tap_sum;
+  logic signed [SUM_BITS-1:0]        sum_now;              // S[k]
+  logic signed [TARGET_BITS-7:0]     scaled_target;        // (TARGET[k] * level) >>> 6
+  logic [INDEX_BITS-1:0]             sum_index;
+  logic                              sum_valid;
+  logic signed [TAP_BITS-1:0]        base_tap;             // W[k] when it is updated
   logic signed [DIFFERENCE_BITS-1:0] difference;
-  logic signed [DIFFERENCE_BITS-1:0] delta;
+  logic signed [DIFFERENCE_BITS-1:0] step;
+  logic signed [DELTA_BITS-1:0]      delta;
   logic [INDEX_BITS-1:0]             delta_index;
   logic                              delta_valid;
   logic                              delta_last;
-  logic signed [DIFFERENCE_BITS:0]   updated;
+  logic signed [DELTA_BITS:0]        updated;
   logic                              update_enable;
   logic signed [SX_BITS:0]           mean_rounded;
 
@@ -217,30 +316,74 @@ module trib_lms
     selected_index <= issue_index[INDEX_BITS-1:0];
   end
 
-  // TARGET * level as two products on the level bytes
+  trib_dot_product #(
+    .TERMS  (1),
+    .A_BITS (17),
+    .B_BITS (TAP_BITS),
+    .WIDTH  (TARGET_BITS)
+  ) u_target_product (
+    .a     ({1'b0, level}),
+    .b     (target_selected),
+    .sum   (target_sum),
+    .carry (target_carry)
+  );
+
   always_ff @(posedge engine_clock) begin
-    target_high <= (TAP_BITS + 9)'(target_selected) * (TAP_BITS + 9)'($signed({1'b0, level[15:8]}));
-    target_low <= (TAP_BITS + 9)'(target_selected) * (TAP_BITS + 9)'($signed({1'b0, level[7:0]}));
-    target_index <= selected_index;
+    saved_sum <= target_sum;
+    saved_carry <= target_carry;
+    saved_index <= selected_index;
   end
 
-  assign target_product = (TARGET_BITS'(target_high) <<< 8) + TARGET_BITS'(target_low);
-  assign difference = DIFFERENCE_BITS'(tap_sum[target_index]) - DIFFERENCE_BITS'(target_product >>> 6);
+  always_ff @(posedge engine_clock) begin
+    target_product <= saved_sum + saved_carry;
+    target_index <= saved_index;
+  end
+
+  assign tap_sum = SUM_BITS'((SUM_BITS'($signed(raw_tap_sum[target_index])) <<< 2) - SUM_BITS'(correction));
+
+  // The LMS writes one tap per cycle, so W[k] at the update edge is the
+  // value the other writers leave in it at this edge.
+  always_ff @(posedge engine_clock) begin
+    sum_now <= tap_sum;
+    scaled_target <= (TARGET_BITS - 6)'(target_product >>> 6);
+    sum_index <= target_index;
+  end
 
   always_ff @(posedge engine_clock) begin
-    delta <= difference >>> mu_shift;
-    delta_index <= target_index;
+    base_tap <= external_taps[sum_index];
+  end
+
+  assign difference = DIFFERENCE_BITS'(sum_now) - DIFFERENCE_BITS'(scaled_target);
+  assign step = difference >>> mu_shift;
+
+  // Any step beyond 18 bits saturates the tap either way, so it is clamped
+  // here and the update of the next cycle needs only a short subtraction.
+  always_ff @(posedge engine_clock) begin
+    if (step > DIFFERENCE_BITS'(2 ** (DELTA_BITS - 1) - 1))
+      delta <= DELTA_BITS'(2 ** (DELTA_BITS - 1) - 1);
+    else if (step < -DIFFERENCE_BITS'(2 ** (DELTA_BITS - 1)))
+      delta <= DELTA_BITS'(-(2 ** (DELTA_BITS - 1)));
+    else
+      delta <= step[DELTA_BITS-1:0];
+    delta_index <= sum_index;
+  end
+
+  always_ff @(posedge engine_clock) begin
+    if (reset)
+      sums <= '0;
+    else if (target_valid)
+      sums[target_index] <= tap_sum;
   end
 
   assign update_enable = stats_valid & ~freeze & adapt_enable;
-  assign updated = (DIFFERENCE_BITS + 1)'($signed(working_taps[delta_index])) - (DIFFERENCE_BITS + 1)'(delta);
+  assign updated = (DELTA_BITS + 1)'(base_tap) - (DELTA_BITS + 1)'(delta);
   assign tap_write = delta_valid && update_enable && delta_index != INDEX_BITS'(CENTRE);
   assign tap_index = delta_index;
 
   always_comb begin
-    if (updated > (DIFFERENCE_BITS + 1)'(32767))
+    if (updated > (DELTA_BITS + 1)'(32767))
       tap_value = 16'h7fff;
-    else if (updated < -(DIFFERENCE_BITS + 1)'(32768))
+    else if (updated < -(DELTA_BITS + 1)'(32768))
       tap_value = 16'h8000;
     else
       tap_value = updated[15:0];
@@ -261,18 +404,22 @@ module trib_lms
       product_last <= 1'b0;
       output_valid <= 1'b0;
       output_last <= 1'b0;
+      sign_valid <= 1'b0;
+      sign_last <= 1'b0;
       finishing <= 1'b0;
       issue_index <= '0;
       selected_valid <= 1'b0;
+      saved_valid <= 1'b0;
       target_valid <= 1'b0;
+      sum_valid <= 1'b0;
       delta_valid <= 1'b0;
       delta_last <= 1'b0;
       stats_valid <= 1'b0;
       level <= '0;
       mean <= '0;
       pass_count <= '0;
-      sums <= '0;
       pass_cycles <= '0;
+      correction_end <= 1'b0;
     end else begin
       chosen_valid <= window_valid;
       chosen_last <= window_last;
@@ -280,24 +427,30 @@ module trib_lms
       product_last <= chosen_last;
       output_valid <= product_valid;
       output_last <= product_last;
+      sign_valid <= output_valid;
+      sign_last <= output_last;
       selected_valid <= finishing;
-      target_valid <= selected_valid;
-      delta_valid <= target_valid;
-      delta_last <= target_valid && target_index == INDEX_BITS'(TAPS - 1);
+      saved_valid <= selected_valid;
+      target_valid <= saved_valid;
+      sum_valid <= target_valid;
+      delta_valid <= sum_valid;
+      delta_last <= sum_valid && sum_index == INDEX_BITS'(TAPS - 1);
 
       if (pass_start) begin
         busy <= 1'b1;
         word_index <= '0;
         pass_cycles <= '0;
+        correction_end <= 1'b0;
       end else begin
-        if (fetch[1])
+        if (fetch[2])
           word_index <= word_index + 8'd1;
         if (busy)
           pass_cycles <= pass_cycles + 8'd1;
       end
 
-      if (output_valid && output_last) begin
+      if (sign_valid && sign_last) begin
         finishing <= 1'b1;
+        correction_end <= 1'b1;
         issue_index <= '0;
       end else if (finishing) begin
         issue_index <= issue_index + 1'b1;
@@ -306,8 +459,6 @@ module trib_lms
       end
 
       if (delta_last) begin
-        for (int k = 0; k < TAPS; k++)
-          sums[k] <= tap_sum[k];
         level <= abs_sum[ABS_BITS-1:7];
         mean <= 10'(mean_rounded >>> 7);
         stats_valid <= 1'b1;

@@ -25,6 +25,7 @@ module trib_regs
   output logic [15:0]                   agc_gain,
   output logic [4:0]                    mu_shift,
   output logic [TAPS-1:0][TAP_BITS-1:0] working_taps,
+  output logic [TAPS-1:0][TAP_BITS-1:0] external_taps,
   output logic [TAPS-1:0][TAP_BITS-1:0] targets,
   input  logic                          framing_error,
   input  logic                          held,
@@ -86,13 +87,17 @@ module trib_regs
       if (byte_index == 2'd0)
         collect_strobe <= {2'b00, request_strobe};
       else
-        collect_strobe[byte_index] <= request_strobe;
+        for (int b = 1; b < 3; b++)
+          if (byte_index == 2'(b))
+            collect_strobe[b] <= request_strobe;
     end
   end
 
   always_ff @(posedge clk) begin
     if (request && request_write && !request_last)
-      collect_data[8*byte_index +: 8] <= request_data;
+      for (int b = 0; b < 3; b++)
+        if (byte_index == 2'(b))
+          collect_data[8*b +: 8] <= request_data;
   end
 
   assign commit_data = {request_data, collect_data};
@@ -208,15 +213,32 @@ module trib_regs
     if (load_start)
       load_index <= commit_data[3:0];
     if (load_fetch[1])
-      preset_bits[28*load_returned +: 28] <= preset_read_data;
+      for (int w = 0; w < 4; w++)
+        if (load_returned == 2'(w))
+          preset_bits[28*w +: 28] <= preset_read_data;
   end
 
   // WORKING TAPS
   // Writers in one cycle: preset load, then software, then the LMS update.
-  logic taps_clock;
-  logic software_tap_write;
+  // external_taps is W as the preset load and software leave it at the next
+  // edge, which the LMS takes as the base of its update one cycle ahead.
+  logic            taps_clock;
+  logic            software_tap_write;
+  logic [TAPS-1:0] external_write;
 
   assign software_tap_write = register_commit && word >= 8'h10 && word < 8'(16 + TAPS);
+
+  always_comb begin
+    for (int k = 0; k < TAPS; k++) begin
+      external_write[k] = load_apply | (software_tap_write && word == 8'(16 + k));
+      if (load_apply)
+        external_taps[k] = TAP_BITS'(preset_bits[PRESET_BITS*k +: PRESET_BITS]) << (TAP_BITS - PRESET_BITS);
+      else if (software_tap_write && word == 8'(16 + k))
+        external_taps[k] = merge16(working_taps[k], commit_data[15:0], commit_strobe[1:0]);
+      else
+        external_taps[k] = working_taps[k];
+    end
+  end
 
   rxfe_clock_gate u_taps_gate (
     .clk         (clk),
@@ -229,10 +251,8 @@ module trib_regs
     for (int k = 0; k < TAPS; k++) begin
       if (reset)
         working_taps[k] <= (k == CENTRE) ? UNITY_TAP : '0;
-      else if (load_apply)
-        working_taps[k] <= TAP_BITS'(preset_bits[PRESET_BITS*k +: PRESET_BITS]) << (TAP_BITS - PRESET_BITS);
-      else if (software_tap_write && word == 8'(16 + k))
-        working_taps[k] <= merge16(working_taps[k], commit_data[15:0], commit_strobe[1:0]);
+      else if (external_write[k])
+        working_taps[k] <= external_taps[k];
       else if (tap_write && tap_index == k[$clog2(TAPS)-1:0])
         working_taps[k] <= tap_value;
     end
