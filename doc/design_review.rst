@@ -98,8 +98,8 @@ run that covers it. The bench runs are described in :doc:`verification`.
        acknowledge.
      - medium
      - The core acknowledges only while the request is high and withdraws a
-       fallen request. The APB side's acknowledge synchronizer is reset with
-       ``presetn`` and waits for a low acknowledge.
+       fallen request. The APB side is reset with ``presetn`` and starts no
+       request until the synchronized acknowledge is low.
      - ``+test=rst_apb``
    * - R11
      - Registering the boundary on both sides left the Gram-Schmidt products

@@ -136,6 +136,19 @@ Partition ports
 Every partition port is registered inside the partition, and every signal that
 the top drives into a partition or takes from one is registered at the top.
 
+APB
+---
+
+The APB side of ``rxfe_bridge`` is an APB4 slave on ``pclk``. A transfer starts
+in the access phase (``psel`` and ``penable`` high), so every transfer has at
+least one wait state. The APB side holds the address, write data and strobes
+from the start of the access and raises a request, which crosses to the core
+through a two-flop synchronizer. The core side captures the request fields when
+it starts the access, and holds the read data and the error until the APB side
+captures them at the acknowledge. ``PSLVERR`` is driven high only together with
+``PREADY``, and a read that ends with ``PSLVERR`` returns 0. A transfer
+typically has 4 to 7 wait states.
+
 Register bus
 ------------
 
@@ -147,8 +160,43 @@ request pulse (``reg_valid`` with one ``reg_sel``) and a one-cycle response
 pulse (``reg_ready`` with ``reg_rdata`` and ``reg_error``) at least one cycle
 later. The bank sends the next byte only after the response, so registers on
 either path change only the delay. The clients are the four partitions and the
-centre units (client 4). The bank's own registers (0x0000 to 0x00FF) do not go
+centre units (client 4). One set of request registers in ``rxfe_regs`` serves
+all five, with a one-hot ``reg_sel``. The bus address is 13 bits. The
+partitions receive bits 11:0, and the centre client also uses bit 12, which
+selects the history. The bank's own registers (0x0000 to 0x00FF) do not go
 over the bus, but follow the same rules.
+
+The bank registers the responses of the partitions once more before it acts on
+them, while the centre client answers straight from its own registers. Typical
+response times follow. They are not rules, and nothing may depend on them.
+
+.. list-table:: Typical register-bus response times
+   :header-rows: 1
+
+   * - client
+     - byte transfer
+     - cycles from the request to ``reg_ready``
+   * - partition
+     - register
+     - 3
+   * - partition
+     - preset or snapshot write, byte 3
+     - 4
+   * - partition
+     - preset or snapshot read, byte 0
+     - 6
+   * - centre
+     - register, history high word
+     - 1
+   * - centre
+     - history low word, byte 0
+     - 4, or 5 when a record write meets it
+
+The partition figures include its port register. A preset-table access also
+waits for a running preset load, which takes about 7 cycles. A 32-bit access to
+a partition register takes about 20 core cycles. The bank's own registers and
+unmapped addresses complete within two cycles without the bus. An access that
+is withdrawn stops after the response already in flight.
 
 Each 32-bit access is atomic at the register:
 
@@ -159,6 +207,7 @@ Each 32-bit access is atomic at the register:
   value. Byte 0 discards any earlier partial collection, so an access that was
   withdrawn before its last byte commits nothing.
 * ``PSLVERR`` is the OR of the four responses' ``reg_error``.
+* A W1C bit clears only on a write with byte 0 strobed.
 
 APB map
 -------
@@ -185,8 +234,11 @@ APB map
      - partition ``t``
      - 4 KiB each, t = 0 to 3
 
-Other addresses read 0 and ignore writes, without an error. Register bits not
-listed read 0.
+``paddr[1:0]`` is ignored, so every access addresses a whole 32-bit word. Other
+addresses read 0 and ignore writes, without an error. Register bits not listed
+read 0. Writes to read-only registers are ignored without an error, except
+writes to the history, which return ``PSLVERR``. Preset, snapshot and history
+words that were never written read undefined values.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -202,7 +254,7 @@ Top registers
    * - 0x000
      - ``ID``
      - RO
-     - 0x52580000 + TAPS
+     - 0x52580000 + TAPS (0x52580005)
      -
    * - 0x004
      - ``CTRL``
@@ -233,7 +285,7 @@ Top registers
      - ``HIST_PTR``
      - RO
      - 0
-     - 7:0 next record written, 16 ``HIST_WRAPPED`` (256 records written)
+     - 7:0 next record written, 16 ``HIST_WRAPPED`` (set when the 256th record is written, kept until reset)
    * - 0x100 + 4 i
      - ``STAT_AVG[i]``
      - RO
@@ -243,7 +295,7 @@ Top registers
      - ``STAT_SUM[i]``
      - RO
      - 0
-     - the latched sums of the last block, as ``STAT_AVG``
+     - the sums of the last ended block, complete or not, as ``STAT_AVG``
    * - 0x140, 0x144, 0x148
      - ``COEF_X``
      - RO
@@ -258,8 +310,10 @@ Top registers
 A history record reads as two words: the low word (bits 31:0) at ``+0`` and
 the high word (bits 63:32) at ``+4``. Reading a low word reads the whole
 record from the SRAM and latches its high word, and reading any high-word
-address returns that latch, so a record read low word first never tears.
-Writes to the history return ``PSLVERR``.
+address returns that latch, so a record read low word first never tears. X and
+Y share the one 32-bit latch. It is not reset, so a high word read before the
+first low word after reset is undefined. Writes to the history return
+``PSLVERR``.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
@@ -283,7 +337,7 @@ Offsets from the partition's base.
      - ``STATUS``
      - RO, W1C
      - 0
-     - 0 ``FRAMING`` (W1C), 1 ``HELD``, 2 ``CUR_BUF`` (buffer last written), 3 ``FULL0``, 4 ``FULL1``, 5 ``LMS_BUSY``, 6 ``STATS_VALID``, 7 ``PRESET_BUSY``
+     - 0 ``FRAMING`` (W1C), 1 ``HELD``, 2 ``CUR_BUF`` (buffer being written, or last written while held), 3 ``FULL0``, 4 ``FULL1``, 5 ``LMS_BUSY``, 6 ``STATS_VALID``, 7 ``PRESET_BUSY`` (a preset load runs)
    * - 0x008
      - ``DC_SHIFT``
      - RW
@@ -318,7 +372,7 @@ Offsets from the partition's base.
      - ``PRESET_LOAD``
      - RW
      - 0
-     - 3:0; a write with byte 0 strobed loads that preset into ``W``
+     - 3:0, the index last written. Every write with byte 0 strobed loads that preset into ``W``, even the same index again.
    * - 0x024
      - ``LMS_LEVEL``
      - RO
@@ -353,7 +407,7 @@ Offsets from the partition's base.
      - ``SUM[k]``
      - RO
      - 0
-     - 19:0 of the last pass's ``S[k]``, sign-extended
+     - 19:0 of the last pass's ``S[k]``, sign-extended, updated in the pass's final cycles
    * - 0x400 + 4 a
      - preset table
      - RW
@@ -370,9 +424,18 @@ Offsets from the partition's base.
      - not reset
      - word a
 
+``TAP``, ``TARGET`` and ``SUM`` for ``k >= TAPS`` are unlisted, so they read 0
+and ignore writes.
+
 A write to a preset or snapshot word must strobe all four bytes. A partial
-write to a memory word, and any snapshot access while ``HELD`` is 0, returns
-``PSLVERR`` and changes nothing.
+write to a memory word returns ``PSLVERR`` with its last byte and changes
+nothing. A snapshot access while ``HELD`` is 0 returns ``PSLVERR`` on every
+byte and changes nothing, and a refused read returns 0.
+
+``DC_SHIFT`` and the gain that the AGC prepares for the next block start are
+held in local registers, so a change of ``DC_SHIFT``, ``AGC_EN``,
+``AGC_TARGET``, ``AGC_SHIFT`` or ``AGC_GAIN`` acts one cycle after the write
+commits.
 
 Requests that meet on one resource
 ----------------------------------
@@ -388,50 +451,77 @@ Requests that meet on one resource
      - capture and the pass use opposite buffers. APB reaches a buffer only while ``HELD``, when neither runs, and otherwise gets ``PSLVERR`` at once.
    * - preset table
      - preset load, APB
-     - a load in progress finishes first; the APB access then completes
+     - a load in progress finishes first, and the APB access completes after it
    * - history SRAM
      - record write, APB read
      - the record write goes first, and the read completes in the next free cycle
    * - ``W[k]``
      - preset load, software write, LMS update in one cycle
      - preset load, then software, then the LMS update
+   * - Gram-Schmidt coefficients
+     - estimator load, block start in one cycle
+     - the block start applies the set pending before, and the new set waits for the next block start
+   * - sticky status bit
+     - set event, W1C clear in one cycle
+     - the set event wins
    * - register bus
      - one APB access
-     - accesses are serial; the bridge holds a new request until the last one is acknowledged
+     - accesses are serial. The APB side starts a new request only when the acknowledge of the last one is low.
 
 Resets
 ------
 
-``rst_n`` resets the whole core domain: the data path, the partitions, and
-every register except the SRAM contents. It asserts asynchronously and is
-released through a two-flop synchronizer, then pipelined to the partitions,
-which leave reset before the pin register and the ``in_valid`` gate.
+``rst_n`` resets the whole core domain, which is the data path, the partitions
+and every register except the SRAM contents and the history read latch. It
+asserts asynchronously and is released through a two-flop synchronizer, then
+pipelined to the partitions, which leave reset before the pin register and the
+``in_valid`` gate.
 
-* While ``rst_n`` is low, ``in_valid`` is ignored, ``out_valid`` is low, and
-  every APB access ends with ``PSLVERR`` and changes nothing. The APB
-  side keeps its state.
+* While ``rst_n`` is low, ``in_valid`` is ignored and ``out_valid`` is low.
+  ``out_valid`` falls as soon as ``rst_n`` falls.
+* An APB access that starts while the core is in reset ends after one wait
+  state with ``PSLVERR`` and changes nothing. An access in flight when
+  ``rst_n`` falls ends with ``PSLVERR`` unless it was already acknowledged. The
+  APB side keeps its state.
+* The core holds its reset state for 32 core cycles after reset ends before it
+  passes it to the APB side, so that ``pclk`` cannot miss a short reset, and
+  accesses end with ``PSLVERR`` until then. After reset the core side serves
+  nothing until the request from the APB side is low.
 * Counting the first rising edge of ``clk`` at which ``rst_n`` is seen high as
   edge 1, the words sampled at edges 1 to 4 are ignored and the word sampled at
   edge 5 is the first one taken. A block start at edge 5 starts a block
   normally.
 * After reset every register holds its reset value, the FIR history is zero,
-  no block is open, both snapshot buffers are empty, and no LMS statistics
-  exist.
+  the active taps are the identity set, no block is open, both snapshot buffers
+  are empty with ``CUR_BUF`` at 0, and no LMS statistics exist.
 
-``presetn`` resets only the APB side of the bridge. The core keeps running on
-its register values.
+``presetn`` resets only the APB side of the bridge, through its own reset
+synchronizer, which ``test_mode`` bypasses, and synchronous resets behind it.
+The core keeps running on its register values.
 
 * An APB access in flight when ``presetn`` falls is dropped at the APB side.
-  At the core side it either completes (its last byte was already sent) or
-  commits nothing, and the core never acknowledges a request that has fallen.
-* The APB side's acknowledge synchronizer is reset with ``presetn``, and it
-  starts no new request until the synchronized acknowledge is low. An access
-  in the first cycle after ``presetn`` rises is accepted and completes with its
-  own data.
+  At the core side it either commits whole or commits nothing, and the core
+  never acknowledges a request that has fallen. If the request falls and rises
+  again while the core still serves the old access, the old access counts as
+  withdrawn and the new one is served on its own.
+* The APB side's acknowledge synchronizer (``rxfe_sync``) has no reset. After
+  ``presetn`` the APB side starts no request until the synchronized
+  acknowledge is low. An access in the first cycle after ``presetn`` rises is
+  therefore accepted once the old acknowledge has fallen, and completes with
+  its own data.
 
 Test
 ----
 
 ``shift`` mode holds ``test_mode`` and ``scan_en`` at 1. Every flip-flop is on
-a scan chain except the two stages of each reset synchronizer. Clock gates are
-ICG cells behind ``rxfe_clock_gate``, with ``scan_en`` on the test enable.
+a scan chain except the two stages of each reset synchronizer. The chains are
+stitched in the layout, so in the RTL ``scan_in`` is unused and ``scan_out`` is
+0. ``test_mode`` acts only on the top's two reset synchronizers.
+
+Clock gates are ICG cells behind ``rxfe_clock_gate``, with ``scan_en`` on the
+test enable. Each partition has four, on the FIR's active taps, the LMS engine,
+the register storage and the working taps. The top has three, on the
+estimator, the history with its two SRAMs, and the register bank. Every gate is
+open during reset, so that the synchronous resets take effect. The status bits
+of the register bank stay on the free clock, because events set them at any
+time.

@@ -18,7 +18,10 @@ file. Ports, registers, resets and the ordering of requests are in
 and :doc:`clocking`.
 
 The implementation uses ASAP7 and OpenROAD-flow-scripts. The FIR length is the
-package parameter ``TAPS`` (5, 7 or 9) and is built at 7.
+package parameter ``TAPS`` (5, 7 or 9), and the design is built at 5. At 7 taps
+the first synthesis came to about 240,000 cells (49,600 in each partition and
+40,100 in the top's own logic) against a planned 116,000, and 5 is the
+allowed length nearest that figure.
 
 Notation
 --------
@@ -50,25 +53,37 @@ of valid input words, never on the bubbles between them.
      - pin register (``in_data``, ``in_valid``, ``in_block_start``)
    * - 2
      - rxfe_trib
-     - partition input register
-   * - 3 to 5
+     - partition input register, with the register-bus request
+   * - 3
      - rxfe_trib
-     - FIR, four outputs per cycle
+     - FIR active taps and sample window
+   * - 4
+     - rxfe_trib
+     - FIR products in carry-save form, four outputs per cycle
+   * - 5
+     - rxfe_trib
+     - FIR add, round and saturate to 14 bits, word mean for the DC loop
    * - 6
      - rxfe_trib
      - DC removal
-   * - 7 to 8
+   * - 7
      - rxfe_trib
-     - AGC multiply, round and saturate to 12 bits
+     - AGC products in carry-save form
+   * - 8
+     - rxfe_trib
+     - AGC add, round and saturate to 12 bits
    * - 9
      - rxfe_trib
      - partition output register
    * - 10
      - rxfe
      - boundary register in the south band
-   * - 11 to 12
+   * - 11
      - rxfe
-     - Gram-Schmidt products
+     - Gram-Schmidt samples and applied coefficients
+   * - 12
+     - rxfe
+     - Gram-Schmidt products in carry-save form
    * - 13
      - rxfe
      - subtract, round and saturate to 10 bits
@@ -79,16 +94,33 @@ of valid input words, never on the bubbles between them.
 A word sampled at the pins on clock edge ``e`` leaves ``out_data`` after edge
 ``e + 13``, so the latency is 14 cycles against the limit of 20.
 
+The partition frames its blocks and captures words at stage 2, and measures
+the AGC level beside its output register. The top frames its blocks from the
+``out_valid`` and ``out_block_start`` of partition 0, which drive both
+Gram-Schmidt units and the statistics.
+
 Blocks
 ------
 
 A block is 256 valid words (1,024 samples a tributary), the size of a snapshot
 buffer. ``in_block_start`` marks the first word of a block. A block is complete
 when the next block start arrives after exactly 256 words. A block start after
-any other count, short or long, is a framing error: it sets the sticky
-``FRAMING`` status bit, the ended block's sums are not used, and its snapshot
-is not marked full. Words before the first block start after reset belong to no
-block. Each partition and the top's statistics keep their own word counter.
+any other count, however short or long the block, is a framing error. It sets
+the sticky ``FRAMING`` status bit, the ended block's sums are not used, and its
+snapshot is not marked full. Framing is checked at every block start, also
+while capture is held. Each partition and the top's statistics keep their own
+word counter.
+
+Words before the first block start after reset belong to no block. They pass
+through the data path and appear at the output, but they are neither captured
+nor counted in the statistics. The first block start ends nothing, so it sets
+no ``FRAMING``, marks no buffer full, starts no pass, gives the AGC no valid
+measurement and latches no statistics.
+
+The timing rules below hold when every block lasts at least 200 cycles. After a
+shorter block, a change of taps, AGC gain or Gram-Schmidt coefficients may come
+one block later than the rules give. A complete block lasts at least 256
+cycles, so only a block with a framing error can be that short.
 
 Tributary partition
 -------------------
@@ -98,7 +130,7 @@ FIR (``trib_fir``)
 
 Each output sample is
 
-.. code-block:: none
+.. code-block:: text
 
    acc[n] = sum over k = 0 .. TAPS-1 of A[k] * x[n-k]
    fir[n] = sat_14((acc[n] + 512) >>> 10)
@@ -110,7 +142,7 @@ history is zero after reset. ``fir`` is in units of 1/16 of an input LSB.
 
 The active taps ``A`` are loaded from the working taps ``W`` when a block start
 word enters the FIR, so a new tap set always applies from the first word of a
-block.
+block. After reset ``A`` holds the same identity set as ``W``.
 
 DC removal (``trib_dc``)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -118,7 +150,7 @@ DC removal (``trib_dc``)
 The running mean is a 24-bit signed accumulator ``dc_acc`` with 10 fraction
 bits. For every valid word
 
-.. code-block:: none
+.. code-block:: text
 
    wm          = (fir0 + fir1 + fir2 + fir3) >>> 2
    mean        = dc_acc >>> 10                       (value before this word)
@@ -126,18 +158,21 @@ bits. For every valid word
    dc_acc next = dc_acc + (((wm <<< 10) - dc_acc) >>> dc_shift)   if DC_EN
                = 0                                                 otherwise
 
-``dc_shift`` is 0 to 15. The update is a one-cycle loop.
+``dc_shift`` is 0 to 15. The update is a one-cycle loop. When ``DC_EN`` is
+cleared, the next valid word still subtracts the old mean and clears the
+accumulator.
 
 AGC (``trib_agc``)
 ~~~~~~~~~~~~~~~~~~
 
-.. code-block:: none
+.. code-block:: text
 
    out[s] = sat_12((dc_out[s] * G + 32768) >>> 16)
 
 ``G`` is the 16-bit unsigned gain (16384 gives ``out = dc_out / 4``, a quarter
 of an input LSB per output LSB). ``M``, the sum of ``|out[s]|`` over the four
-samples of every word of a block, is 22 bits. ``G`` changes only when a block
+samples of every word of a block, is 22 bits. It wraps only in blocks of more
+than 512 words, whose sums are never used. ``G`` changes only when a block
 start word reaches the AGC:
 
 * At the start of block ``b`` the sum of block ``b - 1`` is latched as ``Mlat``
@@ -157,25 +192,36 @@ Capture (``trib_capture``)
 
 Capture writes the raw input words of each block into one of the two snapshot
 buffers, word ``j`` of the block at address ``j``. Words past 256 are not
-written. At every block start (the swap):
+written. ``CUR_BUF`` is 0 after reset and every swap toggles it, so the first
+block after reset goes to buffer 1. While capture runs, every block start is a
+swap:
 
-1. The buffer just written is marked full if it received exactly 256 words,
-   else it stays empty and ``FRAMING`` is set.
+1. The buffer just written is marked full if it received exactly 256 words.
+   The first block start after reset has no buffer just written.
 2. If an LMS pass is to run (see below), it starts on that buffer.
 3. Capture switches to the other buffer, marks it empty and writes the new word
    at address 0.
 
-If the other buffer is still being read by a pass when the swap comes, capture
-skips that block. By construction a pass reads for 130 cycles and a block lasts
-at least 256, so this does not occur in operation, and an assertion in the RTL
-covers it.
+A pass runs for about 150 cycles after its swap. If the next block start comes
+while the pass still runs on the buffer that capture would switch to, capture
+keeps nothing of the new block. ``CUR_BUF`` and the full flags stay as they
+are, and the next swap marks nothing and starts no pass. An assertion in the
+RTL checks that capture never writes a buffer that a pass is reading.
 
 ``HOLD`` stops capture and adaptation so that software can read or write the
-snapshot buffers. When ``HOLD`` is set, the next block start marks the buffer
-just written as in step 1 and then stops capture, and no pass starts. ``HELD``
-reads 1 once capture has stopped and no pass is running. When ``HOLD`` is
-cleared, both full flags are cleared and capture starts again at the next block
-start, so the first pass after a hold runs on a block captured after it.
+snapshot buffers. Setting it acts at the next block start. There the buffer
+just written is marked as in step 1, no pass starts, and capture stops without
+switching buffer. ``CUR_BUF`` stays on
+that buffer, and the other buffer keeps its full flag. ``HELD`` reads 1 once
+capture has stopped and no pass is running. It needs a block start after
+``HOLD`` is set, so it stays 0 while no words arrive.
+
+Clearing ``HOLD`` clears both full flags and the stopped state at once, even if
+the hold has not yet taken effect. If ``HOLD`` is set and cleared between two
+block starts, capture never stops but the full flags are still cleared. After a
+hold that took effect, the next block start switches buffer, marks nothing and
+starts no pass, so the first pass after a hold runs on a block captured after
+it.
 
 LMS engine (``trib_lms``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -187,7 +233,7 @@ after the swap. The pass counter ``p`` (passes since reset) selects the sample
 position ``pos = p mod 4``. For each word ``w`` from 2 to 129 the pass
 recomputes one FIR output at ``n = 4 w + pos``:
 
-.. code-block:: none
+.. code-block:: text
 
    xc[i]  = 4 * x[i] - mq                        (11 bits, quarter LSB)
    y      = sum over k of B[k] * xc[n-k]
@@ -205,14 +251,27 @@ At the end of the pass, in this order:
 1. If ``stats_valid`` is set, ``FREEZE`` is clear and ``ADAPT_EN`` is set, each
    side tap ``k != CENTRE`` becomes
 
-   .. code-block:: none
+   .. code-block:: text
 
       D[k] = S[k] - ((TARGET[k] * level) >>> 6)
       W[k] = sat_16(W[k] - (D[k] >>> mu_shift))
 
    The centre tap keeps its value, because the gain belongs to the AGC.
+   ``ADAPT_EN``, ``FREEZE``, ``MU_SHIFT`` and ``TARGET`` are taken as they are
+   at the end of the pass, and ``D`` uses the previous pass's ``level``, the
+   same as the error. ``W[k]`` is the value the tap holds when its update is
+   written, so a software write or preset load earlier in the pass is the base
+   of the update.
 2. ``level = Sabs >> 7``, ``mq = (Sx + 64) >>> 7``, the sums ``S[k]`` are kept
-   for readback, ``stats_valid`` is set and ``p`` counts up.
+   for readback, ``stats_valid`` is set and ``p`` counts up. ``LMS_LEVEL``,
+   ``LMS_MEAN``, ``SUM``, ``STATS_VALID`` and ``PASS_COUNT`` show the previous
+   pass's values until these final cycles.
+
+The RTL multiplies the raw samples and applies the mean once per pass, as
+``mq * sum(B[k])`` in ``y`` and ``mq * sum(sgn)`` in ``S[k]``, which gives
+exactly the values above. It clamps the step ``D[k] >>> mu_shift`` to 18 bits
+before the subtraction. This changes no result, because any larger step
+saturates the tap.
 
 The error is decision-directed against the mean of ``|y|`` over the previous
 pass, so the taps do not depend on the input level. Subtracting the previous
@@ -225,9 +284,12 @@ sign-error LMS, which suits a two-level signal. A dispersed, nearly Gaussian
 signal needs the recorded targets, because a correct skew preset otherwise
 shows a non-zero sum and is pulled toward zero.
 
-A pass with its update ends within 200 cycles of its swap, so its taps reach
-``W`` before the next block start and are applied from the block after that:
-the pass over block ``n`` sets the taps of block ``n + 2`` and later.
+After reading, the pass updates one tap per cycle. Its last write to ``W``
+lands 148 cycles after the swap at 5 taps (150 at 7, 152 at 9), and an
+assertion in the RTL checks that every pass ends within 200 cycles. The new
+taps therefore reach ``W`` before the next block start and apply from the block
+after that, so the pass over block ``n`` sets the taps of block ``n + 2`` and
+later.
 
 Working taps
 ~~~~~~~~~~~~
@@ -235,13 +297,15 @@ Working taps
 ``W`` is written by the LMS update, by software (``TAP`` registers) and by a
 preset load. After reset the centre tap is 16384 and the others are 0. When two
 writers meet in one cycle, the preset load wins over software, and software
-over the LMS update of the same tap.
+over the LMS update of the same tap. A preset load writes all taps in one
+cycle, about 7 cycles after the ``PRESET_LOAD`` write commits.
 
 A preset is 112 bits in four 28-bit words of the preset table, word ``4 i + m``
 holding bits ``[28 m + 27 : 28 m]`` of preset ``i``. Tap ``k`` is bits
 ``[PRESET_BITS * k + PRESET_BITS - 1 : PRESET_BITS * k]``, left-aligned into
 16 bits, with ``PRESET_BITS = min(16, floor(112 / TAPS))`` (16 at 5 and 7 taps,
-12 at 9). An elaboration check rejects any ``TAPS`` other than 5, 7 or 9.
+12 at 9). An elaboration check in ``trib_fir`` rejects any ``TAPS`` other than
+5, 7 or 9.
 
 Top
 ---
@@ -252,7 +316,7 @@ Gram-Schmidt (``rxfe_gs``)
 One unit per polarization, X from partitions 0 (I) and 1 (Q), Y from 2 and 3.
 For each of the four samples
 
-.. code-block:: none
+.. code-block:: text
 
    I_out = sat_10((gI * I + 8192) >>> 14)
    Q_out = sat_10((gQ * Q - h * I + 8192) >>> 14)
@@ -260,7 +324,9 @@ For each of the four samples
 ``I`` and ``Q`` are the partitions' 12-bit outputs, ``gI`` and ``gQ`` 16-bit
 unsigned and ``h`` 16-bit signed, all in units of 2^-14. After reset ``gI =
 gQ = 16384`` and ``h = 0``. A polarization's three coefficients change together
-when a block start word enters the unit.
+when a block start word enters the unit. If the estimator loads a set in the
+same cycle, the block start applies the set that was pending before, and the
+new set waits for the next block start.
 
 Statistics (``rxfe_stats``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -289,21 +355,28 @@ in one cycle:
      - unsigned, saturates at 2^24 - 1
 
 A block's seven sums reach 2^22 at most, except the total power, which
-saturates at full scale. At each block start the sums of the ended block are
-latched, and the accumulators restart with the new word. If the ended block was
-complete, each average is updated with ``avg = avg + ((sum - avg) >>> ema_shift)``
-(24 bits, signed for the correlations, 0 after reset), the history record is
-written, and the estimator starts.
+saturates at full scale. At each block start that ends a block, complete or
+not, the sums of the ended block are latched (``STAT_SUM``), and the
+accumulators restart with the new word. If the ended block was complete, each
+average is updated with ``avg = avg + ((sum - avg) >>> ema_shift)`` (24 bits,
+signed for the correlations, 0 after reset), the history record is written in
+the cycle after the latch, and the estimator starts. The averages are updated
+one statistic per cycle from a copy of the sums, and all seven are done about
+10 cycles after the latch.
 
 Estimator (``rxfe_isqrt_div``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-When ``EST_EN`` is set, the estimator starts after each average update and
-latches the averages. It is shared by the two polarizations, uses a restoring
-divider and a restoring square root, and finishes both within 200 cycles. For a polarization with
-``PI = avg II``, ``PQ = avg QQ`` and ``R = avg IQ``:
+If ``EST_EN`` is set when an average update finishes, the estimator starts and
+latches the averages, which include the block just ended, with ``GS_SCALE`` and
+``POWER_FLOOR``. It is shared by the two polarizations and is busy for 167
+cycles. It has a restoring divider and a restoring square root that take a
+radix-4 digit per cycle, and an iterative radix-4 Booth multiplier of 8 cycles
+a product. The X set is loaded about 88 cycles after the start and the Y set as
+the estimator finishes. For a polarization with ``PI = avg II``, ``PQ = avg QQ`` and
+``R = avg IQ``:
 
-.. code-block:: none
+.. code-block:: text
 
    floor = max(POWER_FLOOR, 1)
    k     = clamp(trunc(R * 2^14 / PI), -32767, 32767)    (truncated toward zero)
@@ -317,14 +390,18 @@ equals ``isqrt(floor(a^2 / b))`` for positive integers, so a restoring divider
 and a restoring square root give the result exactly. If ``PI < floor`` or
 ``PQo < floor``, that polarization keeps its coefficients and sets its
 ``FLOOR`` status bit. New coefficients apply at the next block start that
-enters the Gram-Schmidt unit.
+enters the Gram-Schmidt unit after the load. The loads come about 100 cycles
+(X) and 180 cycles (Y) after the block start that ended the block entered the
+unit.
 
 History (``rxfe_hist``)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 At the end of every complete block, with ``HIST_EN`` set, one 64-bit record per
-polarization is written to that polarization's history SRAM at ``HIST_PTR``,
-which then counts up modulo 256:
+polarization is written to that polarization's history SRAM at ``HIST_PTR``.
+Both SRAMs are written in the same cycle, and ``HIST_PTR`` then counts up
+modulo 256. ``HIST_WRAPPED`` is set when the 256th record is written and stays
+set until reset.
 
 .. list-table::
    :header-rows: 1
@@ -339,6 +416,10 @@ which then counts up modulo 256:
      - ``sum I8 Q8 >>> 3``, signed
    * - 63
      - the total-power accumulator saturated in this block
+
+Bit 63 is set when an addition would take the total-power sum past
+2^24 - 1. A full block of -128 on all four lanes sums to exactly 2^24, so it
+sets the bit at its last word.
 
 Memories
 --------
@@ -367,10 +448,10 @@ Memories
      - ``rxfe_hist_ram``
      - statistics history, one per polarization
 
-Each wrapper registers the read data in the cycle after the read. The kit's
-fakeram models OR write data into the array and read X while idle, and the
-64x28 has no model, so the project has its own model of each macro with plain
-overwrite and the output held while idle (``rtl/macro``). The fakeram Liberty
-is typical only, so its timing carries a 10% derate and every figure that
-rests on it is an estimate. The design never reads and writes one address in
-the same cycle.
+Each wrapper registers the macro output in every cycle, and the macro holds its
+output between reads. The kit's fakeram models OR write data into the array and
+read X while idle, and the 64x28 has no model, so the project has its own model
+of each macro with plain overwrite and the output held while idle
+(``rtl/macro``). The fakeram Liberty is typical only, so its timing carries a
+10% derate and every figure that rests on it is an estimate. The design never
+reads and writes one address in the same cycle.

@@ -6,13 +6,15 @@ The reference is the bit-exact Python model in ``model/``, written from
 stimulus of each case and writes the case files under ``tests/cases/``. The
 self-checking bench ``tb/rxfe_tb.sv`` drives the RTL with those files, checks
 every output word and every read-back against them, and adds checks of its own
-at the ports. It prints ``BENCH PASS`` as its last line.
+at the ports. It prints ``BENCH PASS`` as its last line. The bench runs in
+Verilator only.
 
 Case files
 ----------
 
-Each case ``NAME`` has four files of hexadecimal lines, read with
-``$readmemh``.
+Each case ``NAME`` has four files of hexadecimal lines, and the ``bus`` case a
+fifth. The bench reads them itself. It skips blank lines, and any other line
+must hold exactly the hex digits of its width, or the run fails.
 
 .. list-table::
    :header-rows: 1
@@ -21,32 +23,90 @@ Each case ``NAME`` has four files of hexadecimal lines, read with
      - line
      - contents
    * - ``NAME.len``
-     - 32 bits
-     - four lines: the line counts of ``.stim``, ``.apb`` and ``.exp``, then the number of APB groups
+     - 32 bits (8 digits)
+     - four lines, the line counts of ``.stim``, ``.apb`` and ``.exp`` and the number of APB groups, with a fifth for ``bus``, the line count of ``bus.vals``
    * - ``NAME.stim``
-     - 132 bits
+     - 132 bits (33 digits)
      - one core cycle: ``[127:0]`` ``in_data``, ``[128]`` ``in_valid``, ``[129]`` ``in_block_start``, ``[130]`` ``rst_n`` is driven low in this cycle, ``[131]`` pause before this cycle
    * - ``NAME.apb``
-     - 52 bits
+     - 52 bits (13 digits)
      - ``[51:48]`` operation, ``[47:32]`` address, ``[31:0]`` data
    * - ``NAME.exp``
-     - 160 bits
+     - 160 bits (40 digits)
      - the expected ``out_data`` words in order
+   * - ``bus.vals``
+     - 52 bits (13 digits)
+     - ``[51:48]`` 0, ``[47:32]`` address, ``[31:0]`` a value that the register takes during the run
 
 APB operations: 1 writes the data with all strobes, 2 reads and compares,
-3 reads and expects ``PSLVERR``, 4 writes and expects ``PSLVERR``, and 15 ends
-a group. Group 0 runs before the first cycle. At each pause the bench drives
-at least 400 idle cycles, runs the next group, drives 32 idle cycles and goes
-on, so no pass, load or estimate is running when the group runs. After the last
-stimulus cycle the bench drives 1,000 idle cycles and runs the remaining
-groups.
+3 reads and expects ``PSLVERR`` (its data field is 0 and is not compared),
+4 writes and expects ``PSLVERR``, and 15 ends a group.
+
+Running a case
+--------------
+
+The bench takes the case from ``+test=NAME`` and the folder from
+``+cases=DIR`` (``tests/cases`` by default). ``clk`` has the period of
+``+period_ns`` (0.941176 ns by default), and ``pclk`` runs at 10 ns with its
+edges kept off the ``clk`` grid. A watchdog, which ``+watchdog_ns`` can set,
+fails a run that hangs.
+
+``rst_n`` and ``presetn`` fall 1 ns into the run. ``presetn`` rises after three
+``pclk`` cycles and ``rst_n`` after 20 ``clk`` cycles. The bench then drives 16
+idle ``clk`` cycles and waits eight ``pclk`` cycles before group 0, which runs
+before the first stimulus cycle. At each pause the bench drives at least 400
+idle cycles, runs the next group, drives 32 idle cycles and goes on, so no
+pass, load or estimate is running when the group runs. After the last stimulus
+cycle the bench drives 1,000 idle cycles and runs the remaining groups. Idle
+cycles that the bench adds carry random data and a random ``in_block_start``,
+with ``in_valid`` low.
 
 A cycle with bit 130 set drives ``rst_n`` low. The model resets its state, its
-registers included, and ignores the four words after the last such cycle, as
-:doc:`interface` states. Output words that were still in the pipeline when
-``rst_n`` fell are lost, so after a reset the bench compares the words that
-came out before the reset as a prefix of the expected words before it, and the
-words after it in full.
+registers included, and ignores the four cycles after the last such cycle, as
+:doc:`interface` states. The idle cycles of a pause count among them. Output
+words that were still in the pipeline when ``rst_n`` fell are lost, so after a
+reset the bench compares the words that came out before the reset as a prefix
+of the expected words before it, and the words after it in full.
+
+Checks at the ports
+-------------------
+
+The latency of a word counts from the ``clk`` edge that samples it at the pins
+to the edge at which the bench first sees it with ``out_valid``. It must be the
+same for every word and at most 20 (14 from the stage table of :doc:`spec`).
+``out_valid`` must be low whenever ``rst_n`` is low. The APB request must not
+change from its setup phase until ``PREADY``, and every transfer must end
+within 256 ``pclk`` cycles.
+
+In ``bus`` the bench reads the registers listed in ``bus.vals`` in turn while
+the stream runs, and every value read must be one that ``bus.vals`` lists for
+that register. Polling stops during pauses, a poll that overlaps a core reset
+is not judged, and every listed register must be polled at least once.
+
+After its stream, ``rst_core`` holds ``rst_n`` low and checks that APB writes
+and reads end with ``PSLVERR`` and that a preset-table word keeps its value.
+After the release, ``ID``, ``POWER_FLOOR``, ``AGC_TARGET`` and
+``TAP[CENTRE]`` must read their reset values. In the stream, the bench makes
+the words at edges 1 to 4 after the reset valid, and checks that none of them
+comes out and that the word of edge 5 does.
+
+After its stream, ``rst_apb`` runs free traffic and pulls ``presetn`` during a
+preset-table read held behind a preset load, then writes in the first ``pclk``
+cycle after the release and reads the value back. It then sweeps a
+``presetn`` pulse in steps of 2.3 ns across writes to a preset-table word and
+to ``POWER_FLOOR``. Each result must be the old or the new value whole, and at
+least one write must be withdrawn.
+
+RTL assertions
+--------------
+
+The assertions in the RTL are active in every run, and one that fails stops the
+run. They check that capture never writes a buffer that a pass is reading, that
+the LMS reads only while a pass runs, that no pass starts while one runs and
+that every pass ends within 200 cycles. They also check that the register port
+reaches a snapshot buffer only while ``HELD``, that no register-bus request
+arrives while a memory access is pending, and that a preset load overlaps
+neither another load nor a register-port access to the preset table.
 
 Runs
 ----
@@ -57,7 +117,7 @@ Runs
    * - run
      - what it shows
    * - ``+test=workload``
-     - power virus: full-scale samples inverted on every word, I and Q partly correlated, adaptation continuous on all four lanes; prints ``FIGURE samples_per_cycle`` and ``FIGURE latency_cycles``
+     - power virus with full-scale samples inverted on every word, I and Q partly correlated and adaptation continuous on all four lanes. Prints ``FIGURE samples_per_cycle``, which must be 16, and ``FIGURE latency_cycles``.
    * - ``+test=basic``
      - random words with bubbles, DC, AGC, presets and coefficient updates
    * - ``+test=lms_level``
@@ -69,12 +129,70 @@ Runs
    * - ``+test=memories``
      - snapshot write twice and read back, preset 15 written, read back and loaded, ``HOLD`` and ``PSLVERR``
    * - ``+test=rst_core``
-     - ``rst_n`` alone mid-traffic, block start at the first accepted edge, taps read back two blocks later
+     - ``rst_n`` alone mid-traffic, block start at the first accepted edge, taps read back two blocks later, then APB accesses with the core held in reset
    * - ``+test=rst_apb``
-     - ``presetn`` alone during an access in flight, then a write in the first cycle after it and a read-back
+     - ``presetn`` alone during an access in flight, then a write in the first cycle after it and a read-back, and the withdrawn-write sweep
    * - ``+test=framing``
      - short and long blocks, ``FRAMING``, sums not used, coefficients from each complete block applied at the next block start
    * - ``+test=history``
      - 300 blocks, the oldest record read while records are written
    * - ``+test=bus``
      - 32-bit reads of registers that change under traffic, and writes across byte boundaries
+
+Model checks
+------------
+
+``model/make_cases.py`` also checks the model's own results where a run has a
+physical expectation, and stops with an error when one fails. The channel of
+``lms_level`` and ``dc_offset`` has the zero-forcing side taps +0.0234,
+-0.1558, -0.2597 and +0.0649. In ``dispersed`` the lanes are skewed by +0.35,
+-0.25, +0.30 and -0.40 samples, and ``TARGET`` is averaged over 16 frozen
+passes, because the sums of one pass are too noisy. The figures below are for
+5 taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - check
+     - limit
+     - result
+   * - ``lms_level``
+     - largest side-tap error against zero forcing, at every read from block 24 to the end
+     - 0.02
+     - 0.0084 (0.0068 at the end)
+   * - ``dc_offset``
+     - largest side-tap error against zero forcing
+     - 0.02
+     - 0.0111
+   * - ``dc_offset``
+     - largest error of the side-tap sum
+     - 0.01 per side tap
+     - 0.0331
+   * - ``dc_offset``
+     - side-tap sum error at the end without the mean subtraction
+     - below -0.1
+     - -0.15 to -0.17
+   * - ``dispersed``
+     - largest change of residual skew after calibration
+     - 0.02 (0.04 at 9 taps)
+     - 0.0124
+   * - ``dispersed``
+     - largest tap change from the preset
+     - 0.05
+     - 0.0358
+   * - ``dispersed``
+     - side-tap norm over the preset's with ``TARGET`` at 0
+     - below 0.85
+     - 0.67 to 0.69
+   * - ``dispersed``
+     - change of residual skew with ``TARGET`` at 0
+     - over twice the calibrated change
+     - 0.083, with the residual skew at about 0.10
+   * - ``workload``
+     - ``h`` of both polarizations
+     - not 0
+     - not 0
+
+In ``workload`` 98.7% of the samples invert from one word to the next, and the
+presets have many set bits so that the products toggle.
