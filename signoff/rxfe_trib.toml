@@ -30,6 +30,27 @@ modes = ["func"]
 output_ns = [0.0, 0.565]
 
 [[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.565]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.565]
+
+# In shift mode the partition keeps the same 40% share of the 10 ns period.
+[[timing.port]]
+name = ["in_data*", "in_valid", "in_block_start", "rst_n", "reg_valid", "reg_sel", "reg_write", "reg_addr*", "reg_wdata*", "reg_wstrb", "reg_last", "scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["out_data*", "out_valid", "out_block_start", "reg_ready", "reg_rdata*", "reg_error", "scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0

@@ -1,0 +1,30 @@
+FLOW_HOME ?= /opt/orfs/flow
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on make's command line.
+# DFFHQx4 has no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS_OPTIONS = NUM_CORES=8 'DONT_USE_CELLS=$(DONT_USE)'
+
+# ABC maps without SLVT, so that SLVT comes only from timing repair on the paths that
+# need it and stays well under the specification's 35% of the cells.
+SYNTH_OPTIONS = --synth-option 'DONT_USE_CELLS=$(DONT_USE) *_ASAP7_75t_SL'
+
+STAGE = python3 flow/scripts/stage.py --flow-home $(FLOW_HOME) $(SYNTH_OPTIONS) --design
+
+.PHONY: synth-% floorplan-% place-% check-floorplan-%
+
+synth-%:
+	$(STAGE) $* --stage synth -- $(ORFS_OPTIONS)
+
+floorplan-%:
+	$(STAGE) $* --stage floorplan -- $(ORFS_OPTIONS)
+
+place-%:
+	$(STAGE) $* --stage place -- $(ORFS_OPTIONS)
+
+check-floorplan-%:
+	openroad -python -no_splash -exit flow/scripts/check_floorplan.py \
+	  --design $* --work build/$* --config flow/$*/config.mk
+
+include flow/rxfe/targets.mk
+include flow/ci.mk

@@ -1,0 +1,71 @@
+export PLATFORM = asap7
+export DESIGN_NAME = rxfe
+export DESIGN_NICKNAME = rxfe
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))../..)
+LEVEL_DIR := $(PROJECT_DIR)/flow/rxfe
+FLOW_SCRIPTS := $(PROJECT_DIR)/flow/scripts
+RTL_DIR := $(PROJECT_DIR)/rtl
+TRIB_VIEWS ?= $(PROJECT_DIR)/build/rxfe_trib/views
+
+# LIBRARIES
+# Partition views from views-rxfe_trib, one Liberty a corner
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TRIB_VIEWS)/rxfe_trib.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(TRIB_VIEWS)/rxfe_trib_ss.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+  $(TRIB_VIEWS)/rxfe_trib_ss.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+  $(TRIB_VIEWS)/rxfe_trib_ff.lib
+
+# SYNTHESIS
+# The partition and the SRAM are black boxes from their Liberty. Hierarchy is kept, so that
+# the floorplan script can tell the centre units and the APB side from the band.
+export VERILOG_FILES = $(RTL_DIR)/rxfe_pkg.sv \
+  $(RTL_DIR)/rxfe_sync.sv \
+  $(RTL_DIR)/rxfe_reset_sync.sv \
+  $(RTL_DIR)/rxfe_hist_ram.sv \
+  $(RTL_DIR)/rxfe_gs.sv \
+  $(RTL_DIR)/rxfe_stats.sv \
+  $(RTL_DIR)/rxfe_isqrt_div.sv \
+  $(RTL_DIR)/rxfe_hist.sv \
+  $(RTL_DIR)/rxfe_apb.sv \
+  $(RTL_DIR)/rxfe_bridge.sv \
+  $(RTL_DIR)/rxfe_regs.sv \
+  $(RTL_DIR)/rxfe.sv \
+  $(FLOW_SCRIPTS)/rxfe_clock_gate.v
+export SDC_FILE = $(LEVEL_DIR)/func.sdc
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export CORNER = WC
+export ABC_CLOCK_PERIOD_IN_PS = 941
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# FLOORPLAN
+# Outline, macro and pin places from flow/scripts/floorplan_top.py
+-include $(WORK_HOME)/floorplan/outline.mk
+export FOOTPRINT_TCL = $(WORK_HOME)/floorplan/footprint.tcl
+# Half the 4 um channel on either side, so the channels get no rows at all.
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 0.54
+# Every macro is fixed by then, but the macro placer still checks that each fits the core
+# with this halo around it, and the partitions fill the core's height.
+export MACRO_PLACE_HALO = 1 1
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export RXFE_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/layer_rc.tcl

@@ -1,0 +1,71 @@
+export PLATFORM = asap7
+export DESIGN_NAME = rxfe_trib
+export DESIGN_NICKNAME = rxfe_trib
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))../..)
+LEVEL_DIR := $(PROJECT_DIR)/flow/rxfe_trib
+FLOW_SCRIPTS := $(PROJECT_DIR)/flow/scripts
+RTL_DIR := $(PROJECT_DIR)/rtl
+FAKERAMS := fakeram7_256x32 fakeram7_64x28
+
+# LIBRARIES
+# LVT first gives the flops and clock buffers. RVT is there for the ICG that the clock gate
+# wrapper names, SLVT for the critical paths.
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDITIONAL_LEFS = $(foreach ram,$(FAKERAMS),$(PLATFORM_DIR)/lef/$(ram).lef)
+export ADDITIONAL_LIBS = $(foreach ram,$(FAKERAMS),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+# The macro models under rtl/macro stay out, so the fakerams come in as black boxes from
+# their Liberty. The clock gate wrapper is replaced by its ICG view.
+export VERILOG_FILES = $(RTL_DIR)/rxfe_pkg.sv \
+  $(RTL_DIR)/rxfe_snap_ram.sv \
+  $(RTL_DIR)/rxfe_preset_ram.sv \
+  $(sort $(wildcard $(RTL_DIR)/trib_*.sv)) \
+  $(RTL_DIR)/rxfe_trib.sv \
+  $(FLOW_SCRIPTS)/rxfe_clock_gate.v
+export SDC_FILE = $(LEVEL_DIR)/func.sdc
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export CORNER = WC
+export ABC_CLOCK_PERIOD_IN_PS = 941
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# FLOORPLAN
+# flow/scripts/floorplan.py sizes the core from the synthesized area (cells and macros at
+# FLOORPLAN_UTILIZATION percent, shaped as FLOORPLAN_SHAPE) and places the macros and pins.
+export FLOORPLAN_UTILIZATION = 52
+export FLOORPLAN_SHAPE = 51 133
+-include $(WORK_HOME)/floorplan/outline.mk
+export FOOTPRINT_TCL = $(WORK_HOME)/floorplan/footprint.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/post_floorplan.tcl
+
+# SCAN
+# flow/scripts/scan.tcl swaps every DFFHQN for its SDFH twin after the floorplan and
+# stitches SCAN_CHAINS chains by location after global placement. SCAN_EXCLUDE takes glob
+# patterns of flops that stay off the chains (none here, as the partition has no reset
+# synchronizer).
+export SCAN_CHAINS = 2
+export SCAN_EXCLUDE =
+export RXFE_SCAN_FREE = 1
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/post_resize.tcl
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export RXFE_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
