@@ -1,0 +1,106 @@
+Floorplan and power
+===================
+
+Both outlines are computed by the floorplan scripts from the synthesized
+netlist, so the figures below are those of the runs named in ``runs/``. The
+scripts find the macros, pins and units by query and print what they derive.
+
+Partition
+---------
+
+``flow/scripts/floorplan.py`` sizes the core so that the cells (each flop
+counted at its scan-flop size) and the three macros fill 52% of it, in a tall
+outline with every signal pin on the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - synthesized cells at TAPS = 5
+     - 41,839 (5,049 um\ :sup:`2`, macros 790 um\ :sup:`2`)
+   * - core
+     - 66.69 x 174.15 um (die 68.85 x 176.31 um)
+   * - utilization at the floorplan
+     - 51.95%
+
+The plan's 51 x 133 um rested on 25,000 cells at 0.11 um\ :sup:`2`. The
+netlist came out at 1.8 times that area, because every adder of the products
+is mapped to plain gates for speed, so the outline grew with it.
+
+The FIR, DC and AGC data path lies along the south edge next to its pins. The
+two snapshot buffers stand upright in the north corners (MY at the west, R0 at
+the east), with their pin edges facing the channel that leads to the LMS engine
+below them. The preset table sits between them at the middle of the north
+edge. Each macro has a 2 um halo, and the rows are cut around it. The pins are
+on M5 along the south edge, west to east: ``in_data[0..31]``, ``in_valid``,
+``in_block_start``, ``rst_n``, the register-bus inputs, then ``out_data[0..47]``,
+``out_valid``, ``out_block_start``, the register-bus outputs and the scan and
+test pins, with ``clk`` at the middle. Signals route on M2 to M6.
+
+The partition grid has M1 and M2 followpins and M5 and M6 straps. The M6 straps
+are twice as dense (2.16 um pitch) over the southern 35% of the core, where the
+FIR multipliers toggle every cycle, as over the rest (4.32 um). The M6 straps
+are the partition's supply pins, which the top joins from M7.
+
+Top
+---
+
+``flow/scripts/floorplan_top.py`` places the four partitions in a row along
+the north edge in lane order, all R0, with a plain channel of 4 um between
+partitions 0 and 1 and between 2 and 3. The rest of the core is split into
+three regions whose cells are fenced:
+
+* a south band under the partitions, holding the pin registers, the boundary
+  registers and both Gram-Schmidt units (X under partitions 0 and 1, Y under 2
+  and 3);
+* a centre column between partitions 1 and 2, holding both history SRAMs
+  stacked at its north end, with the statistics and the estimator below them;
+* a west strip beside the APB pins, holding the APB side, the bridge and the
+  register bank.
+
+The band's height comes from its east-west wires. The script counts the nets
+that cross each north-south cut of the band and holds the worst cut to 75% of
+the usable M4 and M6 tracks under the straps. The centre column and west strip
+then take the area of their units, and the outline is scaled until the top's
+placeable area (the core less the partitions and the plain channels) is at 54%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die
+     - 337.45 x 211.68 um (1.594 : 1)
+   * - band height
+     - 19.98 um
+   * - centre column width
+     - 26.24 um
+   * - west strip width
+     - 5.06 um
+   * - utilization of the placeable area
+     - 53.9%
+   * - worst band cut
+     - 237 wires on 510 usable tracks (46%, limit 75%)
+
+Pins are on the south edge, west to east for each lane ``t``:
+``in_data[32t..32t+31]``, then the 40 ``out_data`` bits of that lane
+(``out_data[40t..40t+39]``), each bus in ascending bit order, with ``clk``,
+``rst_n``, ``in_valid``, ``in_block_start`` and ``out_valid`` at the middle.
+APB, test and scan pins are on the west edge. Top signals use M1 to M7, and
+cross the partitions only on M7, north to south. M8 and M9 carry power only.
+
+Power grid and IR drop
+----------------------
+
+VDD and VSS bumps alternate in a checkerboard on a 50 um array, with centres at
+(25 + 50 i, 25 + 50 j) um from the die origin and VDD where i + j is even. Each
+bump lands on the M9 straps under a 16 um pad, and those landing points are the
+top's power sources in ``signoff/rxfe.toml``. The top grid has M9 vertical and
+M8 horizontal straps under the bumps, M7 straps that reach the partitions' M6
+pins and the M5 and M6 straps over the top's own rows, and M1 and M2
+followpins.
+
+The limit is 3% per rail at 1.25 times the power-virus power. Static drop is
+linear in current, so that is 2.4% at the workload's own power, shared as 1.9%
+for the top and 0.5% for the partition.
