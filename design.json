@@ -90,8 +90,7 @@
   "flow": {
     "config": "flow/rxfe/config.mk",
     "sdc": [
-      "flow/rxfe/func.sdc",
-      "flow/rxfe/shift.sdc"
+      "flow/rxfe/func.sdc"
     ]
   },
   "goal": {

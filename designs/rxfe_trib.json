@@ -77,8 +77,7 @@
   "flow": {
     "config": "flow/rxfe_trib/config.mk",
     "sdc": [
-      "flow/rxfe_trib/func.sdc",
-      "flow/rxfe_trib/shift.sdc"
+      "flow/rxfe_trib/func.sdc"
     ]
   },
   "goal": {
