@@ -48,22 +48,33 @@ Top
 
 ``flow/scripts/floorplan_top.py`` places the four partitions in a row along
 the north edge in lane order, all R0, with a plain channel of 4 um between
-partitions 0 and 1 and between 2 and 3. The rest of the core is split into
-three regions whose cells are fenced:
+partitions 0 and 1 and between 2 and 3. The channels get no rows. The rest of
+the core holds three regions:
 
-* a south band under the partitions, holding the pin registers, the boundary
+* a south band under the partitions, for the pin registers, the boundary
   registers and both Gram-Schmidt units (X under partitions 0 and 1, Y under 2
   and 3);
 * a centre column between partitions 1 and 2, holding both history SRAMs
-  stacked at its north end, with the statistics and the estimator below them;
-* a west strip beside the APB pins, holding the APB side, the bridge and the
+  stacked at its north end and pushed east, with the statistics and the
+  estimator below them;
+* a west strip beside the APB pins, for the APB side, the bridge and the
   register bank.
 
-The band's height comes from its east-west wires. The script counts the nets
-that cross each north-south cut of the band and holds the worst cut to 75% of
-the usable M4 and M6 tracks under the straps. The centre column and west strip
-then take the area of their units, and the outline is scaled until the top's
-placeable area (the core less the partitions and the plain channels) is at 54%.
+The regions are not fenced. A fence on the west units left the global placer
+with negative free area (GPL-0305), so the APB, test and scan pins are packed
+at the south end of the west edge instead, which keeps those units near the
+band's west end.
+
+The band's height comes from its east-west wires. The script places the band's
+cells along x at the median of their nets, counts the nets that cross a cut at
+each partition's centre and each channel's middle, and holds the worst cut to
+75% of the usable M4 and M6 tracks (less those under the M6 straps and the
+router's 25% reserve). The centre column and west strip then take the area of
+their units. The outline is kept at 1.6 : 1 and grown in 1% steps until every
+row is within the placer's target density, no region is above 70% of its rows,
+and the band's worst cut is within its share. Routing is blocked on M1 to M5
+over the partitions, except a 0.3 um strip along their south edge where their
+pins are.
 
 .. list-table::
    :header-rows: 1
@@ -71,17 +82,19 @@ placeable area (the core less the partitions and the plain channels) is at 54%.
    * - figure
      - value
    * - die
-     - 337.45 x 211.68 um (1.594 : 1)
+     - 318.71 x 200.07 um (1.593 : 1)
    * - band height
-     - 19.98 um
+     - 21.60 um
    * - centre column width
-     - 26.24 um
+     - 28.01 um
    * - west strip width
      - 5.06 um
+   * - channels
+     - 4.01 um
    * - utilization of the placeable area
-     - 53.9%
+     - 53.7% (12,677 um\ :sup:`2`)
    * - worst band cut
-     - 237 wires on 510 usable tracks (46%, limit 75%)
+     - 237 wires, under partition 1, on 545 usable tracks (43%, limit 75%)
 
 Pins are on the south edge, west to east for each lane ``t``:
 ``in_data[32t..32t+31]``, then the 40 ``out_data`` bits of that lane
@@ -101,6 +114,36 @@ M8 horizontal straps under the bumps, M7 straps that reach the partitions' M6
 pins and the M5 and M6 straps over the top's own rows, and M1 and M2
 followpins.
 
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - strap width
+     - pitch
+   * - M5
+     - 0.12 um
+     - 5.4 um
+   * - M6
+     - 0.288 um
+     - 5.4 um
+   * - M7
+     - 0.544 um
+     - 10.8 um
+   * - M8, M9
+     - 1.6 um
+     - 10 um
+
+The M8 and M9 straps of VDD are centred 2.5 um past each multiple of 10 um from
+the die origin and those of VSS 7.5 um past it, so every pad covers two straps
+of its own net. The via arrays between M6 and M7 use a cut pitch of 0.078 um
+and those between M8 and M9 0.114 um, because the default arrays break the
+deck's via spacing.
+
 The limit is 3% per rail at 1.25 times the power-virus power. Static drop is
 linear in current, so that is 2.4% at the workload's own power, shared as 1.9%
 for the top and 0.5% for the partition.
+
+The early estimate of the placed top (``make ir-rxfe``, typical corner, 0.70 V,
+activity 0.5 on the data inputs, each partition set to 19.4 mW until its own
+power figure exists) gave 0.97% on VDD and 1.00% on VSS, within the top's 1.9%.
+It rests on an assumed partition power, so it is an estimate.
