@@ -11,7 +11,7 @@ SYNTH_OPTIONS = --synth-option 'DONT_USE_CELLS=$(DONT_USE) *_ASAP7_75t_SL'
 
 STAGE = python3 flow/scripts/stage.py --flow-home $(FLOW_HOME) $(SYNTH_OPTIONS) --design
 
-.PHONY: synth-% floorplan-% place-% check-floorplan-%
+.PHONY: synth-% floorplan-% place-% cts-% grt-% route-% final-% check-floorplan-%
 
 synth-%:
 	$(STAGE) $* --stage synth -- $(ORFS_OPTIONS)
@@ -21,6 +21,19 @@ floorplan-%:
 
 place-%:
 	$(STAGE) $* --stage place -- $(ORFS_OPTIONS)
+
+cts-%:
+	$(STAGE) $* --stage cts -- $(ORFS_OPTIONS)
+
+# Global route alone, to read congestion and timing before the detailed route
+grt-%:
+	$(STAGE) $* --stage grt -- $(ORFS_OPTIONS)
+
+route-%:
+	$(STAGE) $* --stage route -- $(ORFS_OPTIONS)
+
+final-%:
+	$(STAGE) $* --stage final -- $(ORFS_OPTIONS)
 
 check-floorplan-%:
 	openroad -python -no_splash -exit flow/scripts/check_floorplan.py \

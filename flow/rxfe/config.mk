@@ -58,14 +58,41 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# SCAN
+# flow/scripts/scan.tcl swaps the flops after the floorplan and stitches the top's own two
+# chains after global placement: chain 8 of the clk flops and chain 9 of the pclk flops.
+# Chains 0 to 7 pass through the partitions. The reset synchronizers stay off the chains,
+# and no chain ends on the first stage of a synchronizer. The flow leaves scan_en free
+# (func.sdc), so that hold repair covers the shift paths.
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/post_floorplan.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
+export SCAN_CHAINS = 2
+export SCAN_FIRST_CHAIN = 8
+export SCAN_CLOCKS = clk pclk
+export SCAN_EXCLUDE = u_reset_sync/* u_apb/u_reset_sync/*
+export SCAN_NO_TAIL = *_sync/first_stage*
+export RXFE_SCAN_FREE = 1
+
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 
 # CLOCK TREE
+# BUFx12 throughout, over clock wires estimated on M5. The SRAM clock pins hang on the
+# register tree, and the partitions get a feed of their own (flow/rxfe/clock_tree.tcl).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(LEVEL_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 export RXFE_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 
-# FINAL REPORT
+# ROUTING
+# Signals on M2 to M7 (set with the floorplan), clocks from M4. M8 and M9 carry power only.
+export MIN_CLK_ROUTING_LAYER = M4
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
+
+# FINAL
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/post_final_report.tcl
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/rxfe_trib/results/asap7/rxfe_trib/base/6_final.gds

@@ -12,8 +12,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# functional mode: no shifting, and rst_n goes through its synchronizer
-set_case_analysis 0 [get_ports {test_mode scan_en}]
+# functional mode: rst_n goes through its synchronizer
+set_case_analysis 0 [get_ports test_mode]
+if {![info exists ::env(RXFE_SCAN_FREE)]} {
+  # and no shifting. The place and route flow sets RXFE_SCAN_FREE and leaves scan_en free,
+  # so that hold repair also covers the scan paths that shift mode times.
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95
@@ -60,6 +65,12 @@ set_input_delay {*}$apb_outside -max 420 [get_ports {scan_in[9]}]
 set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[9]}]
 set_output_delay {*}$apb_outside -max 470 [get_ports {scan_out[9]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[9]}]
+# scan_en is 0 in this mode, so no flop selects its scan input. The partition views keep
+# their scan arcs, and the 300 um from the west pins to the partitions would otherwise bind.
+# Setup is cut and hold is still checked.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+# The tester reads scan_out only while shifting, so its setup is cut in this mode too.
+set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # RESETS
 # rst_n and presetn assert asynchronously and reach only the asynchronous pins of their

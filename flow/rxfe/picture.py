@@ -21,6 +21,8 @@ PALETTE = [
     (230, 70, 70),     # 10 pin and boundary registers, top glue
     (110, 110, 110),   # 11 taps and end caps
     (255, 255, 255),   # 12 pins
+    (150, 170, 200),   # 13 M7 wires over the partitions
+    (255, 250, 200),   # 14 clock wires
 ]
 UNITS = {"u_gs_x": 4, "u_gs_y": 5, "u_stats": 6, "u_estimator": 7, "u_hist": 8,
          "u_apb": 9, "u_bridge": 9, "u_regs": 9}
@@ -76,6 +78,24 @@ def main():
     for inst in insts:
         if inst.isPlaced():
             fill(inst.getBBox(), colour(inst))
+    # routed clock wires and the M7 wires that cross the partitions, over the cells
+    for net in block.getNets():
+        wire = net.getWire()
+        if wire is None or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        clock = net.getSigType() == "CLOCK" or net.getName().startswith("clknet")
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        shape = odb.dbWirePathShape()
+        while paths.getNextPath(path):
+            while paths.getNextShape(shape):
+                if shape.shape.isVia():
+                    continue
+                if clock:
+                    fill(shape.shape, 14)
+                elif shape.shape.getTechLayer().getName() == "M7":
+                    fill(shape.shape, 13)
     for bterm in block.getBTerms():
         for pin in bterm.getBPins():
             for box in pin.getBoxes():

@@ -41,41 +41,90 @@ views-rxfe_trib:
 TOP_WORK = $(RXFE_ROOT)/build/rxfe
 TOP_RESULTS = $(TOP_WORK)/results/asap7/rxfe/base
 TOP_CONFIG = $(RXFE_ROOT)/flow/rxfe/config.mk
+TOP_OPTIONS = TRIB_VIEWS=$(TRIB_VIEWS) 'DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
-  TRIB_VIEWS=$(TRIB_VIEWS) NUM_CORES=$(RXFE_CORES) 'DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
+  NUM_CORES=$(RXFE_CORES) $(TOP_OPTIONS)
 TOP_PRINT = $(MAKE) -s --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
   TRIB_VIEWS=$(TRIB_VIEWS)
-TOP_FOOTPRINT = $(TOP_WORK)/floorplan/footprint.tcl
+TOP_STAMP = python3 $(RXFE_ROOT)/flow/rxfe/stamp.py
 
-.PHONY: synth-rxfe floorplan-rxfe place-rxfe ir-rxfe
+# CONTENT STAMPS
+# A stage runs again when the content of its inputs changes: its config.mk sections, the
+# files that its ORFS variables name, its own scripts, the make options and the stage before
+# it (flow/rxfe/stamp.py). The core count is left out, so it never forces a new run.
+# $(1) stage, $(2) the stage before, $(3) stamp arguments, $(4) the stage's commands
+define top_stage
+	@$(TOP_STAMP) check --stage $(1) $(if $(2),--after $(2)) --work $(TOP_WORK) --config $(TOP_CONFIG) \
+	  --flow-home $(FLOW_HOME) $(3) -- $(TOP_OPTIONS); status=$$?; \
+	if [ $$status -eq 10 ]; then \
+	  $(4) && $(TOP_STAMP) write --stage $(1) --work $(TOP_WORK) --config $(TOP_CONFIG) $(3); \
+	else exit $$status; fi
+endef
+
+TOP_VIEWS = $(TRIB_VIEWS)/rxfe_trib.lef $(TRIB_VIEWS)/rxfe_trib_ss.lib $(TRIB_VIEWS)/rxfe_trib_tt.lib \
+  $(TRIB_VIEWS)/rxfe_trib_ff.lib
+SCRIPTS = $(RXFE_ROOT)/flow/scripts
+
+.PHONY: synth-rxfe floorplan-rxfe place-rxfe cts-rxfe grt-rxfe route-rxfe final-rxfe ir-rxfe
 
 synth-rxfe:
-	@for view in rxfe_trib.lef rxfe_trib_ss.lib rxfe_trib_tt.lib rxfe_trib_ff.lib; do \
-	  test -f $(TRIB_VIEWS)/$$view || { echo "synth-rxfe: $(TRIB_VIEWS)/$$view is missing (make views-rxfe_trib)"; exit 1; }; \
+	@for view in $(TOP_VIEWS); do \
+	  test -f $$view || { echo "synth-rxfe: $$view is missing (make views-rxfe_trib)"; exit 1; }; \
 	done
 	@for database in $(wildcard $(TRIB_RESULTS)/[3456]_[a-z]*.odb); do \
 	  if [ $$database -nt $(TRIB_VIEWS)/rxfe_trib.lef ]; then \
 	    echo "synth-rxfe: warning, $$database is newer than the partition views (make views-rxfe_trib)"; break; \
 	  fi; \
 	done
-	$(TOP_ORFS) synth
+	$(call top_stage,synth,,--sections LIBRARIES SYNTHESIS --variables VERILOG_FILES \
+	  --files $(TOP_VIEWS) --results $(TOP_RESULTS)/1_synth.odb, \
+	  $(TOP_ORFS) clean_synth && $(TOP_ORFS) synth)
 
-# The outline follows the netlist, so the floorplan script runs again whenever synthesis,
-# the grid script or the script itself is newer than its output.
+# The outline follows the netlist. The SDC is taken over here, as synthesis only passes it on.
 floorplan-rxfe: synth-rxfe
-	@if [ ! -f $(TOP_FOOTPRINT) ] || [ $(TOP_RESULTS)/1_synth.odb -nt $(TOP_FOOTPRINT) ] \
-	  || [ $(RXFE_ROOT)/flow/scripts/floorplan_top.py -nt $(TOP_FOOTPRINT) ] \
-	  || [ $(RXFE_ROOT)/flow/rxfe/pdn.tcl -nt $(TOP_FOOTPRINT) ]; then \
-	  $(TOP_ORFS) run RUN_SCRIPT=$(RXFE_ROOT)/flow/scripts/floorplan_top.py RUN_LOG_NAME_STEM=floorplan_top; \
-	fi
-	$(TOP_ORFS) floorplan
+	$(call top_stage,floorplan,synth,--sections FLOORPLAN SCAN \
+	  --variables SDC_FILE PDN_TCL FASTROUTE_TCL POST_FLOORPLAN_TCL \
+	  --files $(SCRIPTS)/floorplan_top.py $(SCRIPTS)/scan.tcl --results $(TOP_RESULTS)/2_floorplan.odb, \
+	  $(TOP_ORFS) clean_floorplan \
+	  && $(TOP_ORFS) run RUN_SCRIPT=$(SCRIPTS)/floorplan_top.py RUN_LOG_NAME_STEM=floorplan_top \
+	  && cp $(RXFE_ROOT)/flow/rxfe/func.sdc $(TOP_RESULTS)/1_synth.sdc && $(TOP_ORFS) do-floorplan)
 
 place-rxfe: floorplan-rxfe
-	$(TOP_ORFS) place
+	$(call top_stage,place,floorplan,--sections SCAN PLACEMENT \
+	  --variables SDC_FILE POST_GLOBAL_PLACE_TCL POST_RESIZE_TCL --files $(SCRIPTS)/scan.tcl \
+	  --results $(TOP_RESULTS)/3_place.odb, \
+	  $(TOP_ORFS) clean_place && $(TOP_ORFS) do-place \
+	  && openroad -python -no_splash -exit $(RXFE_ROOT)/flow/rxfe/picture.py $(TOP_RESULTS)/3_place.odb \
+	    $(RXFE_ROOT)/runs/rxfe_place.png)
 	ln -sf results/asap7/rxfe/base/3_place.odb $(TOP_WORK)/placed.odb
 	ln -sf results/asap7/rxfe/base/1_2_yosys.v $(TOP_WORK)/synth.v
-	openroad -python -no_splash -exit $(RXFE_ROOT)/flow/rxfe/picture.py $(TOP_RESULTS)/3_place.odb \
-	  $(RXFE_ROOT)/runs/rxfe_place.png
+
+cts-rxfe: place-rxfe
+	$(call top_stage,cts,place,--sections CLOCK_TREE \
+	  --variables RXFE_SDC_FILE PRE_CTS_TCL POST_CTS_TCL --files $(SCRIPTS)/corner_slack.tcl \
+	  --results $(TOP_RESULTS)/4_cts.odb, \
+	  $(TOP_ORFS) clean_cts && $(TOP_ORFS) do-cts)
+
+# Global route alone, to read congestion and timing before the detailed route
+grt-rxfe: cts-rxfe
+	$(call top_stage,grt,cts,--sections ROUTING \
+	  --variables FASTROUTE_TCL PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL --files $(SCRIPTS)/corner_slack.tcl \
+	  --results $(TOP_RESULTS)/5_1_grt.odb, \
+	  $(TOP_ORFS) clean_route && $(TOP_ORFS) do-5_1_grt)
+
+# The detailed route keeps the global route that was judged.
+route-rxfe: grt-rxfe
+	$(call top_stage,route,grt,--sections ROUTING \
+	  --variables PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL --results $(TOP_RESULTS)/5_route.odb, \
+	  rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* \
+	  && $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+final-rxfe: route-rxfe
+	$(call top_stage,final,route,--sections FINAL \
+	  --variables PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL ADDITIONAL_GDS --files $(SCRIPTS)/corner_slack.tcl \
+	  --results $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds, \
+	  $(TOP_ORFS) clean_finish && $(TOP_ORFS) do-finish do-gds)
+	ln -sf results/asap7/rxfe/base/6_final.odb $(TOP_WORK)/final.odb
 
 # Early drop at the typical corner, fed from the bumps. It fails over the top's share of the
 # specification's limit.

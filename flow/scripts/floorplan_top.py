@@ -334,8 +334,7 @@ class Top:
         centre = 0.5 * (self.die[0] + self.die[2])
         self.row_of_pins(middle, centre - 3.0, centre + 3.0, "south", 12)
 
-        # West edge, packed from the band up, scan and test lowest. The register bank
-        # then stays near the band instead of spreading up the whole strip.
+        # West edge, packed from the south end, scan and test lowest
         west = (bits("scan_in") + bits("scan_out") + ["scan_en", "test_mode", "pclk", "presetn", "psel",
                 "penable", "pwrite"] + bits("paddr") + bits("pwdata") + bits("pstrb") + bits("pprot")
                 + bits("prdata") + ["pready", "pslverr"])

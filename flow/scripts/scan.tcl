@@ -1,13 +1,21 @@
-proc scan_excluded { name } {
-  if { ![info exists ::env(SCAN_EXCLUDE)] } {
-    return 0
+proc scan_option { name default } {
+  if { [info exists ::env($name)] && [string trim $::env($name)] != "" } {
+    return $::env($name)
   }
-  foreach pattern $::env(SCAN_EXCLUDE) {
+  return $default
+}
+
+proc scan_matches { option name } {
+  foreach pattern [scan_option $option ""] {
     if { [string match $pattern $name] } {
       return 1
     }
   }
   return 0
+}
+
+proc scan_excluded { name } {
+  return [scan_matches SCAN_EXCLUDE $name]
 }
 
 proc scan_port_net { block name } {
@@ -89,6 +97,49 @@ proc scan_swap { } {
 }
 
 # STITCH
+# The clock port of a flop, traced back through buffers, inverters and clock gates
+proc scan_clock_port { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  while { $net != "NULL" } {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "" } {
+      break
+    }
+    set master_name [[$driver getMaster] getName]
+    if { [string match ICG* $master_name] } {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif { [regexp {^(BUF|INV)} $master_name] } {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  error "scan: the clock of [$inst getName] reaches no port"
+}
+
+# A chain must not end on a flop that SCAN_NO_TAIL names (a synchronizer's first stage),
+# so the last flop that may end it is moved to the end.
+proc scan_keep_tail { order } {
+  if { ![scan_matches SCAN_NO_TAIL [[lindex $order end] getName]] } {
+    return $order
+  }
+  for { set index [expr { [llength $order] - 2 }] } { $index >= 0 } { incr index -1 } {
+    set inst [lindex $order $index]
+    if { ![scan_matches SCAN_NO_TAIL [$inst getName]] } {
+      return [concat [lreplace $order $index $index] [list $inst]]
+    }
+  }
+  error "scan: every flop of a chain is named in SCAN_NO_TAIL"
+}
+
 proc scan_flop_point { inst } {
   set box [$inst getBBox]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
@@ -164,38 +215,72 @@ proc scan_drop_driver { iterm } {
   }
 }
 
+# SCAN_FIRST_CHAIN numbers the chains from a later port. SCAN_CLOCKS gives the clock port
+# of each chain, and a chain then takes only flops of that clock.
 proc scan_stitch { } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set chains $::env(SCAN_CHAINS)
+  set first_port [scan_option SCAN_FIRST_CHAIN 0]
+  set clocks [scan_option SCAN_CLOCKS ""]
+  if { $clocks != "" && [llength $clocks] != $chains } {
+    error "scan: SCAN_CLOCKS names [llength $clocks] clocks for $chains chains"
+  }
 
-  set flops {}
+  set flops [dict create]
+  if { $clocks == "" } {
+    dict set flops "" {}
+  }
+  foreach clock [lsort -unique $clocks] {
+    dict set flops $clock {}
+  }
   foreach inst [$block getInsts] {
     if { [string match SDFH* [[$inst getMaster] getName]] && ![scan_excluded [$inst getName]] } {
-      lappend flops $inst
+      if { $clocks == "" } {
+        dict lappend flops "" $inst
+        continue
+      }
+      set clock [scan_clock_port $inst]
+      if { ![dict exists $flops $clock] } {
+        error "scan: [$inst getName] is clocked from $clock, which has no chain"
+      }
+      dict lappend flops $clock $inst
     }
   }
-  if { [llength $flops] < $chains } {
-    error "scan: [llength $flops] scan flops for $chains chains"
-  }
 
-  # Chains take equal shares of the flops from west to east.
-  set sorted {}
-  foreach inst $flops {
-    lappend sorted [list [lindex [scan_flop_point $inst] 0] $inst]
+  # The chains of one clock take equal shares of its flops from west to east.
+  set members_of [dict create]
+  dict for {clock group} $flops {
+    set indices {}
+    for { set chain 0 } { $chain < $chains } { incr chain } {
+      if { $clocks == "" || [lindex $clocks $chain] == $clock } {
+        lappend indices $chain
+      }
+    }
+    if { [llength $group] < [llength $indices] } {
+      error "scan: [llength $group] scan flops for [llength $indices] chains"
+    }
+    set sorted {}
+    foreach inst $group {
+      lappend sorted [list [lindex [scan_flop_point $inst] 0] $inst]
+    }
+    set sorted [lsort -integer -index 0 $sorted]
+    set share [expr { double([llength $sorted]) / [llength $indices] }]
+    for { set index 0 } { $index < [llength $indices] } { incr index } {
+      set first [expr { int(round($index * $share)) }]
+      set last [expr { int(round(($index + 1) * $share)) - 1 }]
+      set members {}
+      foreach entry [lrange $sorted $first $last] {
+        lappend members [lindex $entry 1]
+      }
+      dict set members_of [lindex $indices $index] $members
+    }
   }
-  set sorted [lsort -integer -index 0 $sorted]
-  set share [expr { double([llength $sorted]) / $chains }]
 
   set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
-  for { set chain 0 } { $chain < $chains } { incr chain } {
-    set first [expr { int(round($chain * $share)) }]
-    set last [expr { int(round(($chain + 1) * $share)) - 1 }]
-    set members {}
-    foreach entry [lrange $sorted $first $last] {
-      lappend members [lindex $entry 1]
-    }
-    set order [scan_order $members [expr { 5 * $dbu }]]
+  for { set index 0 } { $index < $chains } { incr index } {
+    set chain [expr { $first_port + $index }]
+    set order [scan_keep_tail [scan_order [dict get $members_of $index] [expr { 5 * $dbu }]]]
 
     # scan_in, through its own buffer where the port has none yet
     set in_net [scan_port_net $block "scan_in\[$chain\]"]

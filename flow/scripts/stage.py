@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import hashlib
+import json
 import os
 import re
 import subprocess
@@ -8,7 +9,7 @@ import sys
 import time
 from pathlib import Path
 
-STAGES = ["synth", "floorplan", "place"]
+STAGES = ["synth", "floorplan", "place", "cts", "grt", "route", "final"]
 
 # ORFS variables that name the files each stage reads, beside the level's config.mk.
 # Synthesis only passes the SDC on (the ABC period is set in the config), so the floorplan
@@ -17,11 +18,19 @@ STAGE_VARIABLES = {
     "synth": ["VERILOG_FILES"],
     "floorplan": ["SDC_FILE", "PDN_TCL", "POST_FLOORPLAN_TCL"],
     "place": ["SDC_FILE", "POST_GLOBAL_PLACE_TCL", "POST_RESIZE_TCL"],
+    "cts": ["RXFE_SDC_FILE", "PRE_CTS_TCL", "POST_CTS_TCL"],
+    "grt": ["FASTROUTE_TCL", "PRE_GLOBAL_ROUTE_TCL", "POST_GLOBAL_ROUTE_TCL"],
+    "route": ["PRE_DETAIL_ROUTE_TCL", "POST_DETAIL_ROUTE_TCL"],
+    "final": ["PRE_FINAL_REPORT_TCL", "POST_FINAL_REPORT_TCL"],
 }
 STAGE_SCRIPTS = {
     "synth": [],
     "floorplan": ["floorplan.py", "scan.tcl"],
     "place": ["scan.tcl"],
+    "cts": ["corner_slack.tcl"],
+    "grt": ["corner_slack.tcl"],
+    "route": [],
+    "final": ["corner_slack.tcl"],
 }
 # Sections of config.mk, marked by a comment in capitals, that each stage reads. The lines
 # above the first section belong to every stage.
@@ -30,8 +39,41 @@ STAGE_SECTIONS = {
     "floorplan": ["FLOORPLAN", "SCAN"],
     "place": ["SCAN", "PLACEMENT"],
     "cts": ["CLOCK TREE"],
+    "grt": ["ROUTING"],
+    "route": ["ROUTING"],
+    "final": ["FINAL"],
 }
-RESULTS = {"synth": "1_synth.odb", "floorplan": "2_floorplan.odb", "place": "3_place.odb"}
+RESULTS = {
+    "synth": ["1_synth.odb"],
+    "floorplan": ["2_floorplan.odb"],
+    "place": ["3_place.odb"],
+    "cts": ["4_cts.odb"],
+    "grt": ["5_1_grt.odb"],
+    "route": ["5_route.odb"],
+    "final": ["6_final.odb", "6_final.gds"],
+}
+# ORFS make targets of each stage, and its clean target. Detailed routing keeps the global
+# route, so that a new detailed route starts from the one that was judged.
+TARGETS = {
+    "synth": ["synth"],
+    "floorplan": ["do-floorplan"],
+    "place": ["do-place"],
+    "cts": ["do-cts"],
+    "grt": ["do-5_1_grt"],
+    "route": ["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"],
+    "final": ["do-finish", "do-gds"],
+}
+CLEAN = {"synth": "clean_synth", "floorplan": "clean_floorplan", "place": "clean_place",
+         "cts": "clean_cts", "grt": "clean_route", "route": None, "final": "clean_finish"}
+ROUTE_FILES = ["results/*/*/*/5_2_*", "results/*/*/*/5_3_*", "results/*/*/*/5_route.*",
+               "reports/*/*/*/5_route_drc.rpt*", "logs/*/*/*/5_2_*", "logs/*/*/*/5_3_*"]
+
+# Logs of the stages that report figures. The slack comes from the stage's own hook, one
+# line a corner. The tree step's metrics are taken before the repair in its hook, so they
+# are left out.
+LOGS = {"cts": "4_1_cts", "grt": "5_1_grt", "route": "5_2_route", "final": "6_report"}
+FIGURES = ["clock__skew__setup", "clock__skew__hold", "design__instance__count__stdcell",
+           "design__instance__area__stdcell", "design__instance__utilization"]
 
 
 class Level:
@@ -117,18 +159,21 @@ class Level:
 
     def clean(self, stage):
         for later in STAGES[STAGES.index(stage):]:
-            self.make(f"clean_{later}")
+            if CLEAN[later]:
+                self.make(CLEAN[later])
+            else:
+                for pattern in ROUTE_FILES:
+                    for path in self.work.glob(pattern):
+                        path.unlink()
             self.stamp(later).unlink(missing_ok=True)
 
     def run(self, stage):
-        if stage == "synth":
-            self.make("synth", options=self.stage_options("synth"))
-        elif stage == "floorplan":
+        if stage == "floorplan":
             folder = self.work / "floorplan"
             folder.mkdir(parents=True, exist_ok=True)
             command = ["openroad", "-python", "-no_splash", "-exit",
                        str(self.root / "flow" / "scripts" / "floorplan.py"),
-                       "--design", self.design, "--odb", str(self.results / RESULTS["synth"]),
+                       "--design", self.design, "--odb", str(self.results / RESULTS["synth"][0]),
                        "--out", str(folder),
                        "--utilization", *self.variable("FLOORPLAN_UTILIZATION"),
                        "--shape", *self.variable("FLOORPLAN_SHAPE")]
@@ -136,12 +181,31 @@ class Level:
             subprocess.run(command, check=True)
             sdc = Path(self.variable("SDC_FILE")[0])
             (self.results / "1_synth.sdc").write_bytes(sdc.read_bytes())
-            self.make("do-floorplan")
-        elif stage == "place":
-            self.make("do-place")
+        self.make(*TARGETS[stage], options=self.stage_options(stage))
+
+    def figures(self, stage):
+        if stage not in LOGS:
+            return
+        logs = self.work / "logs" / "asap7" / self.design / "base"
+        last = {}
+        for line in (logs / f"{LOGS[stage]}.log").read_text().splitlines():
+            if line.startswith("slack: "):
+                print(f"stage: {self.design} {stage} {line}")
+            elif "Number of violations" in line:
+                last["violations"] = line.split("]")[-1].strip()
+            elif re.match(r"Total\s+\d+\s+\d+\s+[\d.]+%", line):
+                last["overflow"] = "overflow (H / V / total) " + line.split("%")[-1].strip()
+        for line in last.values():
+            print(f"stage: {self.design} {stage} {line}")
+        metrics = logs / f"{LOGS[stage]}.json"
+        if stage != "cts" and metrics.is_file():
+            for key, value in json.loads(metrics.read_text()).items():
+                if any(key.endswith("__" + figure) for figure in FIGURES):
+                    print(f"stage: {self.design} {stage} {key.split('__', 1)[1]} = {value}")
 
     def link_results(self):
-        for link, target in (("synth.v", "1_2_yosys.v"), ("placed.odb", "3_place.odb")):
+        for link, target in (("synth.v", "1_2_yosys.v"), ("placed.odb", "3_place.odb"),
+                             ("final.odb", "6_final.odb")):
             path = self.work / link
             path.unlink(missing_ok=True)
             if (self.results / target).is_file():
@@ -152,19 +216,21 @@ class Level:
         for stage in STAGES[:STAGES.index(target) + 1]:
             digest = self.digest(stage, previous)
             stamp = self.stamp(stage)
-            result = self.results / RESULTS[stage]
-            if stamp.is_file() and stamp.read_text().strip() == digest and result.is_file():
+            results = [self.results / name for name in RESULTS[stage]]
+            if stamp.is_file() and stamp.read_text().strip() == digest and all(r.is_file() for r in results):
                 print(f"stage: {self.design} {stage} is up to date")
             else:
                 print(f"stage: {self.design} {stage} inputs changed, rebuilding", flush=True)
                 self.clean(stage)
                 start = time.time()
                 self.run(stage)
-                if not result.is_file():
-                    sys.exit(f"stage: {stage} left no {result}")
+                for result in results:
+                    if not result.is_file():
+                        sys.exit(f"stage: {stage} left no {result}")
                 self.stamps.mkdir(parents=True, exist_ok=True)
                 stamp.write_text(digest + "\n")
                 print(f"stage: {self.design} {stage} took {time.time() - start:.0f} s")
+                self.figures(stage)
             previous = digest
         self.link_results()
 

@@ -1,0 +1,126 @@
+proc clock_feed_buffer { name x y input } {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_feed_cell] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_clk]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# A buffer between a net and its loads, but for the instance named keep. It returns the
+# buffer's output net.
+proc clock_delay_buffer { name x y net { keep "" } } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [[$iterm getInst] getName] != $keep } {
+      lappend loads $iterm
+    }
+  }
+  set output [clock_feed_buffer $name $x $y $net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  return $output
+}
+
+proc clock_mean_arrival { pins } {
+  set total 0.0
+  foreach pin $pins {
+    set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow]
+    set total [expr { $total + 1e12 * $arrival }]
+  }
+  return [expr { $total / [llength $pins] }]
+}
+
+# The view's clock-pin latency at the slow corner, midway between its first and last register
+proc partition_latency { } {
+  foreach lib $::env(SLOW_LIB_FILES) {
+    if { [string match *rxfe_trib* [file tail $lib]] } {
+      set stream [open $lib r]
+      set text [read $stream]
+      close $stream
+      set times {}
+      foreach kind {min max} {
+        set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) .\s*values\("([0-9.]+)"\)} $kind]
+        if { ![regexp $pattern $text -> time] } {
+          error "cts: $lib gives no $kind clock tree path"
+        }
+        lappend times $time
+      }
+      return [expr { 0.5 * ([lindex $times 0] + [lindex $times 1]) }]
+    }
+  }
+  error "cts: no slow view of rxfe_trib in SLOW_LIB_FILES"
+}
+
+# PARTITION CLOCK FEED
+# The partitions' clock pins were taken off before the tree (pre_cts.tcl). A root buffer at
+# the clock pin feeds a buffer beside each partition's pin. The band's registers must be
+# clocked with the partitions' own registers, at the partition pin's arrival plus the view's
+# clock-pin latency, so delay buffers go in at the root of whichever side is early.
+set ::clock_feed_cell BUFx12_ASAP7_75t_L
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_y [[$block getCoreArea] yMin]
+set root [lindex [lindex $::partition_clock_pins 0] 2]
+set root_net [$block findNet $root]
+set port [$block findBTerm $root]
+if { $root_net == "NULL" || $port == "NULL" } {
+  error "cts: no clock port $root"
+}
+set port_box [$port getBBox]
+set port_x [expr { ([$port_box xMin] + [$port_box xMax]) / 2 }]
+set feed_net [clock_feed_buffer partition_clock_root $port_x [expr { $core_y + round(1.0 * $dbu) }] $root_net]
+set partition_pins {}
+foreach entry $::partition_clock_pins {
+  lassign $entry inst_name pin_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set net [clock_feed_buffer partition_clock_[lindex [split $inst_name /] end] $pin_x \
+    [expr { $pin_y - round(2.0 * $dbu) }] $feed_net]
+  $iterm connect $net
+  lappend partition_pins [sta::find_pin $inst_name/$pin_name]
+}
+
+# mean_clock_arrival comes with the SDC, which is read again only after this step.
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set latency [partition_latency]
+
+# Each step delays the early side by one buffer, until the two are within half a step. The
+# register tree's delay goes between the clock pin and the tree's root buffer.
+set step_count 0
+while { 1 } {
+  set register_arrival [mean_clock_arrival clk slow]
+  set pin_arrival [clock_mean_arrival $partition_pins]
+  set offset [expr { $pin_arrival + $latency - $register_arrival }]
+  puts [format "cts: registers at %.1f ps, partition pins at %.1f ps and their registers at %.1f ps" \
+    $register_arrival $pin_arrival [expr { $pin_arrival + $latency }]]
+  if { abs($offset) < 5.0 } {
+    break
+  }
+  if { $step_count > 0 && ($offset * $last_offset <= 0 || abs($offset) < 0.5 * abs($last_offset - $offset)) } {
+    break
+  }
+  if { $step_count >= 40 } {
+    error "cts: the registers and the partitions are still [format %.1f $offset] ps apart"
+  }
+  set last_offset $offset
+  incr step_count
+  set y [expr { $core_y + round(2.0 * $dbu) }]
+  if { $offset > 0 } {
+    clock_delay_buffer clock_delay_$step_count $port_x $y $root_net partition_clock_root
+  } else {
+    set feed_net [clock_delay_buffer partition_clock_delay_$step_count $port_x $y $feed_net]
+  }
+  estimate_parasitics -placement
+}
+puts "cts: $step_count delay buffers between the clock pin and the later side"
+
+# SRAM CLOCK PINS, CONSTRAINTS AND REPAIR
+source [file join [file dirname [info script]] .. scripts post_cts.tcl]
