@@ -337,6 +337,10 @@ def case_workload(case):
     return {"samples inverted from the previous word": f"{100 * flips / (4 * (samples.shape[1] - 4)):.1f} %"}
 
 
+# Every DC_SHIFT value runs once, four segments on four lanes.
+BASIC_DC_SHIFTS = [[(4 * segment + 5 * t) % 16 for t in range(4)] for segment in range(4)]
+
+
 def case_basic(case):
     rng = np.random.RandomState(202)
     words = 40 * BLOCK_WORDS + 1
@@ -354,7 +358,7 @@ def case_basic(case):
     case.write(lane(3, PRESET_LOAD), 5)
     for t in range(4):
         case.write(lane(t, CTRL), DC_EN | AGC_EN | (ADAPT_EN if t in (0, 2) else 0))
-        case.write(lane(t, DC_SHIFT), 6)
+        case.write(lane(t, DC_SHIFT), BASIC_DC_SHIFTS[0][t])
         case.write(lane(t, AGC_TARGET), 300)
         case.write(lane(t, MU_SHIFT), 9)
     case.write(TOP_CTRL, EST_EN)
@@ -377,8 +381,15 @@ def case_basic(case):
             case.read(lane(t, PASS_COUNT))
             read_taps(case, t)
 
+    def shifts(segment):
+        def change(case):
+            look(case)
+            for t in range(4):
+                case.write(lane(t, DC_SHIFT), BASIC_DC_SHIFTS[segment][t])
+        return change
+
     def switch(case):
-        look(case)
+        shifts(1)(case)
         case.write(lane(3, AGC_GAIN), 21000)
         case.write(lane(3, CTRL), DC_EN)
         case.write(lane(1, PRESET_LOAD), 5)
@@ -388,8 +399,8 @@ def case_basic(case):
 
     pauses = {
         10 * BLOCK_WORDS + 77: switch,
-        25 * BLOCK_WORDS: look,
-        33 * BLOCK_WORDS + 200: look,
+        25 * BLOCK_WORDS: shifts(2),
+        33 * BLOCK_WORDS + 200: shifts(3),
     }
     run_stream(case, samples, [BLOCK_WORDS] * 40 + [1], pauses, bubble_rate=0.2, rng=rng)
     case.pause()
@@ -621,6 +632,61 @@ def case_dispersed(case):
     }
 
 
+TOP_FIELDS = ((TOP_CTRL, 2), (EMA_SHIFT, 4), (GS_SCALE, 10), (POWER_FLOOR, 24))
+PARTITION_FIELDS = ((CTRL, 5), (DC_SHIFT, 4), (AGC_TARGET, 12), (AGC_SHIFT, 4), (AGC_GAIN, 16), (MU_SHIFT, 5))
+
+# Both sets hold word 0 and every word one address bit away from it.
+PRESET_INDICES = (0, 1, 2, 4, 8)
+SNAPSHOT_ADDRESSES = (0, 1, 2, 3, 4, 8, 16, 32, 64, 128, 170, 254, 255)
+
+
+def random_word(rng):
+    return int(rng.randint(0, 1 << 16)) << 16 | int(rng.randint(0, 1 << 16))
+
+
+def walk_registers(case, rng):
+    """Walking ones through every writable field, then the values from before."""
+    fields = list(TOP_FIELDS)
+    for t in range(4):
+        fields += [(lane(t, offset), width) for offset, width in PARTITION_FIELDS]
+        fields += [(lane(t, tap(k)), 16) for k in range(TAPS)]
+        fields += [(lane(t, target(k)), 16) for k in range(TAPS)]
+    before = {address: case.read(address) for address, _ in fields}
+    for bit in range(max(width for _, width in fields)):
+        walked = [address for address, width in fields if bit < width]
+        for address in walked:
+            case.write(address, 1 << bit)
+        for address in walked:
+            case.read(address)
+
+    # Distinct values, written in both orders, show a write that also lands on another field.
+    for order in (fields, fields[::-1]):
+        for i, (address, _) in enumerate(order):
+            case.write(address, random_word(rng) & ~0x1F | i & 0x1F)
+        for address, _ in fields:
+            case.read(address)
+
+    for address, _ in fields:
+        case.write(address, before[address])
+    for address, _ in fields:
+        assert case.read(address) == before[address]
+
+
+def walk_presets(case, rng):
+    """Random words at addresses one bit apart in every lane, then a load of each of those presets."""
+    for t in range(4):
+        for index in PRESET_INDICES:
+            for m in range(4):
+                case.write(lane(t, preset_word(4 * index + m)), random_word(rng))
+        for index in PRESET_INDICES:
+            for m in range(4):
+                case.read(lane(t, preset_word(4 * index + m)))
+        for index in PRESET_INDICES[1:] + PRESET_INDICES[:1]:
+            case.write(lane(t, PRESET_LOAD), index)
+            case.read(lane(t, PRESET_LOAD))
+            read_taps(case, t)
+
+
 def case_memories(case):
     rng = np.random.RandomState(606)
     samples = gaussian_lanes(rng, 7 * BLOCK_WORDS + 1, 25.0)
@@ -631,29 +697,48 @@ def case_memories(case):
     preset_words = taps_to_preset(preset, TAPS)
     preset = preset_to_taps(preset_words, TAPS)
 
+    walk_presets(case, rng)
+    walk_registers(case, rng)
     control_all(case, ADAPT_EN | DC_EN)
 
+    def refused(case):
+        for t in range(4):
+            case.read(lane(t, STATUS))
+            for buffer in range(2):
+                case.read(lane(t, snapshot(buffer, 5 + buffer)), error=True)
+                case.write(lane(t, snapshot(buffer, 9 - buffer)), 0x01020304, error=True)
+
     def before_hold(case):
-        case.read(lane(0, STATUS))
-        case.read(lane(0, snapshot(0, 5)), error=True)
-        case.write(lane(0, snapshot(1, 9)), 0x01020304, error=True)
-        case.write(lane(0, CTRL), ADAPT_EN | DC_EN | HOLD)
+        refused(case)
+        control_all(case, ADAPT_EN | DC_EN | HOLD)
         case.read(lane(0, CTRL))
 
     def held(case):
-        status = case.read(lane(0, STATUS))
-        assert status & HELD, "memories: lane 0 not held"
-        block = 1 * BLOCK_WORDS
-        for a in (0, 17, 255):
-            assert case.read(lane(0, snapshot(0, a))) == words[0][block + a]
-        assert case.read(lane(0, snapshot(1, 3))) == words[0][3]
+        # Held at the start of block 2, buffer 0 keeps block 1 and buffer 1 block 0.
+        for t in range(4):
+            for index in PRESET_INDICES:
+                for m in range(4):
+                    case.write(lane(t, preset_word(4 * index + m)), random_word(rng))
+        for t in range(4):
+            status = case.read(lane(t, STATUS))
+            assert status & HELD, f"memories: lane {t} not held"
+            for buffer, block in ((0, 1), (1, 0)):
+                for a in SNAPSHOT_ADDRESSES:
+                    assert case.read(lane(t, snapshot(buffer, a))) == words[t][block * BLOCK_WORDS + a]
+        for t in range(4):
+            for buffer in range(2):
+                for a in SNAPSHOT_ADDRESSES:
+                    case.write(lane(t, snapshot(buffer, a)), random_word(rng))
+            for buffer in range(2):
+                for a in SNAPSHOT_ADDRESSES:
+                    case.read(lane(t, snapshot(buffer, a)))
+            for index in PRESET_INDICES:
+                for m in range(4):
+                    case.read(lane(t, preset_word(4 * index + m)))
         case.write(lane(0, snapshot(0, 17)), 0x12345678)
         case.write(lane(0, snapshot(0, 17)), 0xA5A55A5A)
         assert case.read(lane(0, snapshot(0, 17))) == 0xA5A55A5A
-        case.write(lane(0, snapshot(1, 255)), 0x00FF00FF)
-        case.read(lane(0, snapshot(1, 255)))
         case.read(lane(0, snapshot(0, 16)))
-        case.read(lane(1, snapshot(0, 17)), error=True)
 
         for m, word in enumerate(preset_words):
             case.write(lane(0, preset_word(60 + m)), 0xF0000000 | word)
@@ -669,16 +754,16 @@ def case_memories(case):
         case.read(lane(1, 0x500))
 
     def release(case):
-        case.write(lane(0, CTRL), ADAPT_EN | DC_EN)
-        case.read(lane(0, STATUS))
-        case.read(lane(0, snapshot(0, 17)), error=True)
+        control_all(case, ADAPT_EN | DC_EN)
+        refused(case)
 
     pauses = {BLOCK_WORDS + 10: before_hold, 2 * BLOCK_WORDS + 30: held, 3 * BLOCK_WORDS + 10: release}
     run_stream(case, samples, [BLOCK_WORDS] * 7 + [1], pauses)
     case.pause()
-    case.read(lane(0, STATUS))
-    case.read(lane(0, PASS_COUNT))
-    read_taps(case, 0)
+    for t in range(4):
+        case.read(lane(t, STATUS))
+        case.read(lane(t, PASS_COUNT))
+        read_taps(case, t)
     return {"preset 15 taps": " ".join(str(v) for v in preset)}
 
 
@@ -824,8 +909,9 @@ def case_history(case):
         saturated = [read_record(case, 0, r) >> 63 for r in range(40, 46)]
         assert saturated[1:5] == [1, 1, 1, 1] and saturated[5] == 0, f"history: bit 63 {saturated}"
         case.read(history(0, 50))
-        case.read(history(1, 7, high=True))
+        latched = case.read(history(1, 7, high=True))
         case.write(history(1, 7), 0, error=True)
+        assert case.read(history(0, 9, high=True)) == latched != case.model.top.history_ram[1][7] >> 32
         case.read(TOP_STATUS)
 
     def wrapped(case):

@@ -17,8 +17,16 @@ module rxfe_tb;
 
   // REGISTER MAP
   localparam logic [15:0] ID = 16'h0000;
+  localparam logic [15:0] TOP_CTRL = 16'h0004;
+  localparam logic [15:0] TOP_STATUS = 16'h0008;
+  localparam logic [15:0] EMA_SHIFT = 16'h000C;
+  localparam logic [15:0] GS_SCALE = 16'h0010;
   localparam logic [15:0] POWER_FLOOR = 16'h0014;
+  localparam logic [15:0] COEF = 16'h0140;
+  localparam logic [15:0] CTRL = 16'h0000;
+  localparam logic [15:0] STATUS = 16'h0004;
   localparam logic [15:0] AGC_TARGET = 16'h000C;
+  localparam logic [15:0] AGC_GAIN = 16'h0014;
   localparam logic [15:0] PRESET_LOAD = 16'h0020;
   localparam logic [15:0] TAP0 = 16'h0040;
   localparam logic [15:0] PRESET_TABLE = 16'h0400;
@@ -343,6 +351,10 @@ module rxfe_tb;
       drive_cycle({2'b00, 1'($urandom), 1'b0, {$urandom, $urandom, $urandom, $urandom}});
   endtask
 
+  task automatic send_word(input bit block_start);
+    drive_cycle({2'b00, block_start, 1'b1, {$urandom, $urandom, $urandom, $urandom}});
+  endtask
+
   bit traffic_on = 0;
 
   task automatic free_traffic();
@@ -379,7 +391,8 @@ module rxfe_tb;
   // Called at a drive point, returns at one. When presetn falls before PREADY
   // the access is abandoned and dropped is set.
   task automatic apb_transfer(input logic write, input logic [15:0] addr, input logic [31:0] wdata,
-                              output logic [31:0] rdata, output logic error, output logic dropped);
+                              output logic [31:0] rdata, output logic error, output logic dropped,
+                              input logic [3:0] strobe = 4'hF);
     int waits = 0;
     rdata = '0;
     error = 0;
@@ -390,7 +403,7 @@ module rxfe_tb;
     paddr = addr;
     pwrite = write;
     pwdata = write ? wdata : '0;
-    pstrb = write ? 4'hF : 4'h0;
+    pstrb = write ? strobe : 4'h0;
     psel = 1;
     penable = 0;
     @(posedge pclk or negedge presetn);
@@ -647,6 +660,340 @@ module rxfe_tb;
     apb_check(lane(2, TAP0 + 16'(4 * CENTRE)), 32'(UNITY_TAP), "after core reset");
   endtask
 
+  // The core keeps its reset state for 32 cycles after reset ends, so an access
+  // that starts before then must end with PSLVERR and change nothing.
+  task automatic check_access_after_core_reset();
+    logic [15:0] word = lane(2, PRESET_TABLE + 16'h0E8);
+    logic [31:0] data;
+    logic error;
+    logic dropped;
+    realtime released;
+    realtime started;
+    int refused = 0;
+
+    for (int gap = 0; gap < 8; gap++) begin
+      apb_write(word, 32'h0000_0000 + 32'(gap), 0, "access after core reset setup");
+      @(posedge clk);
+      #(drive_ns);
+      rst_n = 0;
+      repeat (8) @(posedge clk);
+      #(drive_ns);
+      rst_n = 1;
+      released = $realtime;
+      repeat (gap) apb_align();
+      apb_align();
+      started = $realtime;
+      apb_transfer(1, word, 32'h0F00_0000 + 32'(gap), data, error, dropped);
+      idle_cycles(64);
+      repeat (4) apb_align();
+      apb_read(word, data, 0, "after the access after core reset");
+
+      if (error) begin
+        refused++;
+        if (data !== 32'(gap))
+          report($sformatf("write %0.1f ns after core reset refused, yet the word reads %h", started - released, data));
+      end else begin
+        if (started - released < 32 * period_ns)
+          report($sformatf("write %0.1f ns after core reset was served", started - released));
+        if (data !== 32'h0F00_0000 + 32'(gap))
+          report($sformatf("write %0.1f ns after core reset served, yet the word reads %h", started - released, data));
+      end
+    end
+    $display("writes in the 8 pclk cycles after core reset: %0d refused", refused);
+    if (refused == 0)
+      report("no access after core reset was refused");
+  endtask
+
+  // ACCESS AT CORE RESET
+  bit core_pulse_done = 1;
+
+  // Pulls rst_n low after the given delay, anywhere in the clk cycle, and
+  // releases it at a clk drive point after the given number of cycles.
+  task automatic schedule_rst_n_pulse(input real delay_ns, input int cycles);
+    core_pulse_done = 0;
+    fork
+      begin
+        #(delay_ns);
+        rst_n = 0;
+        repeat (cycles) @(posedge clk);
+        #(drive_ns);
+        rst_n = 1;
+        core_pulse_done = 1;
+      end
+    join_none
+  endtask
+
+  // Sweeps an rst_n pulse across an access. An access that the core has not
+  // acknowledged must end with PSLVERR, and a refused read returns 0. A
+  // preset-table word survives the reset, so a refused write to it may have
+  // committed only whole. A register always reads its reset value afterwards,
+  // because the core serves nothing after reset until the request has fallen.
+  task automatic check_access_at_core_reset(input logic write, input logic [15:0] addr,
+                                            input logic [31:0] old_value, input logic [31:0] new_value,
+                                            input bit register);
+    logic [31:0] data;
+    logic [31:0] after;
+    logic error;
+    logic dropped;
+    int refused = 0;
+    int served = 0;
+    int step = 0;
+    real span_ns = (apb_waits_max + 4) * PCLK_NS;
+    string kind = write ? "write" : "read";
+
+    for (real delay = 0.4; delay < span_ns; delay += 2.3) begin
+      apb_write(addr, old_value, 0, "access at core reset setup");
+      apb_align();
+      schedule_rst_n_pulse(delay, 1 + 7 * (step % 4));
+      apb_transfer(write, addr, new_value, data, error, dropped);
+      wait (core_pulse_done);
+      idle_cycles(64);
+      repeat (4) apb_align();
+      apb_read(addr, after, 0, "after the access at core reset");
+
+      if (error) begin
+        refused++;
+        if (!write && data !== '0)
+          report($sformatf("read of %h refused at core reset returned %h", addr, data));
+        if (after !== old_value && !(write && !register && after === new_value))
+          report($sformatf("%s of %h refused at core reset left %h (old %h, new %h)", kind, addr, after,
+                           old_value, new_value));
+      end else begin
+        served++;
+        if (!write && data !== old_value)
+          report($sformatf("read of %h served across core reset returned %h, expected %h", addr, data, old_value));
+        if (after !== (write && !register ? new_value : old_value))
+          report($sformatf("%s of %h served across core reset left %h", kind, addr, after));
+      end
+      step++;
+    end
+    $display("%ss of %h with rst_n falling in flight: %0d refused, %0d served", kind, addr, refused, served);
+    if (refused == 0)
+      report($sformatf("no %s of %h was in flight when rst_n fell", kind, addr));
+  endtask
+
+  // HOLD DURING A PASS
+  // A hold that acts at a block start while the pass begun at the previous block
+  // start still runs must leave HELD at 0 until the pass ends. The block start
+  // that would begin the pass is moved across the HOLD write, so some trials
+  // hold before the pass and some during it.
+  task automatic check_hold_during_pass();
+    localparam logic [31:0] ADAPT = 32'h0000_0001;
+    localparam logic [31:0] ADAPT_HOLD = 32'h0000_0009;
+    logic [31:0] first;
+    logic [31:0] later;
+    bit written;
+    int during;
+    int early;
+
+    for (int t = 0; t < 4; t++) begin
+      during = 0;
+      early = 0;
+      for (int lead = 0; lead <= 80; lead += 20) begin
+        apb_write(lane(t, CTRL), ADAPT, 0, "hold during a pass");
+        send_word(1);
+        repeat (BLOCK_WORDS - 1)
+          send_word(0);
+
+        written = 0;
+        fork
+          begin
+            logic [31:0] unused;
+            logic error;
+            logic dropped;
+            apb_align();
+            apb_transfer(1, lane(t, CTRL), ADAPT_HOLD, unused, error, dropped);
+            if (error || dropped)
+              report($sformatf("lane %0d: HOLD write failed", t));
+            written = 1;
+          end
+        join_none
+        idle_cycles(lead);
+        send_word(1);
+        while (!written)
+          idle_cycles(1);
+        send_word(1);
+        idle_cycles(1);
+
+        apb_read(lane(t, STATUS), first, 0, "hold during a pass");
+        idle_cycles(300);
+        apb_read(lane(t, STATUS), later, 0, "hold during a pass");
+        if (first[1] && first[5])
+          report($sformatf("lane %0d: HELD reads 1 while LMS_BUSY is 1 (STATUS %h)", t, first));
+        if (!later[1] || later[5])
+          report($sformatf("lane %0d: STATUS %h once the pass is over, HELD expected", t, later));
+        if (first[5])
+          during++;
+        else if (first[1])
+          early++;
+      end
+      $display("lane %0d: hold during a pass in %0d trials, before it in %0d", t, during, early);
+      if (during == 0)
+        report($sformatf("lane %0d: no trial held while a pass ran", t));
+      apb_write(lane(t, CTRL), ADAPT, 0, "hold during a pass");
+    end
+  endtask
+
+  // PARTIAL WRITES
+  // A memory word takes whole writes only, so a write without all four strobes
+  // ends with PSLVERR and changes nothing. A register takes the strobed bytes,
+  // and a W1C bit clears only with byte 0 strobed.
+  task automatic partial_write(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strobe,
+                               input bit expect_error);
+    logic [31:0] unused;
+    logic error;
+    logic dropped;
+    apb_align();
+    apb_transfer(1, addr, data, unused, error, dropped, strobe);
+    if (error !== expect_error)
+      report($sformatf("write %h to %h with strobes %b gave PSLVERR %b", data, addr, strobe, error));
+  endtask
+
+  function automatic logic [31:0] merge_bytes(input logic [31:0] old_value, input logic [31:0] new_value,
+                                              input logic [3:0] strobe);
+    for (int b = 0; b < 4; b++)
+      if (strobe[b])
+        old_value[8 * b +: 8] = new_value[8 * b +: 8];
+    return old_value;
+  endfunction
+
+  task automatic check_partial_writes();
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [15:0] word;
+
+    for (int t = 0; t < 4; t++) begin
+      word = lane(t, PRESET_TABLE + 16'(4 * (21 + 9 * t)));
+      old_value = {4'h0, 28'($urandom)};
+      new_value = ~old_value & 32'h0FFF_FFFF;
+      apb_write(word, old_value, 0, "partial write setup");
+      for (int strobe = 0; strobe < 15; strobe++) begin
+        partial_write(word, new_value, 4'(strobe), 1);
+        apb_check(word, old_value, $sformatf("preset word after a write with strobes %b", 4'(strobe)));
+      end
+
+      for (int strobe = 0; strobe < 16; strobe++) begin
+        old_value = {16'h0, 16'($urandom)};
+        new_value = {16'h0, ~old_value[15:0]};
+        apb_write(lane(t, AGC_GAIN), old_value, 0, "partial write setup");
+        partial_write(lane(t, AGC_GAIN), new_value, 4'(strobe), 0);
+        apb_check(lane(t, AGC_GAIN), merge_bytes(old_value, new_value, 4'(strobe)) & 32'h0000_FFFF,
+                  $sformatf("AGC_GAIN after a write with strobes %b", 4'(strobe)));
+      end
+    end
+
+    for (int strobe = 0; strobe < 16; strobe++) begin
+      old_value = {8'h0, 24'($urandom)};
+      new_value = {8'h0, ~old_value[23:0]};
+      apb_write(POWER_FLOOR, old_value, 0, "partial write setup");
+      partial_write(POWER_FLOOR, new_value, 4'(strobe), 0);
+      apb_check(POWER_FLOOR, merge_bytes(old_value, new_value, 4'(strobe)) & 32'h00FF_FFFF,
+                $sformatf("POWER_FLOOR after a write with strobes %b", 4'(strobe)));
+    end
+
+    // Two block starts one word apart set FRAMING everywhere.
+    for (int strobe = 0; strobe < 16; strobe++) begin
+      send_word(1);
+      send_word(1);
+      idle_cycles(16);
+      for (int t = 0; t <= 4; t++) begin
+        logic [15:0] addr = t < 4 ? lane(t, STATUS) : TOP_STATUS;
+        logic [31:0] status;
+        partial_write(addr, 32'h0000_0001, 4'(strobe), 0);
+        apb_read(addr, status, 0, "partial write");
+        if (status[0] !== !strobe[0])
+          report($sformatf("FRAMING at %h reads %b after a W1C write with strobes %b", addr, status[0], 4'(strobe)));
+      end
+    end
+  endtask
+
+  // SCALE CHANGE DURING AN ESTIMATE
+  // An estimate uses the GS_SCALE latched at its start. Blocks of one repeated
+  // pattern give the same averages every time, so each estimate returns the set
+  // of one scale or the other, whole, never a mix of the two.
+  logic [127:0] pattern[BLOCK_WORDS];
+
+  task automatic send_pattern(input int first, input int last);
+    for (int j = first; j <= last; j++)
+      drive_cycle({2'b00, j == 0, 1'b1, pattern[j]});
+  endtask
+
+  task automatic estimate_with(input logic [31:0] scale, output logic [31:0] coefficients[6]);
+    apb_write(GS_SCALE, scale, 0, "scale setup");
+    repeat (3)
+      send_pattern(0, BLOCK_WORDS - 1);
+    send_pattern(0, 1);
+    idle_cycles(16);
+    for (int i = 0; i < 6; i++)
+      apb_read(COEF + 16'(4 * i), coefficients[i], 0, "scale setup");
+  endtask
+
+  task automatic check_scale_during_estimate();
+    localparam logic [31:0] FIRST = 32'd100;
+    localparam logic [31:0] SECOND = 32'd200;
+    logic [31:0] first_set[6];
+    logic [31:0] second_set[6];
+    logic [31:0] got[6];
+    bit written;
+    int firsts = 0;
+    int seconds = 0;
+
+    for (int j = 0; j < BLOCK_WORDS; j++)
+      for (int s = 0; s < 8; s++) begin
+        logic signed [7:0] i_sample = 8'(signed'(8'($urandom)) >>> 1);
+        logic signed [7:0] q_sample = (i_sample >>> 1) + 8'(signed'(8'($urandom)) >>> 1);
+        pattern[j][32 * (s / 4 * 2) + 8 * (s % 4) +: 8] = i_sample;
+        pattern[j][32 * (s / 4 * 2 + 1) + 8 * (s % 4) +: 8] = q_sample;
+      end
+    for (int t = 0; t < 4; t++)
+      apb_write(lane(t, CTRL), 32'h0, 0, "scale setup");
+    apb_write(TOP_CTRL, 32'h1, 0, "scale setup");
+    apb_write(EMA_SHIFT, 32'h0, 0, "scale setup");
+    estimate_with(FIRST, first_set);
+    estimate_with(SECOND, second_set);
+    for (int i = 0; i < 6; i++)
+      if (first_set[i] === second_set[i])
+        report($sformatf("GS_SCALE %0d and %0d give the same coefficient %0d", FIRST, SECOND, i));
+
+    // The first block only fills the FIR history, and the second ends at the
+    // block start that begins the estimate, which the third block start applies.
+    // The write is launched from 100 words before that estimate starts.
+    for (int delay = 0; delay < 200; delay += 20) begin
+      apb_write(GS_SCALE, FIRST, 0, "scale change");
+      send_pattern(0, BLOCK_WORDS - 1);
+      send_pattern(0, BLOCK_WORDS - 101);
+      written = 0;
+      fork
+        begin
+          logic [31:0] unused;
+          logic error;
+          logic dropped;
+          repeat (delay) @(posedge clk);
+          apb_align();
+          apb_transfer(1, GS_SCALE, SECOND, unused, error, dropped);
+          written = 1;
+        end
+      join_none
+      send_pattern(BLOCK_WORDS - 100, BLOCK_WORDS - 1);
+      send_pattern(0, BLOCK_WORDS - 1);
+      send_pattern(0, 1);
+      idle_cycles(16);
+      wait (written);
+      for (int i = 0; i < 6; i++)
+        apb_read(COEF + 16'(4 * i), got[i], 0, "scale change");
+      if (got == first_set)
+        firsts++;
+      else if (got == second_set)
+        seconds++;
+      else
+        report($sformatf("GS_SCALE write launched %0d cycles from the estimate's block start: coefficients %p, not the set of %0d %p or of %0d %p",
+                         delay - 100, got, FIRST, first_set, SECOND, second_set));
+    end
+    $display("GS_SCALE changed during a block: %0d estimates with the old scale, %0d with the new", firsts, seconds);
+    if (firsts == 0 || seconds == 0)
+      report("the GS_SCALE write did not fall on both sides of an estimate start");
+  endtask
+
   // APB RESET CHECKS
   bit pulse_done = 1;
 
@@ -809,7 +1156,13 @@ module rxfe_tb;
           $display("%0d resets: no output from edges 1 to 4, the edge 5 word out after %0d cycles",
                    releases_checked, first_latency);
         check_core_reset();
+        check_access_at_core_reset(1, lane(3, PRESET_TABLE + 16'h0C4), 32'h0C3A_5F10, 32'h03C5_A0EF, 0);
+        check_access_at_core_reset(0, lane(1, PRESET_TABLE + 16'h010), 32'h0965_1E2D, 32'h0, 0);
+        check_access_at_core_reset(1, lane(0, AGC_TARGET), 32'd256, 32'h0000_0A5C, 1);
+        check_access_at_core_reset(1, POWER_FLOOR, 32'd1024, 32'h00C3_5A96, 1);
+        check_access_after_core_reset();
       end
+      "memories": check_hold_during_pass();
       "rst_apb": begin
         start_traffic();
         check_held_read();
@@ -817,7 +1170,11 @@ module rxfe_tb;
         check_withdrawn_write(POWER_FLOOR, 32'h0012_3456, 32'h00ED_CBA9);
         stop_traffic();
       end
-      "bus": check_polls();
+      "framing": check_scale_during_estimate();
+      "bus": begin
+        check_polls();
+        check_partial_writes();
+      end
       default: ;
     endcase
 
