@@ -204,8 +204,9 @@ Each 32-bit access is atomic at the register:
   come from that latch.
 * A write collects the bytes and their strobes, and commits them together when
   byte 3 (``reg_last``) arrives. A byte without its strobe keeps the register's
-  value. Byte 0 discards any earlier partial collection, so an access that was
-  withdrawn before its last byte commits nothing.
+  value, so a register write with no strobes completes without an error and
+  changes nothing. Byte 0 discards any earlier partial collection, so an access
+  that was withdrawn before its last byte commits nothing.
 * ``PSLVERR`` is the OR of the four responses' ``reg_error``.
 * A W1C bit clears only on a write with byte 0 strobed.
 
@@ -313,7 +314,7 @@ record from the SRAM and latches its high word, and reading any high-word
 address returns that latch, so a record read low word first never tears. X and
 Y share the one 32-bit latch. It is not reset, so a high word read before the
 first low word after reset is undefined. Writes to the history return
-``PSLVERR``.
+``PSLVERR`` and leave the latch unchanged.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
@@ -429,8 +430,10 @@ and ignore writes.
 
 A write to a preset or snapshot word must strobe all four bytes. A partial
 write to a memory word returns ``PSLVERR`` with its last byte and changes
-nothing. A snapshot access while ``HELD`` is 0 returns ``PSLVERR`` on every
-byte and changes nothing, and a refused read returns 0.
+nothing, and a write with no strobes at all counts as partial. A snapshot
+access while ``HELD`` is 0 returns ``PSLVERR`` on every byte and changes
+nothing, and a refused read returns 0. ``HELD`` and ``LMS_BUSY`` never read 1
+together in one ``STATUS`` read.
 
 ``DC_SHIFT`` and the gain that the AGC prepares for the next block start are
 held in local registers, so a change of ``DC_SHIFT``, ``AGC_EN``,
@@ -461,6 +464,9 @@ Requests that meet on one resource
    * - Gram-Schmidt coefficients
      - estimator load, block start in one cycle
      - the block start applies the set pending before, and the new set waits for the next block start
+   * - ``GS_SCALE``
+     - software write, estimate
+     - one estimate uses one value for both polarizations
    * - sticky status bit
      - set event, W1C clear in one cycle
      - the set event wins
@@ -481,11 +487,14 @@ pipelined to the partitions, which leave reset before the pin register and the
   ``out_valid`` falls as soon as ``rst_n`` falls.
 * An APB access that starts while the core is in reset ends after one wait
   state with ``PSLVERR`` and changes nothing. An access in flight when
-  ``rst_n`` falls ends with ``PSLVERR`` unless it was already acknowledged. The
-  APB side keeps its state.
+  ``rst_n`` falls ends with ``PSLVERR`` unless it was already acknowledged. A
+  write refused in this way may still have committed, and a preset or snapshot
+  word then holds the new value whole. An access that completes without
+  ``PSLVERR`` across the reset has taken effect. The APB side keeps its state.
 * The core holds its reset state for 32 core cycles after reset ends before it
-  passes it to the APB side, so that ``pclk`` cannot miss a short reset, and
-  accesses end with ``PSLVERR`` until then. After reset the core side serves
+  passes it to the APB side, so that ``pclk`` cannot miss a short reset. An
+  APB access that starts within 32 core cycles after ``rst_n`` rises therefore
+  ends with ``PSLVERR`` and changes nothing. After reset the core side serves
   nothing until the request from the APB side is low.
 * Counting the first rising edge of ``clk`` at which ``rst_n`` is seen high as
   edge 1, the words sampled at edges 1 to 4 are ignored and the word sampled at

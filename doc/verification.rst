@@ -78,10 +78,13 @@ same for every word and at most 20 (14 from the stage table of :doc:`spec`).
 change from its setup phase until ``PREADY``, and every transfer must end
 within 256 ``pclk`` cycles.
 
-In ``bus`` the bench reads the registers listed in ``bus.vals`` in turn while
-the stream runs, and every value read must be one that ``bus.vals`` lists for
-that register. Polling stops during pauses, a poll that overlaps a core reset
-is not judged, and every listed register must be polled at least once.
+After its stream, ``memories`` places a ``HOLD`` write around a block start
+that begins an LMS pass, on each lane in turn. In five trials the block start
+comes 0 to 80 cycles after the write is launched, and a second block start
+follows once the write has completed. ``HELD`` and ``LMS_BUSY`` must never read
+1 together in ``STATUS``, and ``HELD`` must read 1 once the pass has ended. A
+lane fails the check if no trial found the pass still running at the first
+read, because the hold then never met a pass.
 
 After its stream, ``rst_core`` holds ``rst_n`` low and checks that APB writes
 and reads end with ``PSLVERR`` and that a preset-table word keeps its value.
@@ -90,12 +93,64 @@ After the release, ``ID``, ``POWER_FLOOR``, ``AGC_TARGET`` and
 the words at edges 1 to 4 after the reset valid, and checks that none of them
 comes out and that the word of edge 5 does.
 
+``rst_core`` then sweeps an ``rst_n`` pulse of 1, 8, 15 or 22 ``clk`` cycles
+in steps of 2.3 ns across four kinds of access: writes to a preset-table word,
+reads of another preset-table word, and writes to ``AGC_TARGET`` of lane 0 and
+to ``POWER_FLOOR``. Every sweep must refuse at least one access. The value read
+back afterwards must be as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - ends with ``PSLVERR``
+     - completes without error
+   * - preset-table read
+     - returns 0
+     - returns the stored value
+   * - preset-table write
+     - old or new value, whole
+     - new value
+   * - register write
+     - reset value
+     - reset value
+
+Last, ``rst_core`` pulls ``rst_n`` low for eight ``clk`` cycles and writes a
+preset-table word 0 to 7 ``pclk`` cycles after the release, once for each
+delay. A write that starts within 32 core cycles of the release must end with
+``PSLVERR``. A refused write must leave the old value and a served one the
+new, and at least one of the eight must be refused.
+
 After its stream, ``rst_apb`` runs free traffic and pulls ``presetn`` during a
 preset-table read held behind a preset load, then writes in the first ``pclk``
 cycle after the release and reads the value back. It then sweeps a
 ``presetn`` pulse in steps of 2.3 ns across writes to a preset-table word and
 to ``POWER_FLOOR``. Each result must be the old or the new value whole, and at
 least one write must be withdrawn.
+
+After its stream, ``framing`` sweeps a ``GS_SCALE`` write across the start of
+an estimate. Every block repeats one pattern of correlated I and Q samples,
+the same on X and Y, with DC removal, AGC and adaptation off and ``EMA_SHIFT``
+at 0, so every estimate sees the same averages. The bench first records the
+six coefficients that ``GS_SCALE`` 100 and 200 give. In ten trials with
+``GS_SCALE`` at 100, it then launches a write of 200 at points from 100 cycles
+before to 80 cycles after the block start that starts the estimate. Each
+estimate must return the whole set of one scale or of the other, and both sets
+must occur.
+
+In ``bus`` the bench reads the registers listed in ``bus.vals`` in turn while
+the stream runs, and every value read must be one that ``bus.vals`` lists for
+that register. Polling stops during pauses, a poll that overlaps a core reset
+is not judged, and every listed register must be polled at least once.
+
+After its stream, ``bus`` writes with partial strobes. On each lane a
+preset-table word is written with each of the 15 strobe patterns other than
+``1111``, and every write must end with ``PSLVERR`` and leave the word as it
+was. ``AGC_GAIN`` of each lane and ``POWER_FLOOR`` are written with all 16
+patterns, ``0000`` included. These writes must end without an error and change
+only the strobed bytes. Two block starts one word apart then set ``FRAMING``
+in the top and in every lane, and a W1C write of 1 with each of the 16
+patterns must clear it only when byte 0 is strobed.
 
 RTL assertions
 --------------
@@ -119,7 +174,7 @@ Runs
    * - ``+test=workload``
      - power virus with full-scale samples inverted on every word, I and Q partly correlated and adaptation continuous on all four lanes. Prints ``FIGURE samples_per_cycle``, which must be 16, and ``FIGURE latency_cycles``.
    * - ``+test=basic``
-     - random words with bubbles, DC, AGC, presets and coefficient updates
+     - random words with bubbles, DC, AGC, presets and coefficient updates. ``DC_SHIFT`` takes all 16 values, four on each lane.
    * - ``+test=lms_level``
      - input level stepped by 3 and 6 dB mid-run, taps against the zero-forcing solution
    * - ``+test=dc_offset``
@@ -127,17 +182,33 @@ Runs
    * - ``+test=dispersed``
      - a nearly Gaussian signal with a skew preset, targets recorded, residual skew
    * - ``+test=memories``
-     - snapshot write twice and read back, preset 15 written, read back and loaded, ``HOLD`` and ``PSLVERR``
+     - every writable register, preset words and both snapshot buffers of every lane, ``HOLD`` on all four lanes and ``PSLVERR``, then ``HOLD`` around the start of a pass
    * - ``+test=rst_core``
-     - ``rst_n`` alone mid-traffic, block start at the first accepted edge, taps read back two blocks later, then APB accesses with the core held in reset
+     - ``rst_n`` alone mid-traffic, block start at the first accepted edge, taps read back two blocks later, then APB accesses with the core held in reset, across a reset pulse and just after the release
    * - ``+test=rst_apb``
      - ``presetn`` alone during an access in flight, then a write in the first cycle after it and a read-back, and the withdrawn-write sweep
    * - ``+test=framing``
-     - short and long blocks, ``FRAMING``, sums not used, coefficients from each complete block applied at the next block start
+     - short and long blocks, ``FRAMING``, sums not used, coefficients from each complete block applied at the next block start, then a ``GS_SCALE`` write across the start of an estimate
    * - ``+test=history``
-     - 300 blocks, the oldest record read while records are written
+     - 300 blocks, the oldest record read while records are written. A refused history write must leave the high-word latch as it was.
    * - ``+test=bus``
-     - 32-bit reads of registers that change under traffic, and writes across byte boundaries
+     - 32-bit reads of registers that change under traffic, writes across byte boundaries, then writes with every partial strobe pattern
+
+Before its stream, ``memories`` walks a one through every bit of every
+writable register of the top and of the four lanes, ``TAP`` and ``TARGET``
+included, and reads them all back after each step. It then writes a distinct
+value to each of them, first in forward and then in reverse order, and reads
+them back, so that a write that also lands on another register shows. In every
+lane, presets 0, 1, 2, 4 and 8, whose word addresses differ from preset 0 in
+one bit, are written with random words, read back and loaded in turn.
+
+All four lanes are held from the start of block 2. While held, the case writes
+those preset words again and then reads 13 addresses of both snapshot buffers
+of every lane against the captured blocks, so the reads also show that preset
+writes leave the buffers alone. The same addresses are then written and read
+back. Preset 15 is written with bits 31:28 set, read back and loaded on
+lane 0. Snapshot reads and writes on every lane must end with ``PSLVERR``
+before the hold and after the release.
 
 Model checks
 ------------
@@ -196,3 +267,41 @@ passes, because the sums of one pass are too noisy. The figures below are for
 
 In ``workload`` 98.7% of the samples invert from one word to the next, and the
 presets have many set bits so that the products toggle.
+
+Mutation
+--------
+
+``signoff run signoff/rxfe.toml --only mutants`` draws 30 mutants over all
+modules of ``rxfe`` and 20 more in its control logic. At the default seed the
+bench catches 29 of the 30 and all 20, against the sign-off bars of 26 of 30
+and 14 of 20. The survivors of that draw and of the draws of ``--seed 2`` and
+``--seed 3`` follow, with the reason that the bench cannot show them at a port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - mutant
+     - reason
+   * - default
+     - lane 1 FIR active-tap clock gate inverted (``u_trib1.u_fir.u_taps_gate``)
+     - The active taps load half a cycle later, but the FIR first uses them at the same edge. Only a tap write that lands on the edge where a block start enters the FIR could tell, and the specification fixes no cycle for that.
+   * - 2
+     - bit 5 of ``gain_sum`` stuck at 0 in ``gain_sum < 0`` (lane 2, ``trib_agc``)
+     - Equivalent, because a compare against zero reads only the sign bit. The proof did not finish within its time limit.
+   * - 3
+     - condition of the scale latch in ``rxfe_isqrt_div``
+     - It moves the moment ``GS_SCALE`` is taken by about one cycle, which the specification gives only as about 10 cycles after the statistics latch.
+   * - 3
+     - lane 3 LMS clock gate stuck open (``u_trib3.u_lms.u_engine_gate``)
+     - It costs only power.
+   * - 3
+     - one bit of one LMS partial product (lane 1, ``trib_dot_product``)
+     - The error in ``y`` is at most 8, which ``y >>> 14`` drops unless ``y`` lies within 8 of a multiple of 16384. No short test reaches such a value.
+   * - 3
+     - a constant in the square-root stage of ``rxfe_isqrt_div`` (``ROOT_G``)
+     - A stress over ``GS_SCALE`` 1 to 1023 and gains 40 to 65535 did not reach it. It is probably redundant, but this is not proved.
+
+``signoff run signoff/rxfe.toml --only bench,coverage`` runs the 11 runs of
+the bench, which reach 98.4% of the lines and 93.7% of the branches of the
+RTL of ``rxfe``, against the bar of 90%.
