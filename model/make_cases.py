@@ -836,24 +836,64 @@ def scaled_by_block(samples, lengths, factors):
     return np.array([quantize(samples[t][:scale.size] * scale) for t in range(4)])
 
 
+FRAMING_LENGTHS = [256, 256, 255, 256, 256, 257, 256, 256, 255, 256, 256]
+
+# Blocks after the framing run, with the capture state every lane must show
+# (HELD, CUR_BUF, FULL0, FULL1) and the HOLD change made 10 words into the block.
+# Buffer 1 takes a short block before the first hold, buffer 0 a long one before
+# the third, and the last hold is set and cleared within one block.
+HOLD_STEPS = [
+    (256, (0, 0, 0, 1), None),
+    (255, (0, 1, 1, 0), None),
+    (256, (0, 0, 0, 0), "hold"),
+    (256, (1, 0, 1, 0), "release"),
+    (256, (0, 1, 0, 0), "hold"),
+    (256, (1, 1, 0, 1), "release"),
+    (257, (0, 0, 0, 0), None),
+    (256, (0, 1, 0, 0), "hold"),
+    (256, (1, 1, 0, 1), "release"),
+    (256, (0, 0, 0, 0), None),
+    (256, (0, 1, 1, 0), "hold"),
+    (256, (1, 1, 1, 1), "release"),
+    (256, (0, 0, 0, 0), None),
+    (256, (0, 1, 1, 0), "hold and release"),
+    (256, (0, 0, 0, 1), None),
+    (20, (0, 1, 1, 0), None),
+]
+
+
+def capture_state(status):
+    return (status >> 1 & 1, status >> 2 & 1, status >> 3 & 1, status >> 4 & 1)
+
+
 def case_framing(case):
     rng = np.random.RandomState(909)
-    lengths = [256, 256, 255, 256, 256, 257, 256, 256, 255, 256, 256, 20]
+    lengths = FRAMING_LENGTHS + [length for length, _, _ in HOLD_STEPS]
     unit = gaussian_lanes(rng, sum(lengths), 100.0, mixing=0.5) / 100.0
     samples = scaled_by_block(unit, lengths, rng.uniform(12.0, 40.0, len(lengths)))
+    running = ADAPT_EN | DC_EN | AGC_EN
 
     case.write(TOP_CTRL, EST_EN | HIST_EN)
     case.write(EMA_SHIFT, 1)
-    control_all(case, ADAPT_EN | DC_EN | AGC_EN)
+    control_all(case, running)
+    for t in range(4):
+        assert case.read(lane(t, STATUS)) == 0
+
+    def lane_status(case):
+        states = []
+        for t in range(4):
+            status = case.read(lane(t, STATUS))
+            states.append(capture_state(status))
+            if status & 1:
+                case.write(lane(t, STATUS), 1)
+                case.read(lane(t, STATUS))
+        return states
 
     def look(case):
         if case.read(TOP_STATUS) & 1:
             case.write(TOP_STATUS, 1)
             case.read(TOP_STATUS)
-        for t in range(4):
-            if case.read(lane(t, STATUS)) & 1:
-                case.write(lane(t, STATUS), 1)
-                case.read(lane(t, STATUS))
+        states = lane_status(case)
         for i in range(6):
             case.read(COEF + 4 * i)
         for i in range(7):
@@ -861,10 +901,35 @@ def case_framing(case):
             case.read(stat_avg(i))
         case.read(HIST_PTR)
         case.read(lane(0, AGC_GAIN_NOW))
-        case.read(lane(0, PASS_COUNT))
+        for t in range(4):
+            case.read(lane(t, PASS_COUNT))
+            read_taps(case, t)
+        return states
+
+    def first(case):
+        assert look(case) == [(0, 1, 0, 0)] * 4
+
+    def step(state, change):
+        def run(case):
+            states = look(case)
+            assert states == [state] * 4, f"framing: capture state {states}, meant {state}"
+            if state[0]:
+                for t in range(4):
+                    for buffer in range(2):
+                        for a in (0, 254, 255):
+                            case.read(lane(t, snapshot(buffer, a)))
+            if change in ("hold", "hold and release"):
+                control_all(case, running | HOLD)
+            if change in ("release", "hold and release"):
+                control_all(case, running)
+                assert lane_status(case) == [(0, state[1], 0, 0)] * 4
+        return run
 
     starts = np.cumsum([0] + lengths[:-1])
-    pauses = {int(start) + 10: look for start in starts[1:]}
+    pauses = {int(start) + 10: look for start in starts[1:len(FRAMING_LENGTHS)]}
+    pauses[10] = first
+    for start, (_, state, change) in zip(starts[len(FRAMING_LENGTHS):], HOLD_STEPS):
+        pauses[int(start) + 10] = step(state, change)
     run_stream(case, samples, lengths, pauses)
     case.pause()
     look(case)
@@ -936,7 +1001,8 @@ def case_history(case):
     return {}
 
 
-BUS_WATCH = (lane(0, tap(CENTRE - 1)), lane(0, tap(CENTRE + 1)), lane(0, PASS_COUNT), stat_sum(6))
+BUS_WATCH = (lane(0, tap(CENTRE - 1)), lane(0, tap(CENTRE + 1)), lane(0, PASS_COUNT), stat_sum(6),
+             lane(0, DC_MEAN), lane(3, DC_MEAN), lane(0, AGC_GAIN_NOW))
 
 
 def case_bus(case):

@@ -29,6 +29,7 @@ module rxfe_tb;
   localparam logic [15:0] AGC_GAIN = 16'h0014;
   localparam logic [15:0] PRESET_LOAD = 16'h0020;
   localparam logic [15:0] TAP0 = 16'h0040;
+  localparam logic [15:0] TARGET0 = 16'h0080;
   localparam logic [15:0] PRESET_TABLE = 16'h0400;
 
   function automatic logic [15:0] lane(input int t, input logic [15:0] offset);
@@ -580,14 +581,22 @@ module rxfe_tb;
     logic [31:0] data;
     logic error;
     logic dropped;
+    bit chained = 0;
     forever begin
-      wait (polling);
+      if (!polling) begin
+        chained = 0;
+        wait (polling);
+      end
       poll_busy = 1;
       addr = poll_addrs[k];
       k = (k + 1) % poll_addrs.size();
       resets_before = core_resets;
-      apb_align();
+
+      // Polls run back to back, the next setup phase in the cycle after PREADY.
+      if (!chained)
+        apb_align();
       apb_transfer(0, addr, '0, data, error, dropped);
+      chained = 1;
       if (rst_n && core_resets == resets_before) begin
         if (error !== 1'b0)
           report($sformatf("poll of %h gave PSLVERR %b", addr, error));
@@ -856,6 +865,54 @@ module rxfe_tb;
         old_value[8 * b +: 8] = new_value[8 * b +: 8];
     return old_value;
   endfunction
+
+  function automatic logic [15:0] tap_or_target(input int t, input int r);
+    return lane(t, (r < TAPS ? TAP0 : TARGET0) + 16'(4 * (r % TAPS)));
+  endfunction
+
+  // TAP and TARGET of every lane take partial writes back to back, all lanes at
+  // one offset in turn, so every write follows one to another client. Each write
+  // carries the complement of the value held, and the order of the low strobes
+  // holds each of the two bytes once at each polarity.
+  task automatic check_partial_taps();
+    localparam int REGISTERS = 2 * TAPS;
+    localparam logic [1:0] LOW_STROBES[6] = '{2'b10, 2'b01, 2'b10, 2'b01, 2'b00, 2'b11};
+    logic [15:0] value[4][REGISTERS];
+    logic [31:0] data;
+    logic [31:0] merged;
+    logic [31:0] got;
+    logic [3:0] strobe;
+    logic error;
+    logic dropped;
+
+    for (int t = 0; t < 4; t++)
+      for (int r = 0; r < REGISTERS; r++) begin
+        value[t][r] = 16'($urandom);
+        apb_write(tap_or_target(t, r), {16'($urandom), value[t][r]}, 0, "TAP and TARGET setup");
+      end
+
+    foreach (LOW_STROBES[step]) begin
+      apb_align();
+      for (int r = 0; r < REGISTERS; r++)
+        for (int t = 0; t < 4; t++) begin
+          strobe = {2'($urandom), LOW_STROBES[step]};
+          data = {16'($urandom), ~value[t][r]};
+          apb_transfer(1, tap_or_target(t, r), data, got, error, dropped, strobe);
+          if (error !== 1'b0)
+            report($sformatf("write %h to %h with strobes %b gave PSLVERR %b", data, tap_or_target(t, r), strobe, error));
+          merged = merge_bytes({16'h0, value[t][r]}, data, strobe);
+          value[t][r] = merged[15:0];
+        end
+      for (int r = 0; r < REGISTERS; r++)
+        for (int t = 0; t < 4; t++) begin
+          apb_transfer(0, tap_or_target(t, r), '0, got, error, dropped);
+          if (error !== 1'b0 || got !== {{16{value[t][r][15]}}, value[t][r]})
+            report($sformatf("read of %h after writes with low strobes %b: PSLVERR %b, expected %h got %h",
+                             tap_or_target(t, r), LOW_STROBES[step], error,
+                             {{16{value[t][r][15]}}, value[t][r]}, got));
+        end
+    end
+  endtask
 
   task automatic check_partial_writes();
     logic [31:0] old_value;
@@ -1174,6 +1231,7 @@ module rxfe_tb;
       "bus": begin
         check_polls();
         check_partial_writes();
+        check_partial_taps();
       end
       default: ;
     endcase
