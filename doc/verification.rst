@@ -150,7 +150,11 @@ was. ``AGC_GAIN`` of each lane and ``POWER_FLOOR`` are written with all 16
 patterns, ``0000`` included. These writes must end without an error and change
 only the strobed bytes. Two block starts one word apart then set ``FRAMING``
 in the top and in every lane, and a W1C write of 1 with each of the 16
-patterns must clear it only when byte 0 is strobed.
+patterns must clear it only when byte 0 is strobed. Last, every ``TAP`` and
+``TARGET`` of every lane takes a full write and then six rounds of partial
+writes of the complement of the value held, back to back across the lanes,
+each followed by a read-back. Bytes 2 and 3 of these registers are ignored
+whatever their strobes.
 
 RTL assertions
 --------------
@@ -188,11 +192,11 @@ Runs
    * - ``+test=rst_apb``
      - ``presetn`` alone during an access in flight, then a write in the first cycle after it and a read-back, and the withdrawn-write sweep
    * - ``+test=framing``
-     - short and long blocks, ``FRAMING``, sums not used, coefficients from each complete block applied at the next block start, then a ``GS_SCALE`` write across the start of an estimate
+     - short and long blocks, ``FRAMING``, sums not used, coefficients from each complete block applied at the next block start; holds around 255- and 257-word blocks with ``HELD``, ``CUR_BUF``, ``FULL0``, ``FULL1``, ``PASS_COUNT`` and the taps of every lane read at each step; then a ``GS_SCALE`` write across the start of an estimate
    * - ``+test=history``
      - 300 blocks, the oldest record read while records are written. A refused history write must leave the high-word latch as it was.
    * - ``+test=bus``
-     - 32-bit reads of registers that change under traffic, writes across byte boundaries, then writes with every partial strobe pattern
+     - 32-bit reads of seven registers that change under traffic, polled back to back, writes across byte boundaries, then writes with every partial strobe pattern, including every ``TAP`` and ``TARGET`` of every lane
 
 Before its stream, ``memories`` walks a one through every bit of every
 writable register of the top and of the four lanes, ``TAP`` and ``TARGET``
@@ -301,6 +305,26 @@ and 14 of 20. The survivors of that draw and of the draws of ``--seed 2`` and
    * - 3
      - a constant in the square-root stage of ``rxfe_isqrt_div`` (``ROOT_G``)
      - A stress over ``GS_SCALE`` 1 to 1023 and gains 40 to 65535 did not reach it. It is probably redundant, but this is not proved.
+
+The partition's own draw (``signoff run signoff/rxfe_trib.toml --only
+mutants``, default seed) catches 29 of 30 and 19 of 20. Its two survivors
+cannot change a port while ``rxfe_regs`` is the bus master, because the
+register bank holds every request field until its next request and sends the
+four bytes of an access in order, each after the response to the one before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - reason
+   * - ``request`` stuck at 1 where write bytes are collected (``trib_regs``)
+     - The extra loads repeat the byte of the same access, or load another
+       client's bytes, which this partition's next bytes 0 to 2 overwrite before
+       any commit.
+   * - ``request`` stuck at 1 where the response data is loaded (``trib_regs``)
+     - At every edge that raises ``reg_ready`` both versions load the same
+       value, so ``reg_rdata`` differs only while ``reg_ready`` is low, where it
+       is not read.
 
 ``signoff run signoff/rxfe.toml --only bench,coverage`` runs the 11 runs of
 the bench, which reach 98.4% of the lines and 93.7% of the branches of the
