@@ -2,3 +2,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 rxfe_trib_place,rxfe_trib,place,-2.95,-24.52,-3.42,,,5169.2,40906,ecf55f1
 rxfe_trib_cts,rxfe_trib,cts,-1.32,-1.45,10.02,,,5325.0,42365,ecf55f1-dirty
 rxfe_trib_grt,rxfe_trib,grt,-1.62,-3.16,10.00,0,,5338.0,42504,ecf55f1-dirty
+rxfe_trib_final,rxfe_trib,final,-9.06,-12.25,5.86,0,0,5338.0,42504,ecf55f1-dirty
+rxfe_trib_signoff_full,rxfe_trib,signoff,-9.06,-12.25,5.86,,0,5338.0,42504,ecf55f1-dirty
+rxfe_trib_place_2,rxfe_trib,place,-4.33,-27.58,-4.02,,,5166.8,40865,ff6bd0c-dirty
+rxfe_trib_cts_2,rxfe_trib,cts,13.88,0.00,14.92,,,5361.1,42802,ff6bd0c-dirty
+rxfe_trib_grt_2,rxfe_trib,grt,12.30,0.00,15.00,0,,5375.1,42961,ff6bd0c-dirty

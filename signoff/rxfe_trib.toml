@@ -65,6 +65,11 @@ name = "fakeram7_64x28"
 model = ["rtl/macro/fakeram7_64x28.sv"]
 
 # SCAN
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode bypasses reset synchronizers, and the partition has none; the port is there so that the four copies are wired like the top's other test inputs"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -63,6 +63,7 @@ export RXFE_SCAN_FREE = 1
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/post_resize.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_detail_place.tcl
 
 # CLOCK TREE
 # BUFx12 throughout, over clock wires estimated on M5 (pre_cts.tcl)
@@ -72,7 +73,10 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export RXFE_SDC_FILE = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 10
+# After extraction setup read 7.5 ps and hold 4 ps worse than at global route. Flat timing
+# at the top reads hold inside the partition 4 to 6 ps worse again, so both margins are 15 ps.
+export SETUP_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 15
 
 # ROUTING
 # Signals on M2 to M6 (set with the floorplan), clocks from M4.

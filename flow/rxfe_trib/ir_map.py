@@ -44,9 +44,10 @@ def main():
     parser.add_argument("voltages", help="a rail's voltage CSV from the drop analysis")
     parser.add_argument("picture")
     parser.add_argument("--nominal", type=float, required=True, help="the rail's voltage without drop")
-    parser.add_argument("--width", type=float, required=True, help="die width in um")
-    parser.add_argument("--height", type=float, required=True, help="die height in um")
-    parser.add_argument("--step", type=float, default=0.5, help="um per pixel")
+    parser.add_argument("--width", type=float, help="die width in um, else the furthest node's")
+    parser.add_argument("--height", type=float, help="die height in um, else the furthest node's")
+    parser.add_argument("--step", type=float, default=1.0, help="um a cell of the map")
+    parser.add_argument("--zoom", type=int, default=3, help="pixels a cell, each way")
     args = parser.parse_args()
 
     with open(args.voltages) as stream:
@@ -62,8 +63,8 @@ def main():
     if not nodes:
         raise SystemExit(f"ir_map: {args.voltages} has no voltages")
 
-    width = int(args.width / args.step) + 1
-    height = int(args.height / args.step) + 1
+    width = int((args.width or max(x for x, _, _ in nodes)) / args.step) + 1
+    height = int((args.height or max(y for _, y, _ in nodes)) / args.step) + 1
     worst = [None] * (width * height)
     for x, y, drop in nodes:
         column_index = min(width - 1, max(0, int(x / args.step)))
@@ -71,10 +72,18 @@ def main():
         cell = row_index * width + column_index
         if worst[cell] is None or drop > worst[cell]:
             worst[cell] = drop
-    top = max(drop for _, _, drop in nodes) or 1.0
-    pixels = bytearray(0 if value is None else 1 + int((LEVELS - 1) * value / top) for value in worst)
-    write_png(args.picture, pixels, width, height)
-    print(f"ir_map: {args.picture}, {len(nodes)} nodes, worst drop {1e3 * top:.2f} mV at full red")
+    # Full red is the drop that 99.5% of the nodes stay within, so that a single macro node
+    # does not wash out the rest of the map.
+    drops = sorted(drop for _, _, drop in nodes)
+    top = drops[int(0.995 * (len(drops) - 1))] or drops[-1] or 1.0
+    cells = [0 if value is None else 1 + int((LEVELS - 1) * min(1.0, value / top)) for value in worst]
+    pixels = bytearray()
+    for row in range(height):
+        line = b"".join(bytes([cell]) * args.zoom for cell in cells[row * width:(row + 1) * width])
+        pixels += line * args.zoom
+    write_png(args.picture, pixels, width * args.zoom, height * args.zoom)
+    print(f"ir_map: {args.picture}, {len(nodes)} nodes, worst drop {1e3 * drops[-1]:.2f} mV, "
+          f"full red at {1e3 * top:.2f} mV")
 
 
 if __name__ == "__main__":

@@ -29,6 +29,15 @@ add_pdn_connect -grid {core} -layers {M5 M6}
 
 # MACROS
 # The fakerams have their supply pins on M4, which the M5 straps above them reach.
-define_pdn_grid -name {macros} -voltage_domains {CORE} -macro -cells {fakeram7_256x32 fakeram7_64x28} \
+define_pdn_grid -name {macros} -voltage_domains {CORE} -macro -cells {fakeram7_256x32} \
   -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid {macros} -layers {M4 M5}
+
+# The preset table is only 6 um tall, so two M6 straps cross it, and at the core's M5 pitch
+# its drop was 0.54% of the supply. Its own M5 straps at a quarter of that pitch, which
+# replace the core's over it, cut the drop to about half.
+define_pdn_grid -name {preset} -voltage_domains {CORE} -macro -cells {fakeram7_64x28} \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid {preset} -layer {M5} -width {0.12} -spacing {0.072} -pitch {0.54} -offset {0.27}
+add_pdn_connect -grid {preset} -layers {M4 M5}
+add_pdn_connect -grid {preset} -layers {M5 M6}

@@ -142,6 +142,42 @@ def check_macros(block, targets):
         check_keepout(block, inst, targets["halo_um"])
 
 
+def check_overlaps(block):
+    macros = sorted((inst for inst in block.getInsts() if inst.getMaster().isBlock()), key=lambda inst: inst.getName())
+    clashes = []
+    for index, first in enumerate(macros):
+        one = first.getBBox()
+        for second in macros[index + 1:]:
+            two = second.getBBox()
+            if one.xMin() < two.xMax() and two.xMin() < one.xMax() and one.yMin() < two.yMax() and two.yMin() < one.yMax():
+                clashes.append(f"{first.getName()} and {second.getName()}")
+    if clashes:
+        fail(f"macros overlap: {clashes[0]}" + (f" and {len(clashes) - 1} more" if len(clashes) > 1 else ""))
+    else:
+        ok(f"no two of the {len(macros)} macros overlap")
+
+
+# SUPPLIES
+def check_supplies(block):
+    loose = []
+    checked = 0
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            kind = iterm.getMTerm().getSigType()
+            if kind not in ("POWER", "GROUND"):
+                continue
+            checked += 1
+            net = iterm.getNet()
+            if net is None or net.getSigType() != kind:
+                loose.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    if loose:
+        fail(f"{len(loose)} supply pins not on a {'/'.join(('POWER', 'GROUND'))} net of their kind, for example {loose[0]}")
+    elif checked == 0:
+        fail("no supply pin found on any instance")
+    else:
+        ok(f"all {checked} supply pins on a supply net of their kind")
+
+
 def check_keepout(block, inst, halo_um):
     dbu = block.getDbUnitsPerMicron()
     halo = inst.getHalo()
@@ -317,6 +353,8 @@ def main():
     check_utilization(load(results / "2_floorplan.odb"), targets)
     placed = load(results / "3_place.odb")
     check_macros(placed, targets)
+    check_overlaps(placed)
+    check_supplies(placed)
     check_pins(placed, targets)
     check_layers(placed, targets)
     check_scan(placed, targets)

@@ -77,14 +77,14 @@ FIGURES = ["clock__skew__setup", "clock__skew__hold", "design__instance__count__
 
 
 class Level:
-    def __init__(self, root, design, flow_home, options, synth_options):
+    def __init__(self, root, design, flow_home, options, synth_options, work=None):
         self.root = root
         self.design = design
         self.flow_home = flow_home
         self.options = options
         self.synth_options = synth_options
         self.config = root / "flow" / design / "config.mk"
-        self.work = root / "build" / design
+        self.work = work or root / "build" / design
         self.results = self.work / "results" / "asap7" / design / "base"
         self.stamps = self.work / "stamps"
         if not self.config.is_file():
@@ -242,10 +242,12 @@ def main():
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     parser.add_argument("--synth-option", action="append", default=[],
                         help="a variable for synthesis alone, in place of the general one")
+    parser.add_argument("--work", type=Path, help="the level's build folder, in place of build/DESIGN")
     parser.add_argument("options", nargs="*", help="variables for ORFS's make command line")
     args = parser.parse_args()
     root = Path(os.path.abspath(__file__)).parents[2]
-    Level(root, args.design, Path(args.flow_home), args.options, args.synth_option).bring_up_to(args.stage)
+    work = args.work.absolute() if args.work else None
+    Level(root, args.design, Path(args.flow_home), args.options, args.synth_option, work).bring_up_to(args.stage)
 
 
 if __name__ == "__main__":
