@@ -329,3 +329,12 @@ four bytes of an access in order, each after the response to the one before.
 ``signoff run signoff/rxfe.toml --only bench,coverage`` runs the 11 runs of
 the bench, which reach 98.4% of the lines and 93.7% of the branches of the
 RTL of ``rxfe``, against the bar of 90%.
+
+FIR length
+----------
+
+``scripts/check_taps.sh`` elaborates the partition with ``TAPS`` set to 5, 6,
+7, 8 and 9 in a copy of the package. It passes when 5, 7 and 9 elaborate and
+the elaboration check rejects 6 and 8 with its own message. It runs in CI. With
+the check's ``$fatal`` demoted to a warning, 6 and 8 elaborated and the script
+failed, as it should.

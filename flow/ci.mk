@@ -11,6 +11,7 @@ ci: ci-model ci-rtl ci-flow ci-early check-floorplan-rxfe_trib
 ci-model:
 	python3 model/test_model.py
 	python3 model/make_cases.py --check
+	scripts/check_taps.sh
 
 ci-rtl:
 	signoff run signoff/rxfe.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_rxfe_rtl
