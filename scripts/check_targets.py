@@ -1,0 +1,280 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+import odb
+
+PERIOD_PS = 941.176
+TRIB_RESULTS = "build/rxfe_trib/results/asap7/rxfe_trib/base"
+TOP_RESULTS = "build/rxfe/results/asap7/rxfe/base"
+CTS_LINE = re.compile(r"cts: registers at ([-0-9.]+) ps, partition pins at ([-0-9.]+) ps "
+                      r"and their registers at ([-0-9.]+) ps")
+DROP_TEXT = re.compile(r"\s*([0-9.]+) %")
+
+failed = False
+
+
+class Unreadable(Exception):
+    pass
+
+
+def verdict(passed, text):
+    global failed
+    failed |= not passed
+    print(f"{'PASS' if passed else 'FAIL'} {text}")
+
+
+def unreadable(what, error):
+    verdict(False, f"{what}: cannot read {error}")
+
+
+# INPUTS
+def load_block(path):
+    if not Path(path).is_file():
+        raise Unreadable(f"{path} (missing)")
+    db = odb.dbDatabase.create()
+    odb.read_db(db, str(path))
+    if db.getChip() is None or db.getChip().getBlock() is None:
+        raise Unreadable(f"{path} (no block)")
+    return db.getChip().getBlock()
+
+
+def floorplan_path(given, results):
+    if given:
+        return given
+    for name in ("2_floorplan.odb", "2_1_floorplan.odb"):
+        if Path(results, name).is_file():
+            return str(Path(results, name))
+    return str(Path(results, "2_floorplan.odb"))
+
+
+def load_report(path):
+    if not Path(path).is_file():
+        raise Unreadable(f"{path} (missing)")
+    try:
+        return json.loads(Path(path).read_text())
+    except json.JSONDecodeError as error:
+        raise Unreadable(f"{path} ({error})")
+
+
+def figure(report, name, path):
+    value = report.get("figures", {}).get(name)
+    if not isinstance(value, (int, float)):
+        raise Unreadable(f"{name} in {path} (no such figure)")
+    return float(value)
+
+
+# CELLS
+def is_standard_cell(master):
+    if not master.isCore() or master.getType() in ("CORE_SPACER", "CORE_WELLTAP"):
+        return False
+    return not re.match(r"(TAPCELL|FILLER|DECAP)", master.getName())
+
+
+def area_um2(block, box):
+    return (box.xMax() - box.xMin()) * (box.yMax() - box.yMin()) / block.getDbUnitsPerMicron() ** 2
+
+
+def slvt_count(block):
+    cells = slvt = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if is_standard_cell(master):
+            cells += 1
+            slvt += master.getName().endswith("_SL")
+    if cells == 0:
+        raise Unreadable(f"{block.getName()} (no standard cells)")
+    return slvt, cells
+
+
+def partitions(block, master_name):
+    found = [inst for inst in block.getInsts() if inst.getMaster().getName() == master_name]
+    if len(found) != 4:
+        raise Unreadable(f"{block.getName()} ({len(found)} instances of {master_name}, 4 expected)")
+    return sorted(found, key=lambda inst: int(re.search(r"(\d+)$", inst.getName()).group(1)))
+
+
+def channels(block, boxes):
+    core = block.getCoreArea()
+    return [(left.xMax(), min(left.yMin(), right.yMin()), right.xMin(), core.yMax())
+            for left, right in ((boxes[0], boxes[1]), (boxes[2], boxes[3]))]
+
+
+# CHECKS
+def check_slvt(args):
+    counts = {}
+    for level, path in (("rxfe_trib", args.partition_final), ("rxfe", args.top_final)):
+        try:
+            block = load_block(path)
+            counts[level] = slvt_count(block)
+            if level == "rxfe":
+                counts["copies"] = len(partitions(block, args.partition_master))
+        except Unreadable as error:
+            unreadable(f"SLVT share {level}", error)
+            continue
+        slvt, cells = counts[level]
+        share = 100.0 * slvt / cells
+        verdict(share <= args.slvt_max, f"SLVT share {level} {share:.2f}% ({slvt} of {cells} cells, at most {args.slvt_max:g}%)")
+
+    if len(counts) < 3:
+        unreadable("SLVT share all levels", "both final databases")
+        return
+    slvt = counts["rxfe"][0] + counts["copies"] * counts["rxfe_trib"][0]
+    cells = counts["rxfe"][1] + counts["copies"] * counts["rxfe_trib"][1]
+    share = 100.0 * slvt / cells
+    verdict(share <= args.slvt_max,
+            f"SLVT share all levels {share:.2f}% ({slvt} of {cells} cells, top and {counts['copies']} partitions, at most {args.slvt_max:g}%)")
+
+
+def check_utilization(args):
+    target, tolerance = args.partition_utilization, args.utilization_tolerance
+    path = floorplan_path(args.partition_floorplan, TRIB_RESULTS)
+    try:
+        block = load_block(path)
+        cells = sum(area_um2(block, inst.getBBox()) for inst in block.getInsts() if is_standard_cell(inst.getMaster()))
+        macros = sum(area_um2(block, inst.getBBox()) for inst in block.getInsts() if inst.getMaster().isBlock())
+        core = area_um2(block, block.getCoreArea())
+        utilization = 100.0 * (cells + macros) / core
+        verdict(abs(utilization - target) <= tolerance,
+                f"utilization rxfe_trib {utilization:.2f}% (cells {cells:.0f} + macros {macros:.0f} over core {core:.0f} um2, "
+                f"{target:g} +/- {tolerance:g}%) in {Path(path).name}")
+    except Unreadable as error:
+        unreadable("utilization rxfe_trib", error)
+
+    target = args.top_utilization
+    path = floorplan_path(args.top_floorplan, TOP_RESULTS)
+    try:
+        block = load_block(path)
+        boxes = [inst.getBBox() for inst in partitions(block, args.partition_master)]
+        cells = sum(area_um2(block, inst.getBBox()) for inst in block.getInsts() if is_standard_cell(inst.getMaster()))
+        macros = sum(area_um2(block, inst.getBBox()) for inst in block.getInsts()
+                     if inst.getMaster().isBlock() and inst.getMaster().getName() != args.partition_master)
+        footprints = sum(area_um2(block, box) for box in boxes)
+        scale = block.getDbUnitsPerMicron() ** 2
+        gaps = sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in channels(block, boxes)) / scale
+        placeable = area_um2(block, block.getCoreArea()) - footprints - gaps
+        utilization = 100.0 * (cells + macros) / placeable
+        verdict(abs(utilization - target) <= tolerance,
+                f"utilization rxfe {utilization:.2f}% (cells {cells:.0f} + macros {macros:.0f} over {placeable:.0f} um2 "
+                f"outside the partitions and channels, {target:g} +/- {tolerance:g}%) in {Path(path).name}")
+    except Unreadable as error:
+        unreadable("utilization rxfe", error)
+
+
+def check_channels(args):
+    path = floorplan_path(args.top_floorplan, TOP_RESULTS)
+    try:
+        block = load_block(path)
+        instances = partitions(block, args.partition_master)
+    except Unreadable as error:
+        unreadable("channels rxfe", error)
+        return
+    dbu = block.getDbUnitsPerMicron()
+    gaps = channels(block, [inst.getBBox() for inst in instances])
+    for (x0, _, x1, _), (left, right) in zip(gaps, ((0, 1), (2, 3))):
+        width = (x1 - x0) / dbu
+        verdict(width <= args.channel_max,
+                f"channel between partitions {left} and {right} {width:.3f} um "
+                f"({instances[left].getName()} to {instances[right].getName()}, at most {args.channel_max:g} um)")
+
+
+def check_skew(args):
+    for level, path in (("rxfe_trib", args.partition_report), ("rxfe", args.top_report)):
+        try:
+            report = load_report(path)
+            port = 1000.0 * figure(report, "port_skew_ns", path)
+            tree = 1000.0 * figure(report, "clock_skew_ns", path)
+        except Unreadable as error:
+            unreadable(f"port register skew {level}", error)
+            continue
+        verdict(port <= args.skew_max,
+                f"port register skew {level} {port:.1f} ps (at most {args.skew_max:.1f} ps), whole tree {tree:.1f} ps")
+
+    # The top's sign-off times the partitions by their Liberty, so only the clock tree step
+    # reports the band registers against the partitions' own registers.
+    path = Path(args.cts_log)
+    if not path.is_file():
+        unreadable("boundary clock arrival", f"{path} (missing)")
+        return
+    lines = [match for match in map(CTS_LINE.search, path.read_text().splitlines()) if match]
+    if not lines:
+        unreadable("boundary clock arrival", f"{path} (no 'cts: registers at' line)")
+        return
+    band, _, internal = (float(value) for value in lines[-1].groups())
+    difference = band - internal
+    verdict(abs(difference) <= args.skew_max,
+            f"boundary clock arrival band {band:.1f} ps, partition registers {internal:.1f} ps, "
+            f"difference {difference:+.1f} ps (within {args.skew_max:.1f} ps) in {path.name}")
+
+
+def rail_drops(path):
+    report = load_report(path)
+    items = report.get("checks", {}).get("ir", {}).get("items", [])
+    drops = {}
+    for item in items:
+        if not item.get("name", "").startswith("drop/"):
+            continue
+        match = DROP_TEXT.match(item.get("text", ""))
+        if not match:
+            raise Unreadable(f"{item['name']} in {path} (unparsed '{item.get('text')}')")
+        drops[item["name"].split("/", 1)[1]] = float(match.group(1))
+    if not drops:
+        raise Unreadable(f"ir drop/NET items in {path} (none)")
+    return drops
+
+
+def check_ir(args):
+    levels = {}
+    for level, path in (("rxfe", args.top_report), ("rxfe_trib", args.partition_report)):
+        try:
+            levels[level] = rail_drops(path)
+        except Unreadable as error:
+            unreadable(f"IR drop {level}", error)
+    if len(levels) < 2:
+        unreadable("IR drop of both levels", "both sign-off reports")
+        return
+
+    for rail in sorted(set(levels["rxfe"]) | set(levels["rxfe_trib"])):
+        if rail not in levels["rxfe"] or rail not in levels["rxfe_trib"]:
+            unreadable(f"IR drop {rail}", "the rail at both levels")
+            continue
+        top, partition = levels["rxfe"][rail], levels["rxfe_trib"][rail]
+        scaled = args.ir_scale * (top + partition)
+        verdict(scaled <= args.ir_max,
+                f"IR drop {rail} {scaled:.3f}% ({args.ir_scale:g} x (top {top:.3f}% + partition {partition:.3f}%), at most {args.ir_max:g}%)")
+
+
+# MAIN
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--partition-final", default=f"{TRIB_RESULTS}/6_final.odb")
+    parser.add_argument("--top-final", default=f"{TOP_RESULTS}/6_final.odb")
+    parser.add_argument("--partition-floorplan", help="default: 2_floorplan.odb, else 2_1_floorplan.odb")
+    parser.add_argument("--top-floorplan", help="default: 2_floorplan.odb, else 2_1_floorplan.odb")
+    parser.add_argument("--partition-report", default="build/signoff/rxfe_trib_full/report.json")
+    parser.add_argument("--top-report", default="build/signoff/rxfe_full/report.json")
+    parser.add_argument("--cts-log", default="build/rxfe/logs/asap7/rxfe/base/4_1_cts.log")
+    parser.add_argument("--partition-master", default="rxfe_trib")
+    parser.add_argument("--slvt-max", type=float, default=35.0, help="percent of the cells")
+    parser.add_argument("--partition-utilization", type=float, default=52.0)
+    parser.add_argument("--top-utilization", type=float, default=54.0)
+    parser.add_argument("--utilization-tolerance", type=float, default=1.0)
+    parser.add_argument("--channel-max", type=float, default=10.0, help="um")
+    parser.add_argument("--skew-max", type=float, default=0.05 * PERIOD_PS, help="ps")
+    parser.add_argument("--ir-scale", type=float, default=1.25)
+    parser.add_argument("--ir-max", type=float, default=3.0, help="percent of the supply")
+    args = parser.parse_args()
+
+    for check in (check_slvt, check_utilization, check_channels, check_skew, check_ir):
+        try:
+            check(args)
+        except Exception as error:
+            verdict(False, f"{check.__name__} stopped: {type(error).__name__}: {error}")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
