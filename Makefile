@@ -35,9 +35,19 @@ route-%:
 final-%:
 	$(STAGE) $* --stage final -- $(ORFS_OPTIONS)
 
+# Pictures of the routed partition and of its drop in the sign-off run
+TRIB_SIGNOFF ?= build/signoff/rxfe_trib
+
+.PHONY: pictures-rxfe_trib
+pictures-rxfe_trib:
+	openroad -python -no_splash -exit flow/rxfe_trib/picture.py build/rxfe_trib/final.odb runs/rxfe_trib_route.png
+	python3 flow/rxfe_trib/ir_map.py $(TRIB_SIGNOFF)/ir/VDD.voltage.csv runs/rxfe_trib_ir_VDD.png --nominal 0.7
+	python3 flow/rxfe_trib/ir_map.py $(TRIB_SIGNOFF)/ir/VSS.voltage.csv runs/rxfe_trib_ir_VSS.png --nominal 0
+
 check-floorplan-%:
 	openroad -python -no_splash -exit flow/scripts/check_floorplan.py \
 	  --design $* --work build/$* --config flow/$*/config.mk
 
 include flow/rxfe/targets.mk
 include flow/ci.mk
+include flow/targets_check.mk

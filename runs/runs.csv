@@ -7,3 +7,7 @@ rxfe_trib_signoff_full,rxfe_trib,signoff,-9.06,-12.25,5.86,,0,5338.0,42504,ecf55
 rxfe_trib_place_2,rxfe_trib,place,-4.33,-27.58,-4.02,,,5166.8,40865,ff6bd0c-dirty
 rxfe_trib_cts_2,rxfe_trib,cts,13.88,0.00,14.92,,,5361.1,42802,ff6bd0c-dirty
 rxfe_trib_grt_2,rxfe_trib,grt,12.30,0.00,15.00,0,,5375.1,42961,ff6bd0c-dirty
+rxfe_place,rxfe,place,-68.85,-2065.95,,,,5522.7,43441,ff6bd0c-dirty
+rxfe_cts,rxfe,cts,1.77,0.00,9.71,,,5790.3,46220,1aabfdd-dirty
+rxfe_grt,rxfe,grt,-2.75,-2.75,9.99,0,,5818.0,46566,1aabfdd-dirty
+rxfe_trib_final_2,rxfe_trib,final,11.26,0.00,10.00,0,0,5375.1,42961,ff6bd0c-dirty

@@ -69,6 +69,48 @@ model = ["rtl/macro/fakeram7_256x32.sv"]
 name = "fakeram7_64x28"
 model = ["rtl/macro/fakeram7_64x28.sv"]
 
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request", "u_bridge.acknowledge_core", "u_bridge.reset_state_core"]
+reason = "the request and acknowledge of the bridge's four-phase handshake and the core's reset state, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.held_address", "u_bridge.held_write", "u_bridge.held_wdata", "u_bridge.held_strobe"]
+reason = "the request fields are held stable while the synchronized request is up, and are taken only behind it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.rdata_core", "u_bridge.error_core"]
+reason = "the response fields are held stable while the synchronized acknowledge is up, and are taken only behind it"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.first_stage", "u_reset_sync.second_stage"]
+modes = ["func"]
+reason = "rst_n asserts asynchronously and is released by its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb.u_reset_sync.first_stage", "u_apb.u_reset_sync.second_stage"]
+modes = ["func"]
+reason = "presetn asserts asynchronously and is released by its own synchronizer in the pclk domain"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan_en is 0 in this mode, so no flop takes a scan input, and the SDC cuts their setup"
+
+# APB
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "pprot"]
+reason = "every access addresses a whole 32-bit word, so paddr[1:0] is ignored, and pprot is not used (interface specification)"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -74,11 +74,23 @@ export SCAN_NO_TAIL = *_sync/first_stage*
 export RXFE_SCAN_FREE = 1
 
 # PLACEMENT
+# Global placement of this top diverges near an overflow of 0.2 and then reverts to its best
+# snapshot (GPL-0998). The timing and routability modes restart it from their own iterations
+# and kept the diverged result instead, with the Gram-Schmidt and estimator cells scattered
+# over the band and 440 to 880 ps short. Both are off, and the band's wires are sized by the
+# floorplan script.
 export PLACE_DENSITY = 0.62
+export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 0
+# Slew and load are repaired with margins from here on, because the routed wires came out
+# longer than estimated: 108 pins were up to 95 ps over the 320 ps limit at the slow corner.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 10
 
 # CLOCK TREE
 # BUFx12 throughout, over clock wires estimated on M5. The SRAM clock pins hang on the
-# register tree, and the partitions get a feed of their own (flow/rxfe/clock_tree.tcl).
+# register tree, and the partitions' feed and the clock gates' branches are balanced
+# against it (flow/rxfe/post_cts.tcl).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(LEVEL_DIR)/pre_cts.tcl
@@ -86,6 +98,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 export RXFE_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
+# Setup came out 39 ps worse after detailed routing than at global route.
+export SETUP_SLACK_MARGIN = 40
 
 # ROUTING
 # Signals on M2 to M7 (set with the floorplan), clocks from M4. M8 and M9 carry power only.

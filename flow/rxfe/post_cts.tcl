@@ -27,6 +27,32 @@ proc clock_delay_buffer { name x y net { keep "" } } {
   return $output
 }
 
+# Register clock pins reached from a net through buffers
+proc clock_sinks_below { net } {
+  set sinks {}
+  set nets [list $net]
+  while { [llength $nets] } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if { [string match BUF* [$master getName]] } {
+        set output [[$inst findITerm Y] getNet]
+        if { $output != "NULL" } {
+          lappend nets $output
+        }
+      } elseif { [$master isSequential] && ![$master isBlock] } {
+        lappend sinks [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $sinks
+}
+
 proc clock_mean_arrival { pins } {
   set total 0.0
   foreach pin $pins {
@@ -121,6 +147,39 @@ while { 1 } {
   estimate_parasitics -placement
 }
 puts "cts: $step_count delay buffers between the clock pin and the later side"
+
+# CLOCK GATE BRANCHES
+# The tree builder balances the branches behind the three clock gates only coarsely against
+# the main tree. Each gate gets delay buffers at its clock input while its registers are
+# early by more than half a buffer (about 20 ps) against the mean.
+set gate_buffers 0
+foreach gate [$block getInsts] {
+  if { ![string match ICG* [[$gate getMaster] getName]] } {
+    continue
+  }
+  set gated [clock_sinks_below [[$gate findITerm GCLK] getNet]]
+  if { [llength $gated] == 0 } {
+    continue
+  }
+  set step_count 0
+  while { 1 } {
+    set offset [expr { [mean_clock_arrival clk slow] - [clock_mean_arrival $gated] }]
+    puts [format "cts: %d registers behind %s are %.1f ps early" [llength $gated] [$gate getName] $offset]
+    if { $offset < 10.0 } {
+      break
+    }
+    if { $step_count >= 20 } {
+      error "cts: the registers behind [$gate getName] are still [format %.1f $offset] ps early"
+    }
+    incr step_count
+    set iterm [$gate findITerm CLK]
+    lassign [$gate getLocation] x y
+    set net [clock_feed_buffer clock_gate_delay_[incr gate_buffers] $x $y [$iterm getNet]]
+    $iterm disconnect
+    $iterm connect $net
+    estimate_parasitics -placement
+  }
+}
 
 # SRAM CLOCK PINS, CONSTRAINTS AND REPAIR
 source [file join [file dirname [info script]] .. scripts post_cts.tcl]

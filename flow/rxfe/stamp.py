@@ -16,7 +16,8 @@ def fail(message):
 
 
 def config_sections(config, wanted):
-    # Lines above the first capitals comment belong to every stage.
+    # Lines above the first capitals comment belong to every stage. Other comments are left
+    # out, so that a note changes no stage.
     sections = {"": []}
     current = ""
     for line in config.read_text().splitlines():
@@ -24,7 +25,8 @@ def config_sections(config, wanted):
         if match:
             current = match.group(1)
             sections.setdefault(current, [])
-        sections[current].append(line)
+        elif line.strip() and not line.strip().startswith("#"):
+            sections[current].append(line)
     missing = [name for name in wanted if name not in sections]
     if missing:
         fail(f"{config} has no section {', '.join(missing)}")

@@ -123,7 +123,9 @@ final-rxfe: route-rxfe
 	$(call top_stage,final,route,--sections FINAL \
 	  --variables PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL ADDITIONAL_GDS --files $(SCRIPTS)/corner_slack.tcl \
 	  --results $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds, \
-	  $(TOP_ORFS) clean_finish && $(TOP_ORFS) do-finish do-gds)
+	  $(TOP_ORFS) clean_finish && $(TOP_ORFS) do-finish do-gds \
+	  && openroad -python -no_splash -exit $(RXFE_ROOT)/flow/rxfe/picture.py $(TOP_RESULTS)/6_final.odb \
+	    $(RXFE_ROOT)/runs/rxfe_route.png)
 	ln -sf results/asap7/rxfe/base/6_final.odb $(TOP_WORK)/final.odb
 
 # Early drop at the typical corner, fed from the bumps. It fails over the top's share of the
@@ -136,7 +138,7 @@ ir-rxfe:
 	  $$($(TOP_PRINT) print-PLATFORM_DIR | sed 's/^[A-Z_]*: //')/lib/NLDM/fakeram_256x64.lib $(TRIB_VIEWS)/rxfe_trib_tt.lib" \
 	IR_SUPPLY=$$($(TOP_PRINT) print-TC_VOLTAGE | sed 's/^[A-Z_]*: //') \
 	PLATFORM_DIR=$$($(TOP_PRINT) print-PLATFORM_DIR | sed 's/^[A-Z_]*: //') \
-	IR_LIMITS_FILE=$(RXFE_ROOT)/signoff/rxfe.limits.toml IR_BLOCK_POWER=$(RXFE_ROOT)/build/signoff/rxfe_trib/report.json \
+	IR_LIMITS_FILE=$(RXFE_ROOT)/signoff/rxfe.limits.toml IR_BLOCK_POWER=$(RXFE_ROOT)/build/signoff/rxfe_trib_full/report.json \
 	IR_OUT=$(TOP_WORK)/ir \
 	  openroad -no_init -no_splash -exit $(RXFE_ROOT)/flow/scripts/ir_estimate.tcl > $(TOP_WORK)/ir.log 2>&1; \
 	status=$$?; grep -E '^(ir:|macro |Total )' $(TOP_WORK)/ir.log; \

@@ -12,7 +12,7 @@ MARGIN = 1.08
 TARGET_UTILIZATION = 0.54
 WIDTH_TO_HEIGHT = 1.6
 WIRE_SHARE = 0.75        # of the usable band tracks
-REGION_LIMIT = 0.70      # row density of any one region
+REGION_LIMIT = 0.55      # row density of any one region, under the placer's target
 CHANNEL = 4.0            # between partitions 0 and 1, and 2 and 3
 CHANNEL_MAX = 10.0
 WEST_STRIP_MIN = 5.0
@@ -440,8 +440,9 @@ def main():
         if centre >= top.sram_size[0] + SRAM_ACCESS + SRAM_EAST_GAP:
             top.place_outline(band, west, centre)
             densities = top.densities()
-            # The strip and the column open onto the band, so either may start denser than the
-            # placer's target and spill into it.
+            # Every region stays under the placer's target, with room for repair. At 65% the
+            # column spilled statistics cells over the partitions into the far end of the west
+            # strip, and their adders then missed setup by 240 ps.
             fits = densities.pop("all") <= place_density
             if fits and max(densities.values()) <= REGION_LIMIT:
                 top.pins = {}
