@@ -137,8 +137,16 @@ module trib_capture
   assign reg_read_data = ram_read_data[reg_buffer];
 
   // CHECKS
+  // The checks wait for the first reset, because the state before it is arbitrary.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !reset) begin
       assert (!(write_enable && lms_busy && write_buffer == lms_buffer));
       assert (!(lms_read && !lms_busy));
       assert (!(reg_enable && !held));

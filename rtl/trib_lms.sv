@@ -469,8 +469,16 @@ module trib_lms
   end
 
   // CHECKS
+  // The checks wait for the first reset, because the state before it is arbitrary.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !reset) begin
       assert (!(busy && pass_cycles >= 8'd200));
       assert (!(pass_start && busy));
     end

@@ -400,8 +400,16 @@ module trib_regs
   assign preset_write_data = access_data[27:0];
 
   // CHECKS
+  // The checks wait for the first reset, because the state before it is arbitrary.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !reset) begin
       assert (!(request && access_state != ACCESS_IDLE));
       assert (!(load_issue && access_issue && access_preset));
       assert (!(load_start && load_active));
