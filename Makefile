@@ -51,3 +51,4 @@ check-floorplan-%:
 include flow/rxfe/targets.mk
 include flow/ci.mk
 include flow/targets_check.mk
+include flow/flat_timing.mk
