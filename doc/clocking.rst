@@ -74,10 +74,17 @@ between the top's band registers and the partition's port registers.
 Clock tree
 ----------
 
-The clock pin of each level is at the middle of its south edge. In the
-partition the tree reaches the FIR, DC and AGC registers along the south edge
-first, and the SRAM clock pins are hung on the register tree, because a
-separate macro tree clocked them well before the flops. At the top, the band's
+The clock pin of each level is at the middle of its south edge. The trees use
+BUFx12 only, with clock wires estimated on M5 and routed on M4 to M6. In the
+partition the tree is balanced over all registers, including the four branches
+behind clock gates, and the SRAM clock pins are taken off before the tree is
+built and hung on the nearest free-running leaf of the register tree after it,
+because a separate macro tree clocked them well before the flops. After
+routing, the gated branches arrive about 76 ps later than the free-running ones
+at the slow corner. Setup and hold repair after the tree aims 15 ps above zero,
+which absorbs this and leaves room for the 4 to 6 ps by which flat timing reads
+hold inside a partition worse than the partition alone. The partition's views
+carry its internal clock latency (253 ps mean at SS). At the top, the band's
 registers are clocked at the partitions' internal arrival, so that the
 boundary paths see no skew beyond the tree's own. Flat timing across both
 levels checks this.

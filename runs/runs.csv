@@ -11,3 +11,5 @@ rxfe_place,rxfe,place,-68.85,-2065.95,,,,5522.7,43441,ff6bd0c-dirty
 rxfe_cts,rxfe,cts,1.77,0.00,9.71,,,5790.3,46220,1aabfdd-dirty
 rxfe_grt,rxfe,grt,-2.75,-2.75,9.99,0,,5818.0,46566,1aabfdd-dirty
 rxfe_trib_final_2,rxfe_trib,final,11.26,0.00,10.00,0,0,5375.1,42961,ff6bd0c-dirty
+rxfe_trib_final_3,rxfe_trib,final,11.26,0.00,10.00,0,0,5375.1,42961,1aabfdd-dirty
+rxfe_trib_signoff,rxfe_trib,signoff,11.26,0.00,10.00,,0,5375.1,42961,1aabfdd-dirty

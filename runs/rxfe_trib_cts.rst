@@ -74,3 +74,24 @@ Figures
      - 10.0 ps
      - 42,365
      - 5,325 um2
+
+Second run
+----------
+
+With repair aiming 15 ps above zero for both setup and hold, the tree of the rebuilt
+partition came out as follows. The SRAM clock pins again joined leaves whose buffers
+stand 10 to 33 um away.
+
+.. code-block:: text
+
+   cts: u_preset_ram/u_macro/clk on clknet_leaf_27_clk_regs, 10.3 um from its buffer
+   cts: u_snap_ram0/u_macro/clk on clknet_leaf_19_clk_regs, 19.5 um from its buffer
+   cts: u_snap_ram1/u_macro/clk on clknet_leaf_42_clk_regs, 32.6 um from its buffer
+   [INFO RSZ-0094] Found 326 endpoints with setup violations.
+   [INFO RSZ-0046] Found 757 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1325 hold buffers.
+   slack: slow setup 13.88 ps (tns 0.00) hold 37.75 ps (tns 0.00)
+   slack: fast setup 220.19 ps (tns 0.00) hold 14.92 ps (tns 0.00)
+
+The placed partition had 40,865 cells (5,167 um2) and the repaired tree 42,802 cells
+(5,361 um2).

@@ -56,5 +56,50 @@ Fix
 
 Repair after the tree and at global route aims 15 ps above zero for setup
 (``SETUP_SLACK_MARGIN = 15``), twice the loss seen between global route and
-extraction. The partition was built again from the floorplan, because the scan script
-had changed in the meantime.
+extraction. The hold margin went from 10 to 15 ps for the same reason (see
+rxfe_trib_signoff.rst).
+
+Second run
+----------
+
+The partition was built again from the floorplan, with the new margins and the preset
+table's own M5 grid, and because the scan script had changed in the meantime.
+
+.. code-block:: text
+
+   stage: rxfe_trib cts slack: slow setup 13.88 ps (tns 0.00) hold 37.75 ps (tns 0.00)
+   stage: rxfe_trib cts slack: fast setup 220.19 ps (tns 0.00) hold 14.92 ps (tns 0.00)
+   stage: rxfe_trib grt slack: slow setup 12.30 ps (tns 0.00) hold 39.33 ps (tns 0.00)
+   stage: rxfe_trib grt slack: fast setup 221.41 ps (tns 0.00) hold 15.00 ps (tns 0.00)
+   stage: rxfe_trib grt overflow (H / V / total) 0 /  0 /  0
+   stage: rxfe_trib route Number of violations = 0.
+   stage: rxfe_trib final slack: slow setup 11.26 ps (tns 0.00) hold 29.91 ps (tns 0.00)
+   stage: rxfe_trib final slack: fast setup 222.76 ps (tns 0.00) hold 10.00 ps (tns 0.00)
+
+This time setup lost only 1 ps between global route and extraction, and hold lost 5 ps
+at the fast corner. The tree step added 1,325 hold buffers (870 in the first run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup WNS, SS
+     - hold WNS, FF
+     - overflow
+     - router violations
+     - cells
+     - cell area
+   * - first
+     - -9.06 ps
+     - 5.86 ps
+     - 0
+     - 0
+     - 42,504
+     - 5,338 um2
+   * - second
+     - 11.26 ps
+     - 10.00 ps
+     - 0
+     - 0
+     - 42,961
+     - 5,375 um2

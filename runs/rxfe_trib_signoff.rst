@@ -44,7 +44,7 @@ Diagnosis and fixes
        once the wires are routed (see rxfe_trib_route.rst).
      - Repair aims 15 ps above zero for setup after the tree and at global route.
    * - ir
-     - The drop is at the preset table alone; every other node is within 1.2 mV. The
+     - The drop is at the preset table alone, and every other node is within 1.2 mV. The
        64x28 is 6 um tall, so only two M6 straps cross it, and the seven core M5 straps
        over it make 14 vias to M6. The snapshot buffers, 42 um tall, have 40 each.
      - A grid of its own over the 64x28 with M5 straps at 0.54 um. In a drop analysis of
@@ -56,3 +56,88 @@ Diagnosis and fixes
 The hold margin of the repair was raised from 10 to 15 ps as well. The extracted
 partition read hold 4 ps worse than global route did, and flat timing at the top reads it
 4 to 6 ps worse again, so 5.9 ps at FF left no room.
+
+Second layout
+-------------
+
+The checks that failed were run again on the second layout, from a scratch copy of the
+configuration that names its files:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 174 s
+   PASS  power        3 of 3 items passed, 441 s
+   PASS  ir           2 of 2 items passed, 539 s
+   figures: power_mw=29.849 period_ns=0.94118 setup_slack_ns=0.011257 hold_slack_ns=0.009997
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first layout
+     - second layout
+   * - setup slack, SS
+     - -9.1 ps
+     - 11.3 ps
+   * - hold slack, FF
+     - 5.9 ps
+     - 10.0 ps
+   * - hold slack, TT
+     - 13.4 ps
+     - 19.6 ps
+   * - drop on VDD
+     - 3.81 mV (0.54%)
+     - 1.85 mV (0.26%)
+   * - power
+     - 29.6 mW
+     - 29.8 mW
+
+Final run
+---------
+
+The partition was then built once more in its own folder by ``make final-rxfe_trib``,
+after a global connection was added to the placement step. Every figure of the layout
+came out as in the second run. The whole sign-off then passed, and its figures were
+recorded in runs/signoff.csv:
+
+.. code-block:: text
+
+   signoff run signoff/rxfe_trib.toml -j 8 --record --out build/signoff/rxfe_trib
+   SIGNOFF PASS rxfe_trib: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func, SS
+     - 11.3 ps
+   * - hold slack, func, FF / TT / SS
+     - 10.0 / 19.6 / 29.9 ps
+   * - setup slack, shift, SS
+     - 3.73 ns
+   * - clock latency, skew, port skew, clock slew
+     - 253 ps, 34 ps, 15 ps, 45 ps
+   * - drop on VDD
+     - 1.85 mV (0.26%)
+   * - power
+     - 29.8 mW, of which 11.9 mW in the SRAMs
+   * - placed cells, cell area, utilization
+     - 42,961, 5,375 um2, 53.6%
+   * - wire, vias
+     - 186,244 um, 438,606
+   * - DRC markers, router violations
+     - 0, 0
+
+The drop maps of this run are runs/rxfe_trib_ir_VDD.png and runs/rxfe_trib_ir_VSS.png
+(``make pictures-rxfe_trib``). Full red stands for the drop that 99.5% of the nodes stay
+within (about 0.46 mV), and the three SRAMs show as single points. Apart from the SRAMs,
+the FIR in the west half draws the most. The worst nodes on VDD are the preset table
+(1.83 mV) and the row just south of its halo (1.76 mV at y = 167.13 um), where the grid
+generator removed nine M2 to M5 via stacks that met the preset table's grid (PDN-0195).
+
+The RTL was changed in its assertions alone while this run went on, so the content stamps
+now call for a new synthesis. A synthesis of the new RTL gave the same 2,642 registers
+and 0.3% less cell area than the one the layout was built from. The rtl check compared
+the final netlist with the new RTL and passed, with one of 8,159 compare points resting on
+random cycles.

@@ -53,6 +53,27 @@ proc clock_sinks_below { net } {
   return $sinks
 }
 
+# A leaf net drives registers and no clock buffer.
+proc clock_leaf { net } {
+  if { $net == "NULL" } {
+    return 0
+  }
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if { [string match BUF* [$master getName]] } {
+      return 0
+    }
+    if { [$master isSequential] && ![$master isBlock] } {
+      incr registers
+    }
+  }
+  return [expr { $registers > 0 }]
+}
+
 proc clock_mean_arrival { pins } {
   set total 0.0
   foreach pin $pins {
@@ -81,6 +102,52 @@ proc partition_latency { } {
     }
   }
   error "cts: no slow view of rxfe_trib in SLOW_LIB_FILES"
+}
+
+# STRAY REGISTERS
+# The tree builder can leave a register on a branch net among the buffers that it drives,
+# where one came out at 166 ps of clock slew against the 60 ps limit. Such a register moves
+# to the nearest leaf buffer of that branch.
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getSigType] != "CLOCK" } {
+    continue
+  }
+  set buffers 0
+  set leaves {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if { [string match clkbuf* [$inst getName]] && [string match BUF* [$master getName]] } {
+      incr buffers
+      if { [clock_leaf [[$inst findITerm Y] getNet]] } {
+        lappend leaves $inst
+      }
+    } elseif { [$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]] } {
+      lappend registers $iterm
+    }
+  }
+  if { $buffers < 2 || [llength $leaves] == 0 } {
+    continue
+  }
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
+      if { $best == "" || $distance < $best_distance } {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect [[$best findITerm Y] getNet]
+    puts [format "cts: %s moved from %s to %s" [[$iterm getInst] getName] [$net getName] [$best getName]]
+  }
 }
 
 # PARTITION CLOCK FEED

@@ -17,7 +17,7 @@ STAGES = ["synth", "floorplan", "place", "cts", "grt", "route", "final"]
 STAGE_VARIABLES = {
     "synth": ["VERILOG_FILES"],
     "floorplan": ["SDC_FILE", "PDN_TCL", "POST_FLOORPLAN_TCL"],
-    "place": ["SDC_FILE", "POST_GLOBAL_PLACE_TCL", "POST_RESIZE_TCL"],
+    "place": ["SDC_FILE", "POST_GLOBAL_PLACE_TCL", "POST_RESIZE_TCL", "POST_DETAIL_PLACE_TCL"],
     "cts": ["RXFE_SDC_FILE", "PRE_CTS_TCL", "POST_CTS_TCL"],
     "grt": ["FASTROUTE_TCL", "PRE_GLOBAL_ROUTE_TCL", "POST_GLOBAL_ROUTE_TCL"],
     "route": ["PRE_DETAIL_ROUTE_TCL", "POST_DETAIL_ROUTE_TCL"],
