@@ -55,7 +55,7 @@ name = "rxfe_trib"
 lef = "build/rxfe_trib/views/rxfe_trib.lef"
 gds = "build/rxfe_trib/results/asap7/rxfe_trib/base/6_final.gds"
 lib = { slow = "build/rxfe_trib/views/rxfe_trib_ss.lib", typical = "build/rxfe_trib/views/rxfe_trib_tt.lib", fast = "build/rxfe_trib/views/rxfe_trib_ff.lib" }
-report = "build/signoff/rxfe_trib_full/report.json"
+report = "build/signoff/rxfe_trib/report.json"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -138,8 +138,20 @@ ir-rxfe:
 	  $$($(TOP_PRINT) print-PLATFORM_DIR | sed 's/^[A-Z_]*: //')/lib/NLDM/fakeram_256x64.lib $(TRIB_VIEWS)/rxfe_trib_tt.lib" \
 	IR_SUPPLY=$$($(TOP_PRINT) print-TC_VOLTAGE | sed 's/^[A-Z_]*: //') \
 	PLATFORM_DIR=$$($(TOP_PRINT) print-PLATFORM_DIR | sed 's/^[A-Z_]*: //') \
-	IR_LIMITS_FILE=$(RXFE_ROOT)/signoff/rxfe.limits.toml IR_BLOCK_POWER=$(RXFE_ROOT)/build/signoff/rxfe_trib_full/report.json \
+	IR_LIMITS_FILE=$(RXFE_ROOT)/signoff/rxfe.limits.toml IR_BLOCK_POWER=$(RXFE_ROOT)/build/signoff/rxfe_trib/report.json \
 	IR_OUT=$(TOP_WORK)/ir \
 	  openroad -no_init -no_splash -exit $(RXFE_ROOT)/flow/scripts/ir_estimate.tcl > $(TOP_WORK)/ir.log 2>&1; \
 	status=$$?; grep -E '^(ir:|macro |Total )' $(TOP_WORK)/ir.log; \
 	if [ $$status -ne 0 ]; then tail -5 $(TOP_WORK)/ir.log; exit $$status; fi
+
+# Pictures of the routed top and of its drop in the sign-off run, with the partitions in place
+TOP_SIGNOFF ?= $(RXFE_ROOT)/build/signoff/rxfe_full
+
+.PHONY: pictures-rxfe
+pictures-rxfe:
+	openroad -python -no_splash -exit $(RXFE_ROOT)/flow/rxfe/picture.py $(TOP_RESULTS)/6_final.odb \
+	  $(RXFE_ROOT)/runs/rxfe_route.png
+	python3 $(RXFE_ROOT)/flow/rxfe_trib/ir_map.py $(TOP_SIGNOFF)/ir/VDD.voltage.csv $(RXFE_ROOT)/runs/rxfe_ir_VDD.png \
+	  --nominal 0.7
+	python3 $(RXFE_ROOT)/flow/rxfe_trib/ir_map.py $(TOP_SIGNOFF)/ir/VSS.voltage.csv $(RXFE_ROOT)/runs/rxfe_ir_VSS.png \
+	  --nominal 0
