@@ -21,20 +21,42 @@ ordering), [clocking.rst](doc/clocking.rst), [floorplan.rst](doc/floorplan.rst),
 
 ## Status
 
-The design is **not signed off**. The RTL of both levels is complete at full
-size and passes the bench, coverage and mutation checks at both levels. The
-figures below come from the runs named in the table; see
-[runs/runs.csv](runs/runs.csv) and the records beside it.
+The design is **not signed off**. The partition `rxfe_trib` is: its whole
+sign-off run on the routed layout ends in SIGNOFF PASS (run recorded in
+[runs/rxfe_trib_signoff.rst](runs/rxfe_trib_signoff.rst) and
+[runs/signoff.csv](runs/signoff.csv), commit 8dbb38c). The top `rxfe` is
+routed with no router violations, but its first whole sign-off run failed on
+slack, electrical rules and clock slew, and on checks that found no partition
+GDS while the partition was being rebuilt; these items stand in
+[signoff/pending](signoff/pending) with their figures. The RTL is not frozen
+yet. The runs are in [runs/runs.csv](runs/runs.csv) with a record of each run
+that decided something.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | 16 samples per cycle | 16 | bench `+test=workload`, signoff `bench`, 1a4725c |
-| latency | at most 20 cycles | 14 | bench, every run, 1a4725c |
-| core clock | 1.0625 GHz at SS, 5% OCV | partition WNS -2.9 ps after placement | `place-rxfe_trib`, ecf55f1 |
-| cells | about 116,000 placed | 40,906 per partition placed; top open | `place-rxfe_trib`, ecf55f1 |
-| partition utilization | 52% | 51.95% at the floorplan | `place-rxfe_trib`, ecf55f1 |
-| SLVT share | at most 35% | 0.4% of the partition after placement | `place-rxfe_trib`, ecf55f1 |
-| hold at FF, routing, DRC, LVS, IR drop | specification's limits | open | |
+| throughput | 16 samples per cycle | 16 | bench `+test=workload`, 8dbb38c |
+| latency | at most 20 cycles | 14 | bench, every run, 8dbb38c |
+| partition setup at SS, 1.0625 GHz, 5% OCV | slack at least 0 | +11.3 ps | `rxfe_trib` sign-off, 8dbb38c |
+| partition hold at FF | slack at least 0 | +10.0 ps | `rxfe_trib` sign-off, 8dbb38c |
+| partition IR drop at the workload | 0.5% (partition's share) | 0.26% | `rxfe_trib` sign-off, 8dbb38c |
+| partition DRC and LVS | kit's deck, no error beyond a stock block's | clean | `rxfe_trib` sign-off, 8dbb38c |
+| partition power on the workload | | 29.8 mW | `rxfe_trib` sign-off, 8dbb38c |
+| top setup at SS | slack at least 0 | -41.4 ps (bridge to register bank) | flat timing and first `rxfe` sign-off, f339b90 |
+| top hold at FF | slack at least 0 | +6.0 ps flat, +8.0 ps across the boundary | flat timing, f339b90 |
+| top IR drop | 1.9% (top's share), 3% both levels at 1.25 times | 0.97% VDD, 1.00% VSS, early estimate on the placed top | `make ir-rxfe`, 3b14e57 |
+| cells | about 116,000 placed | 42,961 per partition and 46,566 in the top, about 218,000 in all | `final-rxfe_trib`, `grt-rxfe`, 8dbb38c |
+| partition utilization | 52% | 51.95% at the floorplan | `check-targets`, fcba699 |
+| top utilization | 54% of the placeable area | 49.0% at the floorplan (open) | `check-targets`, fcba699 |
+| plain channels | at most 10 um | 4.01 um | `check-targets`, fcba699 |
+| SLVT share | at most 35% of cells | 0.4% in the partition; top open | `check-targets`, fcba699 |
+
+The design is about 1.9 times the planned cell count: the FIR length was set to
+5 taps, the accepted length nearest the plan, and the adders of the products
+are mapped to plain gates because the kit's full-adder cells missed the clock
+([runs/cell_count.rst](runs/cell_count.rst)). Figures that rest on the fakeram
+models are estimates, because their timing views are typical only.
+
+![Routed partition](runs/rxfe_trib_route.png)
 
 ## Tools
 
@@ -52,12 +74,18 @@ The test command is
 
     make ci
 
-It runs the model's self-tests and the check that the committed cases match
-the model, the bench, coverage and mutation checks at both levels, the
+It runs the model's self-tests, the check that the committed cases match the
+model, the elaboration of the partition at every FIR length, the bench,
+coverage and mutation checks at both levels, the
 partition through placement, the partition's views and the top's synthesis,
 the early sign-off of both levels, and the floorplan check. The physical
-stages are `make synth-rxfe_trib`, `floorplan-rxfe_trib`, `place-rxfe_trib`,
-`views-rxfe_trib`, `synth-rxfe`, `floorplan-rxfe` and `place-rxfe`. Every
+stages of the partition are `make synth-rxfe_trib`, `floorplan-rxfe_trib`,
+`place-rxfe_trib`, `cts-rxfe_trib`, `route-rxfe_trib`, `final-rxfe_trib` and
+`views-rxfe_trib`, and those of the top `synth-rxfe`, `floorplan-rxfe`,
+`place-rxfe`, `cts-rxfe`, `route-rxfe` and `final-rxfe`. `make check-targets`
+and `make flat-timing` are the project's own checks of the targets that
+`signoff` does not measure. `make signoff`, which rebuilds every level and
+runs the sign-off and these checks, is not written yet. Every
 result goes under `build/`, and a stage is redone when the content of its
 inputs changes.
 
