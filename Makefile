@@ -52,3 +52,4 @@ include flow/rxfe/targets.mk
 include flow/ci.mk
 include flow/targets_check.mk
 include flow/flat_timing.mk
+include flow/xcheck.mk
