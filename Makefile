@@ -53,3 +53,4 @@ include flow/ci.mk
 include flow/targets_check.mk
 include flow/flat_timing.mk
 include flow/xcheck.mk
+include flow/scan_shift.mk
