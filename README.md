@@ -48,6 +48,8 @@ that decided something.
 | partition utilization | 52% | 51.95% at the floorplan | `check-targets`, fcba699 |
 | top utilization | 54% of the placeable area | 49.0% at the floorplan (open) | `check-targets`, fcba699 |
 | plain channels | at most 10 um | 4.01 um | `check-targets`, fcba699 |
+| scan chains | every chain shifts | 2 partition chains and 10 top chains pass | `scan-shift`, 5d73626 |
+| control outputs after reset | never unknown | none unknown, ID read 0x52580005 | `xcheck`, 8466d27 |
 | SLVT share | at most 35% of cells | 0.4% in the partition; top open | `check-targets`, fcba699 |
 
 The design is about 1.9 times the planned cell count: the FIR length was set to
@@ -82,9 +84,12 @@ the early sign-off of both levels, and the floorplan check. The physical
 stages of the partition are `make synth-rxfe_trib`, `floorplan-rxfe_trib`,
 `place-rxfe_trib`, `cts-rxfe_trib`, `route-rxfe_trib`, `final-rxfe_trib` and
 `views-rxfe_trib`, and those of the top `synth-rxfe`, `floorplan-rxfe`,
-`place-rxfe`, `cts-rxfe`, `route-rxfe` and `final-rxfe`. `make check-targets`
-and `make flat-timing` are the project's own checks of the targets that
-`signoff` does not measure. `make signoff`, which rebuilds every level and
+`place-rxfe`, `cts-rxfe`, `route-rxfe` and `final-rxfe`. The project's own
+checks of what `signoff` does not measure are `make check-targets` (SLVT
+share, utilization, channels, skew, IR drop of both levels), `make
+flat-timing` (both levels flat in sta), `make scan-shift` (every chain of both
+levels) and `make xcheck` (four-state simulation of the synthesized netlists
+in Icarus). `make signoff`, which rebuilds every level and
 runs the sign-off and these checks, is not written yet. Every
 result goes under `build/`, and a stage is redone when the content of its
 inputs changes.
