@@ -13,3 +13,9 @@ rxfe_grt,rxfe,grt,-2.75,-2.75,9.99,0,,5818.0,46566,1aabfdd-dirty
 rxfe_trib_final_2,rxfe_trib,final,11.26,0.00,10.00,0,0,5375.1,42961,ff6bd0c-dirty
 rxfe_trib_final_3,rxfe_trib,final,11.26,0.00,10.00,0,0,5375.1,42961,1aabfdd-dirty
 rxfe_trib_signoff,rxfe_trib,signoff,11.26,0.00,10.00,,0,5375.1,42961,1aabfdd-dirty
+rxfe_route,rxfe,final,-41.43,-191.53,6.04,0,0,5818.0,46566,1aabfdd-dirty
+rxfe_place_2,rxfe,place,-35.60,-82.19,,,,5555.0,43675,ce28fe7-dirty
+rxfe_cts_2,rxfe,cts,38.15,0.00,9.73,,,5828.9,46531,ce28fe7-dirty
+rxfe_grt_2,rxfe,grt,35.77,0.00,9.77,0,,5873.1,47040,ce28fe7-dirty
+rxfe_final_2,rxfe,final,4.87,0.00,4.16,0,0,5873.1,47040,ce28fe7-dirty
+rxfe_signoff,rxfe,signoff,4.87,0.00,4.16,,0,5873.1,47040,ce28fe7-dirty

@@ -93,7 +93,11 @@ follows the tree. Cells leave out taps and fill.
      - 83
      - 43,441 (5,523 um2)
 
-In the last placement the watched paths had slack to spare: the statistics taps
+The final build, on the partition routed at 10:14 and with the slew and load
+margins of ``flow/rxfe/config.mk``, reverted to the same snapshot of global
+placement and reached -35.60 ps (TNS -82.19 ps) with 43,675 cells (5,555 um2).
+
+In the fourth placement the watched paths had slack to spare: the statistics taps
 into ``u_stats/increment`` 33.1 ps, the accumulators 145.9 ps, the history read
 registers 63.1 ps and the register bank 41.2 ps.
 

@@ -34,7 +34,7 @@ def colour(inst):
         return 2
     if master.isBlock():
         return 3
-    if master.getType() in ("CORE_WELLTAP", "ENDCAP", "CORE_SPACER") or master.getName().startswith("TAPCELL"):
+    if master.getType() in ("CORE_WELLTAP", "ENDCAP") or master.getName().startswith("TAPCELL"):
         return 11
     name = inst.getName()
     return UNITS.get(name.split("/")[0], 10) if "/" in name else 10
@@ -76,7 +76,8 @@ def main():
     fill(block.getCoreArea(), 1)
     insts = sorted(block.getInsts(), key=lambda inst: not inst.getMaster().isBlock())
     for inst in insts:
-        if inst.isPlaced():
+        # filler would hide the units
+        if inst.isPlaced() and inst.getMaster().getType() != "CORE_SPACER":
             fill(inst.getBBox(), colour(inst))
     # routed clock wires and the M7 wires that cross the partitions, over the cells
     for net in block.getNets():

@@ -10,7 +10,7 @@ It hands four 10-bit I and Q samples per polarization per cycle to the
 dispersion equalizer. The tributary partition `rxfe_trib` is hardened once and
 placed four times in the top `rxfe`, with 14 SRAMs in all.
 
-![Placed top: four partitions along the north edge, centre column, south band](runs/rxfe_place.png)
+![Routed top: four partitions along the north edge, centre column, south band](runs/rxfe_route.png)
 
 The specification is in [doc/](doc/): [spec.rst](doc/spec.rst) (architecture
 and arithmetic), [interface.rst](doc/interface.rst) (ports, registers, resets,
@@ -22,15 +22,19 @@ ordering), [clocking.rst](doc/clocking.rst), [floorplan.rst](doc/floorplan.rst),
 ## Status
 
 The design is **not signed off**. The partition `rxfe_trib` is: its whole
-sign-off run on the routed layout ends in SIGNOFF PASS (run recorded in
-[runs/rxfe_trib_signoff.rst](runs/rxfe_trib_signoff.rst) and
-[runs/signoff.csv](runs/signoff.csv), commit 8dbb38c). The top `rxfe` is
-routed with no router violations, but its first whole sign-off run failed on
-slack, electrical rules and clock slew, and on checks that found no partition
-GDS while the partition was being rebuilt; these items stand in
-[signoff/pending](signoff/pending) with their figures. The RTL is not frozen
-yet. The runs are in [runs/runs.csv](runs/runs.csv) with a record of each run
-that decided something.
+sign-off run on the routed layout ends in SIGNOFF PASS
+([runs/rxfe_trib_signoff.rst](runs/rxfe_trib_signoff.rst),
+[runs/signoff.csv](runs/signoff.csv)). The top `rxfe` is routed and its whole
+sign-off run passes 20 checks, setup and hold among them, DRC and LVS clean
+([runs/rxfe_signoff.rst](runs/rxfe_signoff.rst)). Four items of the top stay
+open with their figures in [signoff/pending](signoff/pending): slew on the
+unbuffered `test_mode` net, port-register skew at the east end of lane 3
+(50.9 ps against 47.1 ps), clock slew on one register-bank leaf, and VDD drop
+1.98% against the top's 1.9% share (the sum of both levels at 1.25 times is
+2.80%, within the 3% limit). The top's utilization at the floorplan is 49%
+against 54%. The RTL is not frozen yet. Every run is in
+[runs/runs.csv](runs/runs.csv) with a record of each run that decided
+something.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -38,19 +42,25 @@ that decided something.
 | latency | at most 20 cycles | 14 | bench, every run, 8dbb38c |
 | partition setup at SS, 1.0625 GHz, 5% OCV | slack at least 0 | +11.3 ps | `rxfe_trib` sign-off, 8dbb38c |
 | partition hold at FF | slack at least 0 | +10.0 ps | `rxfe_trib` sign-off, 8dbb38c |
-| partition IR drop at the workload | 0.5% (partition's share) | 0.26% | `rxfe_trib` sign-off, 8dbb38c |
-| partition DRC and LVS | kit's deck, no error beyond a stock block's | clean | `rxfe_trib` sign-off, 8dbb38c |
-| partition power on the workload | | 29.8 mW | `rxfe_trib` sign-off, 8dbb38c |
-| top setup at SS | slack at least 0 | -41.4 ps (bridge to register bank) | flat timing and first `rxfe` sign-off, f339b90 |
-| top hold at FF | slack at least 0 | +6.0 ps flat, +8.0 ps across the boundary | flat timing, f339b90 |
-| top IR drop | 1.9% (top's share), 3% both levels at 1.25 times | 0.97% VDD, 1.00% VSS, early estimate on the placed top | `make ir-rxfe`, 3b14e57 |
-| cells | about 116,000 placed | 42,961 per partition and 46,566 in the top, about 218,000 in all | `final-rxfe_trib`, `grt-rxfe`, 8dbb38c |
-| partition utilization | 52% | 51.95% at the floorplan | `check-targets`, fcba699 |
-| top utilization | 54% of the placeable area | 49.0% at the floorplan (open) | `check-targets`, fcba699 |
-| plain channels | at most 10 um | 4.01 um | `check-targets`, fcba699 |
+| top setup at SS | slack at least 0 | +4.9 ps (flow), passes in sign-off | `final-rxfe`, `rxfe` sign-off |
+| top hold | slack at least 0 | passes at SS and FF | `rxfe` sign-off |
+| partition IR drop | 0.5% (partition's share) | 0.26% | `rxfe_trib` sign-off, 8dbb38c |
+| top IR drop | 1.9% (top's share) | 1.98% VDD (open), VSS passes | `rxfe` sign-off |
+| IR drop of both levels at 1.25 times the workload | at most 3% per rail | 2.80% VDD, 2.48% VSS | `check-targets` on both sign-off runs |
+| DRC and LVS | no error beyond a stock block's | clean at both levels | both sign-off runs |
+| power on the workload | | 29.8 mW a partition, 147.6 mW the top with its partitions | both sign-off runs |
+| cells | about 116,000 placed | 42,961 per partition and 47,040 in the top, 218,884 in all | `check-targets` |
+| SLVT share | at most 35% of cells | 2.8% partition, 34.4% top, 9.6% all levels | `check-targets` |
+| partition utilization | 52% | 51.95% at the floorplan | `check-targets` |
+| top utilization | 54% of the placeable area | 49.0% at the floorplan (open) | `check-targets` |
+| plain channels | at most 10 um | 4.01 um | `check-targets` |
+| port-register skew | 5% of the period (47.1 ps) | 15.2 ps partition, 50.9 ps top (open) | `check-targets` |
 | scan chains | every chain shifts | 2 partition chains and 10 top chains pass | `scan-shift`, 5d73626 |
 | control outputs after reset | never unknown | none unknown, ID read 0x52580005 | `xcheck`, 8466d27 |
-| SLVT share | at most 35% of cells | 0.4% in the partition; top open | `check-targets`, fcba699 |
+
+Rows without a commit come from the runs on the layouts built by the flow as
+landed in the last commit of this README; the partition layout predates an
+assertion-only RTL change, so `make` rebuilds it.
 
 The design is about 1.9 times the planned cell count: the FIR length was set to
 5 taps, the accepted length nearest the plan, and the adders of the products
