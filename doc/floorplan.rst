@@ -71,8 +71,12 @@ each partition's centre and each channel's middle, and holds the worst cut to
 75% of the usable M4 and M6 tracks (less those under the M6 straps and the
 router's 25% reserve). The centre column and west strip then take the area of
 their units. The outline is kept at 1.6 : 1 and grown in 1% steps until every
-row is within the placer's target density, no region is above 70% of its rows,
-and the band's worst cut is within its share. Routing is blocked on M1 to M5
+row is within the placer's target density, no region is above 55% of its rows,
+and the band's worst cut is within its share. The region limit was 70% at
+first. With the centre column at 65% of its rows, the placer pushed 198
+statistics cells 150 um away into the west strip, and the adder into the
+accumulators missed setup by 240 ps. At 55% the top's placeable area is 49%
+used rather than the planned 54%, which stays open. Routing is blocked on M1 to M5
 over the partitions, except a 0.3 um strip along their south edge where their
 pins are.
 
@@ -82,19 +86,17 @@ pins are.
    * - figure
      - value
    * - die
-     - 318.71 x 200.07 um (1.593 : 1)
-   * - band height
-     - 21.60 um
+     - 321.84 x 201.96 um (1.594 : 1)
    * - centre column width
-     - 28.01 um
+     - 31.18 um
    * - west strip width
      - 5.06 um
    * - channels
      - 4.01 um
    * - utilization of the placeable area
-     - 53.7% (12,677 um\ :sup:`2`)
+     - 49.0% (13,901 um\ :sup:`2`)
    * - worst band cut
-     - 237 wires, under partition 1, on 545 usable tracks (43%, limit 75%)
+     - 237 wires, under partition 1, on 597 usable tracks (40%, limit 75%)
 
 Pins are on the south edge, west to east for each lane ``t``:
 ``in_data[32t..32t+31]``, then the 40 ``out_data`` bits of that lane
@@ -144,6 +146,9 @@ linear in current, so that is 2.4% at the workload's own power, shared as 1.9%
 for the top and 0.5% for the partition.
 
 The early estimate of the placed top (``make ir-rxfe``, typical corner, 0.70 V,
-activity 0.5 on the data inputs, each partition set to 19.4 mW until its own
-power figure exists) gave 0.97% on VDD and 1.00% on VSS, within the top's 1.9%.
-It rests on an assumed partition power, so it is an estimate.
+activity 0.5 on the data inputs, each partition set to 19.4 mW) gave 0.97% on
+VDD and 1.00% on VSS. The sign-off run of the routed top on the power-virus
+workload (147.6 mW with its partitions) reads 1.98% on VDD, over the top's
+1.9% share, at the east end of the band 60 um from the nearest VDD bump, and
+1.72% on VSS. With the partition's 0.26% and 0.26%, both levels at 1.25 times
+the workload come to 2.80% on VDD and 2.48% on VSS, within the 3% limit.
