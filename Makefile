@@ -54,3 +54,4 @@ include flow/targets_check.mk
 include flow/flat_timing.mk
 include flow/xcheck.mk
 include flow/scan_shift.mk
+include flow/signoff.mk

@@ -89,6 +89,17 @@ registers are clocked at the partitions' internal arrival, so that the
 boundary paths see no skew beyond the tree's own. Flat timing across both
 levels checks this.
 
+The top's tree gets three repairs after it is built (``flow/rxfe/post_cts.tcl``).
+A register left on a branch net among buffers moves to the nearest leaf. A net
+of the tree whose driver and loads span more than 40 um, with at least six
+loads, can be cut in two, the far half on a new buffer at the same depth: a
+leaf of registers always, because a 13-flop leaf along the 5 um wide west strip
+read 70 ps of clock slew against 60 ps; a net of buffers only where that brings
+the port registers closer to their mean arrival, because a cut at one end of
+the band can delay the other end through the shared parent net. Then the
+partitions' feed and the three clock-gate branches are balanced against the
+register tree.
+
 Resets
 ------
 
@@ -111,6 +122,11 @@ Test
 
 ``shift`` mode holds ``test_mode`` and ``scan_en`` at 1. ``test_mode`` bypasses
 both reset synchronizers, so the scan flops see the reset pins directly.
+``func`` mode holds ``test_mode`` at 0, and neither port buffering nor repair
+touches a constant net, so the top's placement lifts that case analysis for
+its ``repair_design`` alone (``flow/rxfe/pre_resize.tcl``), which buffers the
+net to both synchronizers and the four partitions like any other; unbuffered,
+it read 0.47 ns of slew against 0.32 ns.
 ``scan_en`` opens every clock gate through the ICG's test enable and selects
 the scan input of every flop.
 

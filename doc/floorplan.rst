@@ -132,12 +132,20 @@ followpins.
      - 0.544 um
      - 10.8 um
    * - M8, M9
-     - 1.6 um
-     - 10 um
+     - 1.5 um
+     - 5 um
 
-The M8 and M9 straps of VDD are centred 2.5 um past each multiple of 10 um from
-the die origin and those of VSS 7.5 um past it, so every pad covers two straps
-of its own net. The via arrays between M6 and M7 use a cut pitch of 0.078 um
+The M8 and M9 straps of VDD are centred 2.5 um past each multiple of 5 um from
+the die origin and those of VSS on each multiple, so every pad covers three or
+four straps of its own net, 1.0 um apart from their neighbours, the spacing
+that the deck asks between wide M8 and M9 edges. Until the third build of the
+top the straps were 1.6 um wide at a 10 um pitch, and the routed top read
+1.98% of VDD drop at the east end of the band, 60 um from its nearest VDD
+bump; the denser straps carry 1.9 times the metal. On one placed top, the early
+estimate fell from 12.98% to 10.10% on VDD and from 11.00% to 8.31% on VSS
+with the denser straps (both grids on the same placement; the estimate's
+activity propagation overstates the top's own power about sevenfold, so only
+the ratio is taken from it). The via arrays between M6 and M7 use a cut pitch of 0.078 um
 and those between M8 and M9 0.114 um, because the default arrays break the
 deck's via spacing.
 

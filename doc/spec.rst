@@ -23,6 +23,17 @@ the first synthesis came to about 240,000 cells (49,600 in each partition and
 40,100 in the top's own logic) against a planned 116,000, and 5 is the
 allowed length nearest that figure.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``ce28fe7``: ``rtl/`` and ``rtl/macro/`` stand as
+they were in that commit, and the layouts, the sign-off runs and the hand-off
+views are built from them. The last changes before the freeze came from the
+layout and sign-off runs: the partition's assertions wait for the first reset,
+which the gate-level runs of the first sign-off showed to be needed. A later
+change to the RTL needs a reason from a report, a review or a failing test,
+named in its commit message and in ``runs/``.
+
 Notation
 --------
 

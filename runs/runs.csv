@@ -19,3 +19,9 @@ rxfe_cts_2,rxfe,cts,38.15,0.00,9.73,,,5828.9,46531,ce28fe7-dirty
 rxfe_grt_2,rxfe,grt,35.77,0.00,9.77,0,,5873.1,47040,ce28fe7-dirty
 rxfe_final_2,rxfe,final,4.87,0.00,4.16,0,0,5873.1,47040,ce28fe7-dirty
 rxfe_signoff,rxfe,signoff,4.87,0.00,4.16,,0,5873.1,47040,ce28fe7-dirty
+rxfe_trib_cts_3,rxfe_trib,cts,14.75,0.00,14.98,,,,,5b1781d
+rxfe_trib_final_3,rxfe_trib,final,10.86,0.00,11.38,0,0,5398.1,44523,5b1781d
+rxfe_trib_signoff_3,rxfe_trib,signoff,10.86,0.00,11.38,,0,5342.8,44523,5b1781d
+rxfe_place_3,rxfe,place,-57.14,-185.94,,,,5656.2,47158,working tree
+rxfe_cts_3,rxfe,cts,40.67,0.00,9.68,,,,,working tree
+rxfe_grt_3,rxfe,grt,40.01,0.00,10.01,0,,5943.1,50049,working tree

@@ -1,15 +1,15 @@
 name,figure,value
 rxfe_trib,bench_latency_cycles,14
 rxfe_trib,bench_samples_per_cycle,16
-rxfe_trib,cell_area_um2,5375.11
-rxfe_trib,core_area_um2,11614.1
-rxfe_trib,die_area_um2,12138.9
+rxfe_trib,cell_area_um2,5342.77
+rxfe_trib,core_area_um2,11577.3
+rxfe_trib,die_area_um2,12101.3
 rxfe_trib,excepted_endpoints,0
 rxfe_trib,exceptions,2
-rxfe_trib,hold_slack_ns,0.009997
+rxfe_trib,hold_slack_ns,0.011384
 rxfe_trib,period_ns,0.941176
-rxfe_trib,power_mw,29.8487
-rxfe_trib,setup_slack_ns,0.011257
-rxfe_trib,synth_cells,41839
+rxfe_trib,power_mw,29.7589
+rxfe_trib,setup_slack_ns,0.010861
+rxfe_trib,synth_cells,41712
 rxfe_trib,timed_endpoints,10830
-rxfe_trib,wire_length_um,186244
+rxfe_trib,wire_length_um,184843

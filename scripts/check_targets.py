@@ -254,7 +254,7 @@ def main():
     parser.add_argument("--top-final", default=f"{TOP_RESULTS}/6_final.odb")
     parser.add_argument("--partition-floorplan", help="default: 2_floorplan.odb, else 2_1_floorplan.odb")
     parser.add_argument("--top-floorplan", help="default: 2_floorplan.odb, else 2_1_floorplan.odb")
-    parser.add_argument("--partition-report", default="build/signoff/rxfe_trib_full/report.json")
+    parser.add_argument("--partition-report", default="build/signoff/rxfe_trib/report.json")
     parser.add_argument("--top-report", default="build/signoff/rxfe_full/report.json")
     parser.add_argument("--cts-log", default="build/rxfe/logs/asap7/rxfe/base/4_1_cts.log")
     parser.add_argument("--partition-master", default="rxfe_trib")

@@ -82,10 +82,19 @@ export RXFE_SCAN_FREE = 1
 export PLACE_DENSITY = 0.62
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 0
+# A trial placement went on past that point without the revert: between overflows of 0.21
+# and 0.13 its wirelength doubled (2.6e5 to 5.8e5 um) and pin registers ended up to 260 um
+# from their pins. The placement stops at an overflow of 0.2 and leaves the rest to
+# legalization, as the reverted runs did.
+export GLOBAL_PLACEMENT_ARGS = -overflow 0.2
 # Slew and load are repaired with margins from here on, because the routed wires came out
 # longer than estimated: 108 pins were up to 95 ps over the 320 ps limit at the slow corner.
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 10
+# test_mode is buffered by the placement's repair_design, with its case analysis lifted
+# for that step alone.
+export PRE_RESIZE_TCL = $(LEVEL_DIR)/pre_resize.tcl
+export POST_RESIZE_TCL = $(LEVEL_DIR)/post_resize.tcl
 
 # CLOCK TREE
 # BUFx12 throughout, over clock wires estimated on M5. The SRAM clock pins hang on the
@@ -97,6 +106,8 @@ export PRE_CTS_TCL = $(LEVEL_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 export RXFE_SDC_FILE = $(SDC_FILE)
+# Clock nets longer than this (half perimeter, um) are split in two (flow/rxfe/post_cts.tcl).
+export RXFE_CLOCK_SPAN = 40
 export HOLD_SLACK_MARGIN = 10
 # Setup came out 39 ps worse after detailed routing than at global route.
 export SETUP_SLACK_MARGIN = 40

@@ -7,16 +7,19 @@ set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 
 # BUMP ALIGNMENT
 # Bumps stand on a 50 um array from the die origin, centres at 25 + 50 i. The M8 and M9
-# straps repeat every 10 um, VDD centred at 2.5 and VSS at 7.5 um past a multiple of 10,
-# so that every 16 um pad covers two straps of each net. Strap offsets count from the
-# core's corner to the strap's centre line.
+# straps of each net repeat every 5 um, VDD centred at 2.5 and VSS at 0 um past a multiple
+# of 5, so that every 16 um pad covers three straps of each net. Strap offsets count from
+# the core's corner to the strap's centre line. At a 10 um pitch with 1.6 um straps, the
+# east end of the band, 60 um from its nearest VDD bump, dropped 1.98% against the top's
+# 1.9%: the straps are now 1.5 um wide at half the pitch (1.9 times the metal), with the
+# 1.0 um spacing that the deck asks between wide M8 and M9 edges (M8.S.8, M9.S.8).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_x [expr { double([$core xMin]) / $dbu }]
 set core_y [expr { double([$core yMin]) / $dbu }]
-set upper_width 1.6
-set upper_pitch 10.0
+set upper_width 1.5
+set upper_pitch 5.0
 proc bump_offset { centre origin pitch } {
   set offset [expr { fmod($centre - $origin, $pitch) }]
   if { $offset < 0 } {

@@ -150,6 +150,244 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# LONG CLOCK NETS
+# A net of the tree whose driver and loads span more than RXFE_CLOCK_SPAN um (half the
+# perimeter of their box), with at least six loads, all registers or all buffers, can be cut
+# in two across its longer side: the half farther from the driver moves to a new buffer at
+# its centre, driven from the driver's own input, so that it stays at the same depth.
+# - A leaf of registers is always cut. The first routed top read 70 ps of clock slew at TT
+#   against the 60 ps limit on a leaf of 13 register-bank flops strung along the 5 um wide
+#   west strip.
+# - A net of buffers is cut only where that brings the port registers closer to their mean
+#   arrival, at the worse corner, by at least 1 ps; otherwise the cut is undone. A trial tree
+#   fed the east end of the band from one buffer driving 12 leaf buffers over 85 um, whose
+#   leaves came up to 130 ps after it and clocked lane 3's output registers 56 ps after the
+#   port registers' mean, against the 47 ps limit. Cutting it brought them to 35 ps; but a
+#   cut at the west end put its new buffer 35 um from the rest of its parent's loads and made
+#   lane 0's registers 9 ps later, which is why each cut is judged.
+
+# {kind far x y span}, or empty where the net is not to be cut
+proc clock_split_plan { driver max_span } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set net [[$driver findITerm Y] getNet]
+  if { $net == "NULL" } {
+    return {}
+  }
+  set loads {}
+  set kind ""
+  lassign [$driver getLocation] driver_x driver_y
+  set xs [list $driver_x]
+  set ys [list $driver_y]
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if { [string match BUF* [$master getName]] } {
+      set load_kind buffer
+    } elseif { [$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]] } {
+      set load_kind register
+    } else {
+      return {}
+    }
+    if { $kind != "" && $load_kind != $kind } {
+      return {}
+    }
+    set kind $load_kind
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $iterm $x $y]
+    lappend xs $x
+    lappend ys $y
+  }
+  if { [llength $loads] < 6 } {
+    return {}
+  }
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set span [expr { double($width + $height) / $dbu }]
+  if { $span <= $max_span } {
+    return {}
+  }
+  set axis [expr { $width >= $height ? 1 : 2 }]
+  set ordered [lsort -integer -index $axis $loads]
+  set half [expr { [llength $ordered] / 2 }]
+  set low [lrange $ordered 0 [expr { $half - 1 }]]
+  set high [lrange $ordered $half end]
+  set driver_at [expr { $axis == 1 ? $driver_x : $driver_y }]
+  set low_mean 0.0
+  foreach load $low { set low_mean [expr { $low_mean + [lindex $load $axis] }] }
+  set high_mean 0.0
+  foreach load $high { set high_mean [expr { $high_mean + [lindex $load $axis] }] }
+  set low_mean [expr { $low_mean / [llength $low] }]
+  set high_mean [expr { $high_mean / [llength $high] }]
+  set far [expr { abs($high_mean - $driver_at) > abs($low_mean - $driver_at) ? $high : $low }]
+  set x 0.0
+  set y 0.0
+  foreach load $far {
+    set x [expr { $x + [lindex $load 1] }]
+    set y [expr { $y + [lindex $load 2] }]
+  }
+  set far_iterms {}
+  foreach load $far {
+    lappend far_iterms [lindex $load 0]
+  }
+  return [list $kind $far_iterms [expr { round($x / [llength $far]) }] [expr { round($y / [llength $far]) }] \
+    $span [llength $loads]]
+}
+
+# The new buffer
+proc clock_split_apply { driver plan } {
+  lassign $plan kind far x y
+  set name clock_split_[incr ::clock_split_count]
+  set output [clock_feed_buffer $name $x $y [[$driver findITerm A] getNet]]
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  return [[ord::get_db_block] findInst $name]
+}
+
+proc clock_split_undo { driver plan buffer } {
+  set net [[$driver findITerm Y] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [lindex $plan 1] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+# Clock pins of the registers that take an input port or drive an output port, through
+# buffers and inverters only
+proc clock_port_walk_in { net depth } {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if { [string match BUF* [$master getName]] || [string match INV* [$master getName]] } {
+      if { $depth < 8 } {
+        lappend found {*}[clock_port_walk_in [[$inst findITerm Y] getNet] [expr { $depth + 1 }]]
+      }
+    } elseif { [$master isSequential] && ![$master isBlock] } {
+      lappend found [$inst getName]
+    }
+  }
+  return $found
+}
+
+proc clock_port_walk_out { net depth } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] != "OUTPUT" } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if { [string match BUF* [$master getName]] || [string match INV* [$master getName]] } {
+      if { $depth < 8 } {
+        return [clock_port_walk_out [[$inst findITerm A] getNet] [expr { $depth + 1 }]]
+      }
+    } elseif { [$master isSequential] && ![$master isBlock] } {
+      return [$inst getName]
+    }
+  }
+  return ""
+}
+
+proc clock_port_pins { } {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if { $net == "NULL" } {
+      continue
+    }
+    if { [string match in_* [$bterm getName]] } {
+      lappend names {*}[clock_port_walk_in $net 0]
+    } elseif { [string match out_* [$bterm getName]] } {
+      lappend names [clock_port_walk_out $net 0]
+    }
+  }
+  set pins {}
+  foreach name [lsort -unique $names] {
+    if { $name != "" } {
+      lappend pins [sta::find_pin $name/CLK]
+    }
+  }
+  return $pins
+}
+
+# The farthest that a port register is from the port registers' mean arrival of clk, in ps,
+# at the worse corner
+proc clock_port_spread { pins } {
+  sta::worst_slack_cmd max
+  set times [dict create]
+  foreach pin $pins {
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if { [dict exists $arrival clk] } {
+      dict for {corner time} [dict get $arrival clk] {
+        dict lappend times $corner [expr { 1e12 * $time }]
+      }
+    }
+  }
+  set spread 0.0
+  dict for {corner values} $times {
+    set mean [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+    foreach value $values {
+      set spread [expr { max($spread, abs($value - $mean)) }]
+    }
+  }
+  return $spread
+}
+
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ::clock_feed_cell BUFx12_ASAP7_75t_L
+set ::clock_split_count 0
+set port_pins [clock_port_pins]
+if { [llength $port_pins] < 200 } {
+  error "cts: only [llength $port_pins] port registers found"
+}
+set spread [clock_port_spread $port_pins]
+puts [format "cts: %d port registers, at most %.1f ps from their mean" [llength $port_pins] $spread]
+set split_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![string match clkbuf* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set plan [clock_split_plan $inst $::env(RXFE_CLOCK_SPAN)]
+  if { ![llength $plan] } {
+    continue
+  }
+  lassign $plan kind far x y span load_count
+  set buffer [clock_split_apply $inst $plan]
+  set verdict "kept"
+  if { $kind == "buffer" } {
+    estimate_parasitics -placement
+    set new_spread [clock_port_spread $port_pins]
+    if { $new_spread < $spread - 1.0 } {
+      set verdict [format "kept, port registers at most %.1f ps from their mean" $new_spread]
+      set spread $new_spread
+    } else {
+      clock_split_undo $inst $plan $buffer
+      estimate_parasitics -placement
+      set verdict [format "undone, port registers would be %.1f ps from their mean" $new_spread]
+      set buffer ""
+    }
+  }
+  if { $buffer != "" } {
+    incr split_count
+  }
+  puts [format "cts: %s spans %.1f um; %d of its %d %ss to %s: %s" [$inst getName] $span [llength $far] \
+    $load_count $kind clock_split_$::clock_split_count $verdict]
+}
+estimate_parasitics -placement
+puts [format "cts: %d long clock nets split; port registers at most %.1f ps from their mean" $split_count \
+  [clock_port_spread $port_pins]]
+
 # PARTITION CLOCK FEED
 # The partitions' clock pins were taken off before the tree (pre_cts.tcl). A root buffer at
 # the clock pin feeds a buffer beside each partition's pin. The band's registers must be

@@ -32,7 +32,8 @@ unbuffered `test_mode` net, port-register skew at the east end of lane 3
 (50.9 ps against 47.1 ps), clock slew on one register-bank leaf, and VDD drop
 1.98% against the top's 1.9% share (the sum of both levels at 1.25 times is
 2.80%, within the 3% limit). The top's utilization at the floorplan is 49%
-against 54%. The RTL is not frozen yet. Every run is in
+against 54%. The RTL is frozen at commit `ce28fe7` (see the specification,
+"RTL freeze"). Every run is in
 [runs/runs.csv](runs/runs.csv) with a record of each run that decided
 something.
 
@@ -99,10 +100,19 @@ checks of what `signoff` does not measure are `make check-targets` (SLVT
 share, utilization, channels, skew, IR drop of both levels), `make
 flat-timing` (both levels flat in sta), `make scan-shift` (every chain of both
 levels) and `make xcheck` (four-state simulation of the synthesized netlists
-in Icarus). `make signoff`, which rebuilds every level and
-runs the sign-off and these checks, is not written yet. Every
-result goes under `build/`, and a stage is redone when the content of its
-inputs changes.
+in Icarus).
+
+`make` builds both levels to GDS and writes the hand-off views into
+`build/handoff/` (`make handoff`): for the top and for the partition, the GDS
+(the top's with the partitions merged), the abstract LEF, Liberty at SS, TT and
+FF (one session a corner), the final netlist, the SPEF and the SDC of both
+modes, with their SHA-256 sums. `make signoff` does the same and then runs
+`signoff run` on the partition (`build/signoff/rxfe_trib`) and on the top
+(`build/signoff/rxfe_full`), flat timing in both modes at SS and FF, `make
+check-targets`, `make scan-shift` and `make xcheck`. It runs every step even
+after one fails and ends by naming the steps that failed. From a clean
+checkout it takes about three hours on 8 cores. Every result goes under
+`build/`, and a stage is redone when the content of its inputs changes.
 
 ## Repository
 
