@@ -154,9 +154,12 @@ linear in current, so that is 2.4% at the workload's own power, shared as 1.9%
 for the top and 0.5% for the partition.
 
 The early estimate of the placed top (``make ir-rxfe``, typical corner, 0.70 V,
-activity 0.5 on the data inputs, each partition set to 19.4 mW) gave 0.97% on
-VDD and 1.00% on VSS. The sign-off run of the routed top on the power-virus
-workload (147.6 mW with its partitions) reads 1.98% on VDD, over the top's
-1.9% share, at the east end of the band 60 um from the nearest VDD bump, and
-1.72% on VSS. With the partition's 0.26% and 0.26%, both levels at 1.25 times
-the workload come to 2.80% on VDD and 2.48% on VSS, within the 3% limit.
+activity 0.5 on the data inputs, each partition at its sign-off power) reads
+3.54% on VDD and 3.08% on VSS for the third build; its activity propagation
+overstates the top's own logic, so it serves to compare grids and placements,
+not as a figure. The sign-off run of the routed third build on the power-virus
+workload (147.1 mW with its partitions) reads 1.27% on VDD and 1.14% on VSS,
+within the top's 1.9% share. With the partition's 0.27% on each rail, both
+levels at 1.25 times the workload come to 1.92% on VDD and 1.77% on VSS,
+within the 3% limit (``make check-targets``). The second build, with the
+sparser M8 and M9 straps, read 1.98% and 1.72% at the top.

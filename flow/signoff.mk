@@ -10,7 +10,7 @@ TOP_SIGNOFF_RUN ?= $(SIGNOFF_ROOT)/build/signoff/rxfe_full
 HANDOFF_DIR ?= $(SIGNOFF_ROOT)/build/handoff
 
 .DEFAULT_GOAL := all
-.PHONY: all layout signoff signoff-rxfe_trib signoff-rxfe flat-timing-all handoff handoff-views
+.PHONY: all layout signoff signoff-rxfe_trib signoff-rxfe flat-timing-all handoff handoff-views worst-paths
 
 all: handoff
 
@@ -39,10 +39,16 @@ flat-timing-all:
 	done; done; \
 	exit $$status
 
+# The first path of each mode, corner and check of both sign-off runs, into runs/
+worst-paths:
+	python3 scripts/worst_paths.py --run rxfe_trib=$(TRIB_SIGNOFF_RUN) --run rxfe=$(TOP_SIGNOFF_RUN) \
+	  --count 1 --out runs/worst_paths.rst
+
 signoff: layout
 	@failed=""; \
 	$(MAKE) --no-print-directory signoff-rxfe_trib || failed="$$failed signoff-rxfe_trib"; \
 	$(MAKE) --no-print-directory signoff-rxfe || failed="$$failed signoff-rxfe"; \
+	$(MAKE) --no-print-directory worst-paths || failed="$$failed worst-paths"; \
 	$(MAKE) --no-print-directory flat-timing-all || failed="$$failed flat-timing"; \
 	$(MAKE) --no-print-directory check-targets \
 	  CHECK_TARGETS_OPTIONS="--partition-report $(TRIB_SIGNOFF_RUN)/report.json --top-report $(TOP_SIGNOFF_RUN)/report.json" \

@@ -22,6 +22,8 @@ rxfe_signoff,rxfe,signoff,4.87,0.00,4.16,,0,5873.1,47040,ce28fe7-dirty
 rxfe_trib_cts_3,rxfe_trib,cts,14.75,0.00,14.98,,,,,5b1781d
 rxfe_trib_final_3,rxfe_trib,final,10.86,0.00,11.38,0,0,5398.1,44523,5b1781d
 rxfe_trib_signoff_3,rxfe_trib,signoff,10.86,0.00,11.38,,0,5342.8,44523,5b1781d
-rxfe_place_3,rxfe,place,-57.14,-185.94,,,,5656.2,47158,working tree
-rxfe_cts_3,rxfe,cts,40.67,0.00,9.68,,,,,working tree
-rxfe_grt_3,rxfe,grt,40.01,0.00,10.01,0,,5943.1,50049,working tree
+rxfe_place_3,rxfe,place,-57.14,-185.94,,,,5656.2,47158,020d2b9
+rxfe_cts_3,rxfe,cts,40.67,0.00,9.68,,,,,020d2b9
+rxfe_grt_3,rxfe,grt,40.01,0.00,10.01,0,,5943.1,50049,020d2b9
+rxfe_final_3,rxfe,final,14.37,0.00,0.68,0,0,5943.1,50049,020d2b9
+rxfe_signoff_3,rxfe,signoff,14.37,0.00,0.68,,0,5841.8,50049,020d2b9

@@ -141,3 +141,25 @@ now call for a new synthesis. A synthesis of the new RTL gave the same 2,642 reg
 and 0.3% less cell area than the one the layout was built from. The rtl check compared
 the final netlist with the new RTL and passed, with one of 8,159 compare points resting on
 random cycles.
+
+Third build
+-----------
+
+The partition was rebuilt from synthesis at commit ``5b1781d`` (the stamps
+called for it after the assertion-only RTL change; the partition's flow was not
+changed) and signed off twice on the same layout, the second time with
+``--record``:
+
+.. code-block:: text
+
+   stage: rxfe_trib route Number of violations = 0.
+   stage: rxfe_trib final slack: slow setup 10.86 ps (tns 0.00) hold 33.05 ps (tns 0.00)
+   stage: rxfe_trib final slack: fast setup 224.35 ps (tns 0.00) hold 11.38 ps (tns 0.00)
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: ... synth_cells=41712 cell_area_um2=5342.8 wire_length_um=1.8484e+05 power_mw=29.759 setup_slack_ns=0.010861 hold_slack_ns=0.011384
+   SIGNOFF PASS rxfe_trib: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+IR drop was 0.27% on each rail (1.88 mV VDD, 1.89 mV VSS), and the drop maps
+were drawn again from this run. The run with ``--record`` left no SPEF in its
+folder; flat timing took the partition's parasitics from the first run of the
+same layout, whose netlist is identical.

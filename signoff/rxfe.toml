@@ -127,194 +127,338 @@ sources.VDD = [
   ["M9", 32.500, 23.000],
   ["M9", 32.500, 27.000],
   ["M9", 32.500, 31.000],
+  ["M9", 27.500, 19.000],
+  ["M9", 27.500, 23.000],
+  ["M9", 27.500, 27.000],
+  ["M9", 27.500, 31.000],
   ["M9", 22.500, 19.000],
   ["M9", 22.500, 23.000],
   ["M9", 22.500, 27.000],
   ["M9", 22.500, 31.000],
+  ["M9", 17.500, 19.000],
+  ["M9", 17.500, 23.000],
+  ["M9", 17.500, 27.000],
+  ["M9", 17.500, 31.000],
   ["M9", 32.500, 119.000],
   ["M9", 32.500, 123.000],
   ["M9", 32.500, 127.000],
   ["M9", 32.500, 131.000],
+  ["M9", 27.500, 119.000],
+  ["M9", 27.500, 123.000],
+  ["M9", 27.500, 127.000],
+  ["M9", 27.500, 131.000],
   ["M9", 22.500, 119.000],
   ["M9", 22.500, 123.000],
   ["M9", 22.500, 127.000],
   ["M9", 22.500, 131.000],
+  ["M9", 17.500, 119.000],
+  ["M9", 17.500, 123.000],
+  ["M9", 17.500, 127.000],
+  ["M9", 17.500, 131.000],
   ["M9", 82.500, 69.000],
   ["M9", 82.500, 73.000],
   ["M9", 82.500, 77.000],
   ["M9", 82.500, 81.000],
+  ["M9", 77.500, 69.000],
+  ["M9", 77.500, 73.000],
+  ["M9", 77.500, 77.000],
+  ["M9", 77.500, 81.000],
   ["M9", 72.500, 69.000],
   ["M9", 72.500, 73.000],
   ["M9", 72.500, 77.000],
   ["M9", 72.500, 81.000],
+  ["M9", 67.500, 69.000],
+  ["M9", 67.500, 73.000],
+  ["M9", 67.500, 77.000],
+  ["M9", 67.500, 81.000],
   ["M9", 82.500, 169.000],
   ["M9", 82.500, 173.000],
   ["M9", 82.500, 177.000],
   ["M9", 82.500, 181.000],
+  ["M9", 77.500, 169.000],
+  ["M9", 77.500, 173.000],
+  ["M9", 77.500, 177.000],
+  ["M9", 77.500, 181.000],
   ["M9", 72.500, 169.000],
   ["M9", 72.500, 173.000],
   ["M9", 72.500, 177.000],
   ["M9", 72.500, 181.000],
+  ["M9", 67.500, 169.000],
+  ["M9", 67.500, 173.000],
+  ["M9", 67.500, 177.000],
+  ["M9", 67.500, 181.000],
   ["M9", 132.500, 19.000],
   ["M9", 132.500, 23.000],
   ["M9", 132.500, 27.000],
   ["M9", 132.500, 31.000],
+  ["M9", 127.500, 19.000],
+  ["M9", 127.500, 23.000],
+  ["M9", 127.500, 27.000],
+  ["M9", 127.500, 31.000],
   ["M9", 122.500, 19.000],
   ["M9", 122.500, 23.000],
   ["M9", 122.500, 27.000],
   ["M9", 122.500, 31.000],
+  ["M9", 117.500, 19.000],
+  ["M9", 117.500, 23.000],
+  ["M9", 117.500, 27.000],
+  ["M9", 117.500, 31.000],
   ["M9", 132.500, 119.000],
   ["M9", 132.500, 123.000],
   ["M9", 132.500, 127.000],
   ["M9", 132.500, 131.000],
+  ["M9", 127.500, 119.000],
+  ["M9", 127.500, 123.000],
+  ["M9", 127.500, 127.000],
+  ["M9", 127.500, 131.000],
   ["M9", 122.500, 119.000],
   ["M9", 122.500, 123.000],
   ["M9", 122.500, 127.000],
   ["M9", 122.500, 131.000],
+  ["M9", 117.500, 119.000],
+  ["M9", 117.500, 123.000],
+  ["M9", 117.500, 127.000],
+  ["M9", 117.500, 131.000],
   ["M9", 182.500, 69.000],
   ["M9", 182.500, 73.000],
   ["M9", 182.500, 77.000],
   ["M9", 182.500, 81.000],
+  ["M9", 177.500, 69.000],
+  ["M9", 177.500, 73.000],
+  ["M9", 177.500, 77.000],
+  ["M9", 177.500, 81.000],
   ["M9", 172.500, 69.000],
   ["M9", 172.500, 73.000],
   ["M9", 172.500, 77.000],
   ["M9", 172.500, 81.000],
+  ["M9", 167.500, 69.000],
+  ["M9", 167.500, 73.000],
+  ["M9", 167.500, 77.000],
+  ["M9", 167.500, 81.000],
   ["M9", 182.500, 169.000],
   ["M9", 182.500, 173.000],
   ["M9", 182.500, 177.000],
   ["M9", 182.500, 181.000],
+  ["M9", 177.500, 169.000],
+  ["M9", 177.500, 173.000],
+  ["M9", 177.500, 177.000],
+  ["M9", 177.500, 181.000],
   ["M9", 172.500, 169.000],
   ["M9", 172.500, 173.000],
   ["M9", 172.500, 177.000],
   ["M9", 172.500, 181.000],
+  ["M9", 167.500, 169.000],
+  ["M9", 167.500, 173.000],
+  ["M9", 167.500, 177.000],
+  ["M9", 167.500, 181.000],
   ["M9", 232.500, 19.000],
   ["M9", 232.500, 23.000],
   ["M9", 232.500, 27.000],
   ["M9", 232.500, 31.000],
+  ["M9", 227.500, 19.000],
+  ["M9", 227.500, 23.000],
+  ["M9", 227.500, 27.000],
+  ["M9", 227.500, 31.000],
   ["M9", 222.500, 19.000],
   ["M9", 222.500, 23.000],
   ["M9", 222.500, 27.000],
   ["M9", 222.500, 31.000],
+  ["M9", 217.500, 19.000],
+  ["M9", 217.500, 23.000],
+  ["M9", 217.500, 27.000],
+  ["M9", 217.500, 31.000],
   ["M9", 232.500, 119.000],
   ["M9", 232.500, 123.000],
   ["M9", 232.500, 127.000],
   ["M9", 232.500, 131.000],
+  ["M9", 227.500, 119.000],
+  ["M9", 227.500, 123.000],
+  ["M9", 227.500, 127.000],
+  ["M9", 227.500, 131.000],
   ["M9", 222.500, 119.000],
   ["M9", 222.500, 123.000],
   ["M9", 222.500, 127.000],
   ["M9", 222.500, 131.000],
+  ["M9", 217.500, 119.000],
+  ["M9", 217.500, 123.000],
+  ["M9", 217.500, 127.000],
+  ["M9", 217.500, 131.000],
   ["M9", 282.500, 69.000],
   ["M9", 282.500, 73.000],
   ["M9", 282.500, 77.000],
   ["M9", 282.500, 81.000],
+  ["M9", 277.500, 69.000],
+  ["M9", 277.500, 73.000],
+  ["M9", 277.500, 77.000],
+  ["M9", 277.500, 81.000],
   ["M9", 272.500, 69.000],
   ["M9", 272.500, 73.000],
   ["M9", 272.500, 77.000],
   ["M9", 272.500, 81.000],
+  ["M9", 267.500, 69.000],
+  ["M9", 267.500, 73.000],
+  ["M9", 267.500, 77.000],
+  ["M9", 267.500, 81.000],
   ["M9", 282.500, 169.000],
   ["M9", 282.500, 173.000],
   ["M9", 282.500, 177.000],
   ["M9", 282.500, 181.000],
+  ["M9", 277.500, 169.000],
+  ["M9", 277.500, 173.000],
+  ["M9", 277.500, 177.000],
+  ["M9", 277.500, 181.000],
   ["M9", 272.500, 169.000],
   ["M9", 272.500, 173.000],
   ["M9", 272.500, 177.000],
   ["M9", 272.500, 181.000],
+  ["M9", 267.500, 169.000],
+  ["M9", 267.500, 173.000],
+  ["M9", 267.500, 177.000],
+  ["M9", 267.500, 181.000],
 ]
 sources.VSS = [
-  ["M9", 27.500, 69.000],
-  ["M9", 27.500, 73.000],
-  ["M9", 27.500, 77.000],
-  ["M9", 27.500, 81.000],
-  ["M9", 17.500, 69.000],
-  ["M9", 17.500, 73.000],
-  ["M9", 17.500, 77.000],
-  ["M9", 17.500, 81.000],
-  ["M9", 27.500, 169.000],
-  ["M9", 27.500, 173.000],
-  ["M9", 27.500, 177.000],
-  ["M9", 27.500, 181.000],
-  ["M9", 17.500, 169.000],
-  ["M9", 17.500, 173.000],
-  ["M9", 17.500, 177.000],
-  ["M9", 17.500, 181.000],
-  ["M9", 77.500, 19.000],
-  ["M9", 77.500, 23.000],
-  ["M9", 77.500, 27.000],
-  ["M9", 77.500, 31.000],
-  ["M9", 67.500, 19.000],
-  ["M9", 67.500, 23.000],
-  ["M9", 67.500, 27.000],
-  ["M9", 67.500, 31.000],
-  ["M9", 77.500, 119.000],
-  ["M9", 77.500, 123.000],
-  ["M9", 77.500, 127.000],
-  ["M9", 77.500, 131.000],
-  ["M9", 67.500, 119.000],
-  ["M9", 67.500, 123.000],
-  ["M9", 67.500, 127.000],
-  ["M9", 67.500, 131.000],
-  ["M9", 127.500, 69.000],
-  ["M9", 127.500, 73.000],
-  ["M9", 127.500, 77.000],
-  ["M9", 127.500, 81.000],
-  ["M9", 117.500, 69.000],
-  ["M9", 117.500, 73.000],
-  ["M9", 117.500, 77.000],
-  ["M9", 117.500, 81.000],
-  ["M9", 127.500, 169.000],
-  ["M9", 127.500, 173.000],
-  ["M9", 127.500, 177.000],
-  ["M9", 127.500, 181.000],
-  ["M9", 117.500, 169.000],
-  ["M9", 117.500, 173.000],
-  ["M9", 117.500, 177.000],
-  ["M9", 117.500, 181.000],
-  ["M9", 177.500, 19.000],
-  ["M9", 177.500, 23.000],
-  ["M9", 177.500, 27.000],
-  ["M9", 177.500, 31.000],
-  ["M9", 167.500, 19.000],
-  ["M9", 167.500, 23.000],
-  ["M9", 167.500, 27.000],
-  ["M9", 167.500, 31.000],
-  ["M9", 177.500, 119.000],
-  ["M9", 177.500, 123.000],
-  ["M9", 177.500, 127.000],
-  ["M9", 177.500, 131.000],
-  ["M9", 167.500, 119.000],
-  ["M9", 167.500, 123.000],
-  ["M9", 167.500, 127.000],
-  ["M9", 167.500, 131.000],
-  ["M9", 227.500, 69.000],
-  ["M9", 227.500, 73.000],
-  ["M9", 227.500, 77.000],
-  ["M9", 227.500, 81.000],
-  ["M9", 217.500, 69.000],
-  ["M9", 217.500, 73.000],
-  ["M9", 217.500, 77.000],
-  ["M9", 217.500, 81.000],
-  ["M9", 227.500, 169.000],
-  ["M9", 227.500, 173.000],
-  ["M9", 227.500, 177.000],
-  ["M9", 227.500, 181.000],
-  ["M9", 217.500, 169.000],
-  ["M9", 217.500, 173.000],
-  ["M9", 217.500, 177.000],
-  ["M9", 217.500, 181.000],
-  ["M9", 277.500, 19.000],
-  ["M9", 277.500, 23.000],
-  ["M9", 277.500, 27.000],
-  ["M9", 277.500, 31.000],
-  ["M9", 267.500, 19.000],
-  ["M9", 267.500, 23.000],
-  ["M9", 267.500, 27.000],
-  ["M9", 267.500, 31.000],
-  ["M9", 277.500, 119.000],
-  ["M9", 277.500, 123.000],
-  ["M9", 277.500, 127.000],
-  ["M9", 277.500, 131.000],
-  ["M9", 267.500, 119.000],
-  ["M9", 267.500, 123.000],
-  ["M9", 267.500, 127.000],
-  ["M9", 267.500, 131.000],
+  ["M9", 30.000, 69.000],
+  ["M9", 30.000, 73.000],
+  ["M9", 30.000, 77.000],
+  ["M9", 30.000, 81.000],
+  ["M9", 25.000, 69.000],
+  ["M9", 25.000, 73.000],
+  ["M9", 25.000, 77.000],
+  ["M9", 25.000, 81.000],
+  ["M9", 20.000, 69.000],
+  ["M9", 20.000, 73.000],
+  ["M9", 20.000, 77.000],
+  ["M9", 20.000, 81.000],
+  ["M9", 30.000, 169.000],
+  ["M9", 30.000, 173.000],
+  ["M9", 30.000, 177.000],
+  ["M9", 30.000, 181.000],
+  ["M9", 25.000, 169.000],
+  ["M9", 25.000, 173.000],
+  ["M9", 25.000, 177.000],
+  ["M9", 25.000, 181.000],
+  ["M9", 20.000, 169.000],
+  ["M9", 20.000, 173.000],
+  ["M9", 20.000, 177.000],
+  ["M9", 20.000, 181.000],
+  ["M9", 80.000, 19.000],
+  ["M9", 80.000, 23.000],
+  ["M9", 80.000, 27.000],
+  ["M9", 80.000, 31.000],
+  ["M9", 75.000, 19.000],
+  ["M9", 75.000, 23.000],
+  ["M9", 75.000, 27.000],
+  ["M9", 75.000, 31.000],
+  ["M9", 70.000, 19.000],
+  ["M9", 70.000, 23.000],
+  ["M9", 70.000, 27.000],
+  ["M9", 70.000, 31.000],
+  ["M9", 80.000, 119.000],
+  ["M9", 80.000, 123.000],
+  ["M9", 80.000, 127.000],
+  ["M9", 80.000, 131.000],
+  ["M9", 75.000, 119.000],
+  ["M9", 75.000, 123.000],
+  ["M9", 75.000, 127.000],
+  ["M9", 75.000, 131.000],
+  ["M9", 70.000, 119.000],
+  ["M9", 70.000, 123.000],
+  ["M9", 70.000, 127.000],
+  ["M9", 70.000, 131.000],
+  ["M9", 130.000, 69.000],
+  ["M9", 130.000, 73.000],
+  ["M9", 130.000, 77.000],
+  ["M9", 130.000, 81.000],
+  ["M9", 125.000, 69.000],
+  ["M9", 125.000, 73.000],
+  ["M9", 125.000, 77.000],
+  ["M9", 125.000, 81.000],
+  ["M9", 120.000, 69.000],
+  ["M9", 120.000, 73.000],
+  ["M9", 120.000, 77.000],
+  ["M9", 120.000, 81.000],
+  ["M9", 130.000, 169.000],
+  ["M9", 130.000, 173.000],
+  ["M9", 130.000, 177.000],
+  ["M9", 130.000, 181.000],
+  ["M9", 125.000, 169.000],
+  ["M9", 125.000, 173.000],
+  ["M9", 125.000, 177.000],
+  ["M9", 125.000, 181.000],
+  ["M9", 120.000, 169.000],
+  ["M9", 120.000, 173.000],
+  ["M9", 120.000, 177.000],
+  ["M9", 120.000, 181.000],
+  ["M9", 180.000, 19.000],
+  ["M9", 180.000, 23.000],
+  ["M9", 180.000, 27.000],
+  ["M9", 180.000, 31.000],
+  ["M9", 175.000, 19.000],
+  ["M9", 175.000, 23.000],
+  ["M9", 175.000, 27.000],
+  ["M9", 175.000, 31.000],
+  ["M9", 170.000, 19.000],
+  ["M9", 170.000, 23.000],
+  ["M9", 170.000, 27.000],
+  ["M9", 170.000, 31.000],
+  ["M9", 180.000, 119.000],
+  ["M9", 180.000, 123.000],
+  ["M9", 180.000, 127.000],
+  ["M9", 180.000, 131.000],
+  ["M9", 175.000, 119.000],
+  ["M9", 175.000, 123.000],
+  ["M9", 175.000, 127.000],
+  ["M9", 175.000, 131.000],
+  ["M9", 170.000, 119.000],
+  ["M9", 170.000, 123.000],
+  ["M9", 170.000, 127.000],
+  ["M9", 170.000, 131.000],
+  ["M9", 230.000, 69.000],
+  ["M9", 230.000, 73.000],
+  ["M9", 230.000, 77.000],
+  ["M9", 230.000, 81.000],
+  ["M9", 225.000, 69.000],
+  ["M9", 225.000, 73.000],
+  ["M9", 225.000, 77.000],
+  ["M9", 225.000, 81.000],
+  ["M9", 220.000, 69.000],
+  ["M9", 220.000, 73.000],
+  ["M9", 220.000, 77.000],
+  ["M9", 220.000, 81.000],
+  ["M9", 230.000, 169.000],
+  ["M9", 230.000, 173.000],
+  ["M9", 230.000, 177.000],
+  ["M9", 230.000, 181.000],
+  ["M9", 225.000, 169.000],
+  ["M9", 225.000, 173.000],
+  ["M9", 225.000, 177.000],
+  ["M9", 225.000, 181.000],
+  ["M9", 220.000, 169.000],
+  ["M9", 220.000, 173.000],
+  ["M9", 220.000, 177.000],
+  ["M9", 220.000, 181.000],
+  ["M9", 280.000, 19.000],
+  ["M9", 280.000, 23.000],
+  ["M9", 280.000, 27.000],
+  ["M9", 280.000, 31.000],
+  ["M9", 275.000, 19.000],
+  ["M9", 275.000, 23.000],
+  ["M9", 275.000, 27.000],
+  ["M9", 275.000, 31.000],
+  ["M9", 270.000, 19.000],
+  ["M9", 270.000, 23.000],
+  ["M9", 270.000, 27.000],
+  ["M9", 270.000, 31.000],
+  ["M9", 280.000, 119.000],
+  ["M9", 280.000, 123.000],
+  ["M9", 280.000, 127.000],
+  ["M9", 280.000, 131.000],
+  ["M9", 275.000, 119.000],
+  ["M9", 275.000, 123.000],
+  ["M9", 275.000, 127.000],
+  ["M9", 275.000, 131.000],
+  ["M9", 270.000, 119.000],
+  ["M9", 270.000, 123.000],
+  ["M9", 270.000, 127.000],
+  ["M9", 270.000, 131.000],
 ]

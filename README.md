@@ -10,7 +10,7 @@ It hands four 10-bit I and Q samples per polarization per cycle to the
 dispersion equalizer. The tributary partition `rxfe_trib` is hardened once and
 placed four times in the top `rxfe`, with 14 SRAMs in all.
 
-![Routed top: four partitions along the north edge, centre column, south band](runs/rxfe_route.png)
+![Routed top (third build): four partitions along the north edge, centre column, south band](runs/rxfe_route.png)
 
 The specification is in [doc/](doc/): [spec.rst](doc/spec.rst) (architecture
 and arithmetic), [interface.rst](doc/interface.rst) (ports, registers, resets,
@@ -21,47 +21,49 @@ ordering), [clocking.rst](doc/clocking.rst), [floorplan.rst](doc/floorplan.rst),
 
 ## Status
 
-The design is **not signed off**. The partition `rxfe_trib` is: its whole
-sign-off run on the routed layout ends in SIGNOFF PASS
+The partition `rxfe_trib` is signed off: its whole sign-off run on the routed
+layout ends in SIGNOFF PASS, with its figures recorded
 ([runs/rxfe_trib_signoff.rst](runs/rxfe_trib_signoff.rst),
-[runs/signoff.csv](runs/signoff.csv)). The top `rxfe` is routed and its whole
-sign-off run passes 20 checks, setup and hold among them, DRC and LVS clean
-([runs/rxfe_signoff.rst](runs/rxfe_signoff.rst)). Four items of the top stay
-open with their figures in [signoff/pending](signoff/pending): slew on the
-unbuffered `test_mode` net, port-register skew at the east end of lane 3
-(50.9 ps against 47.1 ps), clock slew on one register-bank leaf, and VDD drop
-1.98% against the top's 1.9% share (the sum of both levels at 1.25 times is
-2.80%, within the 3% limit). The top's utilization at the floorplan is 49%
-against 54%. The RTL is frozen at commit `ce28fe7` (see the specification,
-"RTL freeze"). Every run is in
-[runs/runs.csv](runs/runs.csv) with a record of each run that decided
-something.
+[runs/signoff.csv](runs/signoff.csv)). The top `rxfe` was rebuilt with one
+fix for each item that its second build left open (`test_mode` buffered at
+placement, long clock nets cut, denser M8 and M9 straps, placement stopped
+before it diverges), and every check of its whole sign-off run passed on the
+third build ([runs/rxfe_build_3.rst](runs/rxfe_build_3.rst)); that run still
+ended in SIGNOFF FAIL because the old pending rows were still listed, and the
+run repeated with `--record` is the one that counts (see the runs table). The
+project's own checks pass on both levels but one: the top's utilization at the
+floorplan is 49.0% against 54%, listed in [signoff/pending](signoff/pending).
+Flat timing of both levels passes in both modes at SS and FF, with hold at FF
+met by 0.7 ps. The RTL is frozen at commit `ce28fe7` (see the specification,
+"RTL freeze"). Every run is in [runs/runs.csv](runs/runs.csv) with a record of
+each run that decided something; the worst paths of both levels are in
+[runs/worst_paths.rst](runs/worst_paths.rst).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | throughput | 16 samples per cycle | 16 | bench `+test=workload`, 8dbb38c |
 | latency | at most 20 cycles | 14 | bench, every run, 8dbb38c |
-| partition setup at SS, 1.0625 GHz, 5% OCV | slack at least 0 | +11.3 ps | `rxfe_trib` sign-off, 8dbb38c |
-| partition hold at FF | slack at least 0 | +10.0 ps | `rxfe_trib` sign-off, 8dbb38c |
-| top setup at SS | slack at least 0 | +4.9 ps (flow), passes in sign-off | `final-rxfe`, `rxfe` sign-off |
-| top hold | slack at least 0 | passes at SS and FF | `rxfe` sign-off |
-| partition IR drop | 0.5% (partition's share) | 0.26% | `rxfe_trib` sign-off, 8dbb38c |
-| top IR drop | 1.9% (top's share) | 1.98% VDD (open), VSS passes | `rxfe` sign-off |
-| IR drop of both levels at 1.25 times the workload | at most 3% per rail | 2.80% VDD, 2.48% VSS | `check-targets` on both sign-off runs |
-| DRC and LVS | no error beyond a stock block's | clean at both levels | both sign-off runs |
-| power on the workload | | 29.8 mW a partition, 147.6 mW the top with its partitions | both sign-off runs |
-| cells | about 116,000 placed | 42,961 per partition and 47,040 in the top, 218,884 in all | `check-targets` |
-| SLVT share | at most 35% of cells | 2.8% partition, 34.4% top, 9.6% all levels | `check-targets` |
-| partition utilization | 52% | 51.95% at the floorplan | `check-targets` |
-| top utilization | 54% of the placeable area | 49.0% at the floorplan (open) | `check-targets` |
-| plain channels | at most 10 um | 4.01 um | `check-targets` |
-| port-register skew | 5% of the period (47.1 ps) | 15.2 ps partition, 50.9 ps top (open) | `check-targets` |
-| scan chains | every chain shifts | 2 partition chains and 10 top chains pass | `scan-shift`, 5d73626 |
-| control outputs after reset | never unknown | none unknown, ID read 0x52580005 | `xcheck`, 8466d27 |
+| partition setup at SS, 1.0625 GHz, 5% OCV | slack at least 0 | +10.9 ps | `rxfe_trib` sign-off, 020d2b9 |
+| partition hold at FF | slack at least 0 | +11.4 ps | `rxfe_trib` sign-off, 020d2b9 |
+| top setup at SS | slack at least 0 | +14.4 ps (sign-off), +13.1 ps (flat) | `rxfe` sign-off and `flat-timing`, 020d2b9 |
+| top hold | slack at least 0 | +0.7 ps at FF (sign-off and flat) | `rxfe` sign-off and `flat-timing`, 020d2b9 |
+| partition IR drop | 0.5% (partition's share) | 0.27% VDD, 0.27% VSS | `rxfe_trib` sign-off, 020d2b9 |
+| top IR drop | 1.9% (top's share) | 1.27% VDD, 1.14% VSS | `rxfe` sign-off, 020d2b9 |
+| IR drop of both levels at 1.25 times the workload | at most 3% per rail | 1.92% VDD, 1.77% VSS | `check-targets` on both sign-off runs, 020d2b9 |
+| DRC and LVS | no error beyond a stock block's | clean at both levels (DRC on the windows that sign-off draws) | both sign-off runs, 020d2b9 |
+| power on the workload | | 29.8 mW a partition, 147.1 mW the top with its partitions | both sign-off runs, 020d2b9 |
+| cells | about 116,000 placed | 42,625 per partition and 46,572 in the top, 217,072 in all (taps and fill left out) | `check-targets`, 020d2b9 |
+| SLVT share | at most 35% of cells | 2.5% partition, 34.6% top, 9.4% all levels | `check-targets`, 020d2b9 |
+| partition utilization | 52% | 51.99% at the floorplan | `check-targets`, 020d2b9 |
+| top utilization | 54% of the placeable area | 48.99% at the floorplan (open) | `check-targets`, 020d2b9 |
+| plain channels | at most 10 um | 4.03 um | `check-targets`, 020d2b9 |
+| port-register skew | 5% of the period (47.1 ps) | 8.7 ps partition, 32.0 ps top | `check-targets`, 020d2b9 |
+| scan chains | every chain shifts | 2 partition chains and 10 top chains pass | `scan-shift`, 020d2b9 |
+| control outputs after reset | never unknown | none unknown, ID read 0x52580005 | `xcheck`, 020d2b9 |
 
-Rows without a commit come from the runs on the layouts built by the flow as
-landed in the last commit of this README; the partition layout predates an
-assertion-only RTL change, so `make` rebuilds it.
+Figures with commit 020d2b9 come from the layouts built from that commit in
+one session: the partition's and the top's third build. The top's hand-off
+views and a clean-checkout CI run were made from the same commit.
 
 The design is about 1.9 times the planned cell count: the FIR length was set to
 5 taps, the accepted length nearest the plan, and the adders of the products
