@@ -62,8 +62,10 @@ each run that decided something; the worst paths of both levels are in
 | control outputs after reset | never unknown | none unknown, ID read 0x52580005 | `xcheck`, 020d2b9 |
 
 Figures with commit 020d2b9 come from the layouts built from that commit in
-one session: the partition's and the top's third build. The top's hand-off
-views and a clean-checkout CI run were made from the same commit.
+one session: the partition's and the top's third build. The top's sign-off
+read its power sources as committed in 0eee585, written by `make ir-rxfe` for
+the denser M8 and M9 straps of 020d2b9. The hand-off views and a clean-checkout
+CI run were made from 020d2b9.
 
 The design is about 1.9 times the planned cell count: the FIR length was set to
 5 taps, the accepted length nearest the plan, and the adders of the products
@@ -112,8 +114,9 @@ modes, with their SHA-256 sums. `make signoff` does the same and then runs
 `signoff run` on the partition (`build/signoff/rxfe_trib`) and on the top
 (`build/signoff/rxfe_full`), flat timing in both modes at SS and FF, `make
 check-targets`, `make scan-shift` and `make xcheck`. It runs every step even
-after one fails and ends by naming the steps that failed. From a clean
-checkout it takes about three hours on 8 cores. Every result goes under
+after one fails and ends by naming the steps that failed. Each of its steps
+was run on its own on the third build; the target as a whole has not yet been
+run from a clean checkout, which should take about three hours on 8 cores. Every result goes under
 `build/`, and a stage is redone when the content of its inputs changes.
 
 ## Repository
