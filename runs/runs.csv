@@ -27,3 +27,4 @@ rxfe_cts_3,rxfe,cts,40.67,0.00,9.68,,,,,020d2b9
 rxfe_grt_3,rxfe,grt,40.01,0.00,10.01,0,,5943.1,50049,020d2b9
 rxfe_final_3,rxfe,final,14.37,0.00,0.68,0,0,5943.1,50049,020d2b9
 rxfe_signoff_3,rxfe,signoff,14.37,0.00,0.68,,0,5841.8,50049,020d2b9
+rxfe_signoff_3_record,rxfe,signoff,14.37,0.00,0.68,,0,5841.8,50049,0eee585

@@ -152,7 +152,13 @@ build, with the partition's recorded run:
 
 Every check passed on the layout; the three failures are the second build's
 pending rows, under which nothing failed any more. They and the record row were
-removed, and the run was repeated with ``--record``.
+removed, and the run was repeated with ``--record``:
+
+.. code-block:: text
+
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: ... power_mw=147.11 period_ns=0.94118 setup_slack_ns=0.014374 hold_slack_ns=0.000681 timed_endpoints=14946 exceptions=17 excepted_endpoints=400
+   SIGNOFF PASS rxfe: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -198,6 +204,10 @@ the four-state check read no unknown control output and ID 0x52580005.
 The drop maps are ``runs/rxfe_ir_VDD.png`` and ``runs/rxfe_ir_VSS.png``; the
 worst paths of both levels are in ``runs/worst_paths.rst``.
 
-Not done in this build: the cause of the 1,877 hold buffers (199 in the second
-build) was not traced, and DRC ran on the 139 windows that sign-off draws, not
-on the whole die.
+Not done in this build: the 1,877 hold buffers (199 in the second build) were
+traced only in part. Hold repair after the tree started at -76.5 ps on a scan
+input (``u_gs_x/i_carry_12[44]/SI``) and then worked mostly on the pin
+registers' D pins (``pin_data[3]`` at -62.7 ps), whose inputs have a minimum
+delay of 0 against the registers' mean arrival; why the second build needed
+fewer buffers was not found. DRC ran on the 139 windows that sign-off draws,
+not on the whole die.

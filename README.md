@@ -21,17 +21,18 @@ ordering), [clocking.rst](doc/clocking.rst), [floorplan.rst](doc/floorplan.rst),
 
 ## Status
 
-The partition `rxfe_trib` is signed off: its whole sign-off run on the routed
-layout ends in SIGNOFF PASS, with its figures recorded
+Both levels are signed off. The partition `rxfe_trib` and the top `rxfe`
+(with its four partitions and two SRAMs) each end their whole sign-off run on
+the routed layout in SIGNOFF PASS, with their figures recorded in
+[runs/signoff.csv](runs/signoff.csv)
 ([runs/rxfe_trib_signoff.rst](runs/rxfe_trib_signoff.rst),
-[runs/signoff.csv](runs/signoff.csv)). The top `rxfe` was rebuilt with one
-fix for each item that its second build left open (`test_mode` buffered at
+[runs/rxfe_build_3.rst](runs/rxfe_build_3.rst)). The top's third build carries
+one fix for each item that its second build left open (`test_mode` buffered at
 placement, long clock nets cut, denser M8 and M9 straps, placement stopped
-before it diverges), and every check of its whole sign-off run passed on the
-third build ([runs/rxfe_build_3.rst](runs/rxfe_build_3.rst)); that run still
-ended in SIGNOFF FAIL because the old pending rows were still listed, and the
-run repeated with `--record` is the one that counts (see the runs table). The
-project's own checks pass on both levels but one: the top's utilization at the
+before it diverges). Its first sign-off run passed every check but ended in
+SIGNOFF FAIL on the second build's pending rows, under which nothing failed any
+more; they were removed, and the run repeated with `--record` ended in
+`SIGNOFF PASS rxfe: 29 passed`. The project's own checks pass on both levels but one: the top's utilization at the
 floorplan is 49.0% against 54%, listed in [signoff/pending](signoff/pending).
 Flat timing of both levels passes in both modes at SS and FF, with hold at FF
 met by 0.7 ps. The RTL is frozen at commit `ce28fe7` (see the specification,
