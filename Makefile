@@ -55,3 +55,6 @@ include flow/flat_timing.mk
 include flow/xcheck.mk
 include flow/scan_shift.mk
 include flow/signoff.mk
+include flow/handoff_sdc.mk
+include flow/ir_maps.mk
+include flow/pin_order.mk

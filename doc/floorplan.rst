@@ -1,14 +1,18 @@
 Floorplan and power
 ===================
 
-Both outlines are computed by the floorplan scripts from the synthesized
-netlist, so the figures below are those of the runs named in ``runs/``. The
-scripts find the macros, pins and units by query and print what they derive.
+The outlines were computed from the synthesized netlists until RTL freeze and
+are settings from then on: ``RXFE_DIE_SIZE`` for the top and
+``FLOORPLAN_CORE_SIZE`` for the partition. The floorplan scripts place the
+macros, pins and units around them and print the utilization that results,
+and ``make check-floorplan-rxfe`` and ``check-floorplan-rxfe_trib`` hold each
+outline to its setting, the top to 1.6 : 1 within 1% and both to their
+utilization within a point.
 
 Partition
 ---------
 
-``flow/scripts/floorplan.py`` sizes the core so that the cells (each flop
+The core is 66.582 x 173.880 um, sized at freeze so that the cells (each flop
 counted at its scan-flop size) and the three macros fill 52% of it, in a tall
 outline with every signal pin on the south edge.
 
@@ -57,26 +61,30 @@ the core holds three regions:
 * a centre column between partitions 1 and 2, holding both history SRAMs
   stacked at its north end and pushed east, with the statistics and the
   estimator below them;
-* a west strip beside the APB pins, for the APB side, the bridge and the
-  register bank.
-
-The regions are not fenced. A fence on the west units left the global placer
-with negative free area (GPL-0305), so the APB, test and scan pins are packed
-at the south end of the west edge instead, which keeps those units near the
-band's west end.
+* a west strip 3 um wide between the APB pins and partition 0. It has no
+  rows above the band and carries the wires of the west pins that stand above
+  the band; the APB side, the bridge and the register bank are placed in the
+  band's west end beside those pins.
 
 The band's height comes from its east-west wires. The script places the band's
 cells along x at the median of their nets, counts the nets that cross a cut at
 each partition's centre and each channel's middle, and holds the worst cut to
 75% of the usable M4 and M6 tracks (less those under the M6 straps and the
-router's 25% reserve). The centre column and west strip then take the area of
-their units. The outline is kept at 1.6 : 1 and grown in 1% steps until every
-row is within the placer's target density, no region is above 55% of its rows,
-and the band's worst cut is within its share. The region limit was 70% at
-first. With the centre column at 65% of its rows, the placer pushed 198
-statistics cells 150 um away into the west strip, and the adder into the
-accumulators missed setup by 240 ps. At 55% the top's placeable area is 49%
-used rather than the planned 54%, which stays open. Routing is blocked on M1 to M5
+router's 25% reserve). Until freeze the outline was grown at 1.6 : 1 until the
+cells fit. At freeze it became 318.924 x 199.260 um, the top's own cells and
+macros at 54% of the area outside the partitions and channels. The band then
+takes the 21.06 um that the partitions leave of the height, and the centre
+column the width that the partitions, the channels and the west strip leave.
+
+Three placements decided the regions (``runs/rxfe_build_4.rst``). With a
+5 um west strip with rows, the centre column's overflow went into the strip,
+up to 170 um from its units, and the register bank missed setup by 209 ps at
+placement. A fence on the APB side (an exclusive region over the strip) left
+the global placer with negative free area (GPL-0305), and rows kept only at
+the strip's south end could not legalize a register-bank flop (DPL-0036). With
+no rows in the strip and the column 2 um wider, every unit stays in its
+region, and the placement is 36 ps short of setup before the tree, against
+57 ps for the third build's larger outline. Routing is blocked on M1 to M5
 over the partitions, except a 0.3 um strip along their south edge where their
 pins are.
 
@@ -86,23 +94,27 @@ pins are.
    * - figure
      - value
    * - die
-     - 321.84 x 201.96 um (1.594 : 1)
+     - 318.924 x 199.260 um (1.601 : 1, 63,549 um\ :sup:`2`)
+   * - band height
+     - 21.06 um
    * - centre column width
-     - 31.18 um
+     - 30.71 um
    * - west strip width
-     - 5.06 um
+     - 3.00 um, no rows above the band
    * - channels
-     - 4.01 um
+     - 4.03 um
    * - utilization of the placeable area
-     - 49.0% (13,901 um\ :sup:`2`)
+     - 54.0% (12,611 um\ :sup:`2`)
+   * - row density (band, column)
+     - 55.3%, 56.0%
    * - worst band cut
-     - 237 wires, under partition 1, on 597 usable tracks (40%, limit 75%)
+     - 237 wires, under partition 1, on 539 usable tracks (44%, limit 75%)
 
 Pins are on the south edge, west to east for each lane ``t``:
 ``in_data[32t..32t+31]``, then the 40 ``out_data`` bits of that lane
 (``out_data[40t..40t+39]``), each bus in ascending bit order, with ``clk``,
 ``rst_n``, ``in_valid``, ``in_block_start`` and ``out_valid`` at the middle.
-APB, test and scan pins are on the west edge. Top signals use M1 to M7, and
+APB, test and scan pins are on the west edge. Top signals use M2 to M7, and
 cross the partitions only on M7, north to south. M8 and M9 carry power only.
 
 Power grid and IR drop

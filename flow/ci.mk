@@ -1,11 +1,12 @@
 # CONTINUOUS INTEGRATION
 # RTL checks at both levels, the partition through placement, the top's synthesis on the
-# partition's placed views, the early sign-off of both levels and the floorplan check.
+# partition's placed views and its floorplan, the early sign-off of both levels and the
+# floorplan checks of both levels.
 SIGNOFF_CORES ?= 6
 
 .PHONY: ci ci-rtl ci-model ci-flow ci-early
 
-ci: ci-model ci-rtl ci-flow ci-early check-floorplan-rxfe_trib
+ci: ci-model ci-rtl ci-flow ci-early check-floorplan-rxfe_trib check-floorplan-rxfe
 	@echo "ci: every step passed"
 
 ci-model:
@@ -18,7 +19,7 @@ ci-rtl:
 	signoff run signoff/rxfe_trib.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_rxfe_trib_rtl
 
 ci-flow: place-rxfe_trib
-	$(MAKE) views-rxfe_trib synth-rxfe
+	$(MAKE) views-rxfe_trib synth-rxfe floorplan-rxfe
 
 ci-early: ci-flow
 	signoff run signoff/rxfe_trib.toml --early build/rxfe_trib/placed.odb -j $(SIGNOFF_CORES) --out build/signoff/ci_rxfe_trib_early

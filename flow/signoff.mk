@@ -21,12 +21,13 @@ layout:
 	$(MAKE) views-rxfe_trib
 	$(MAKE) final-rxfe RXFE_CORES=$(SIGNOFF_THREADS)
 
+# SIGNOFF_OPTIONS passes --record or --release to both runs.
 signoff-rxfe_trib:
-	signoff run signoff/rxfe_trib.toml -j $(SIGNOFF_THREADS) --out $(TRIB_SIGNOFF_RUN)
+	signoff run signoff/rxfe_trib.toml -j $(SIGNOFF_THREADS) --out $(TRIB_SIGNOFF_RUN) $(SIGNOFF_OPTIONS)
 
 # The top's [[macro]] rxfe_trib reads the partition's report from $(TRIB_SIGNOFF_RUN).
 signoff-rxfe:
-	signoff run signoff/rxfe.toml -j $(SIGNOFF_THREADS) --out $(TOP_SIGNOFF_RUN)
+	signoff run signoff/rxfe.toml -j $(SIGNOFF_THREADS) --out $(TOP_SIGNOFF_RUN) $(SIGNOFF_OPTIONS)
 
 # Flat timing in each mode at both corners, one sta session each
 flat-timing-all:
@@ -44,11 +45,24 @@ worst-paths:
 	python3 scripts/worst_paths.py --run rxfe_trib=$(TRIB_SIGNOFF_RUN) --run rxfe=$(TOP_SIGNOFF_RUN) \
 	  --count 1 --out runs/worst_paths.rst
 
-signoff: layout
-	@failed=""; \
-	$(MAKE) --no-print-directory signoff-rxfe_trib || failed="$$failed signoff-rxfe_trib"; \
+# The partition's sign-off runs while the top is built, on fewer threads, so that the two
+# together stay within the machine's cores.
+TRIB_SIGNOFF_THREADS ?= 6
+SIGNOFF_LOGS = $(SIGNOFF_ROOT)/build/signoff
+
+signoff:
+	$(MAKE) --no-print-directory final-rxfe_trib
+	$(MAKE) --no-print-directory views-rxfe_trib
+	@mkdir -p $(SIGNOFF_LOGS); failed=""; \
+	( $(MAKE) --no-print-directory signoff-rxfe_trib SIGNOFF_THREADS=$(TRIB_SIGNOFF_THREADS) \
+	    > $(SIGNOFF_LOGS)/rxfe_trib.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/rxfe_trib.status ) & \
+	$(MAKE) --no-print-directory final-rxfe RXFE_CORES=$(SIGNOFF_THREADS) || failed="$$failed final-rxfe"; \
+	wait; tail -40 $(SIGNOFF_LOGS)/rxfe_trib.log; \
+	test "$$(cat $(SIGNOFF_LOGS)/rxfe_trib.status)" = 0 || failed="$$failed signoff-rxfe_trib"; \
+	if [ -n "$$(echo $$failed | grep -w final-rxfe)" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	$(MAKE) --no-print-directory signoff-rxfe || failed="$$failed signoff-rxfe"; \
 	$(MAKE) --no-print-directory worst-paths || failed="$$failed worst-paths"; \
+	$(MAKE) --no-print-directory ir-maps || failed="$$failed ir-maps"; \
 	$(MAKE) --no-print-directory flat-timing-all || failed="$$failed flat-timing"; \
 	$(MAKE) --no-print-directory check-targets \
 	  CHECK_TARGETS_OPTIONS="--partition-report $(TRIB_SIGNOFF_RUN)/report.json --top-report $(TOP_SIGNOFF_RUN)/report.json" \
@@ -56,13 +70,16 @@ signoff: layout
 	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
 	$(MAKE) --no-print-directory handoff-views || failed="$$failed handoff"; \
+	$(MAKE) --no-print-directory handoff-sdc-check || failed="$$failed handoff-sdc-check"; \
+	$(MAKE) --no-print-directory pin-order || failed="$$failed pin-order"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
 # HAND-OFF VIEWS
 # In $(HANDOFF_DIR), for each level: GDS (the top's with the partitions merged), abstract
 # LEF, Liberty at SS, TT and FF (one openroad session a corner, from the SDC without its
-# port driver), the final netlist, the SPEF and the SDC of both modes; SHA256SUMS lists them.
+# port driver), the final netlist, the SPEF and the stand-alone SDC of both modes (port budgets
+# resolved against the built tree, make handoff-sdc); SHA256SUMS lists them.
 HANDOFF_TOP = $(SIGNOFF_ROOT)/build/rxfe/results/asap7/rxfe/base
 HANDOFF_TRIB = $(SIGNOFF_ROOT)/build/rxfe_trib/results/asap7/rxfe_trib/base
 HANDOFF_TRIB_VIEWS = $(SIGNOFF_ROOT)/build/rxfe_trib/views
@@ -99,14 +116,11 @@ handoff-views:
 	cp $(HANDOFF_TOP)/6_final.gds $(HANDOFF_DIR)/rxfe/rxfe.gds
 	cp $(HANDOFF_TOP)/6_final.v $(HANDOFF_DIR)/rxfe/rxfe.v
 	cp $(HANDOFF_TOP)/6_final.spef $(HANDOFF_DIR)/rxfe/rxfe.spef
-	cp $(SIGNOFF_ROOT)/flow/rxfe/func.sdc $(HANDOFF_DIR)/rxfe/rxfe_func.sdc
-	cp $(SIGNOFF_ROOT)/flow/rxfe/shift.sdc $(HANDOFF_DIR)/rxfe/rxfe_shift.sdc
 	cp $(HANDOFF_TRIB)/6_final.gds $(HANDOFF_DIR)/rxfe_trib/rxfe_trib.gds
 	cp $(HANDOFF_TRIB)/6_final.v $(HANDOFF_DIR)/rxfe_trib/rxfe_trib.v
 	cp $(HANDOFF_TRIB)/6_final.spef $(HANDOFF_DIR)/rxfe_trib/rxfe_trib.spef
 	cp $(HANDOFF_TRIB_VIEWS)/rxfe_trib.lef $(HANDOFF_TRIB_VIEWS)/rxfe_trib_ss.lib $(HANDOFF_TRIB_VIEWS)/rxfe_trib_tt.lib \
 	  $(HANDOFF_TRIB_VIEWS)/rxfe_trib_ff.lib $(HANDOFF_DIR)/rxfe_trib/
-	cp $(SIGNOFF_ROOT)/flow/rxfe_trib/func.sdc $(HANDOFF_DIR)/rxfe_trib/rxfe_trib_func.sdc
-	cp $(SIGNOFF_ROOT)/flow/rxfe_trib/shift.sdc $(HANDOFF_DIR)/rxfe_trib/rxfe_trib_shift.sdc
+	$(MAKE) --no-print-directory handoff-sdc HANDOFF_DIR=$(HANDOFF_DIR)
 	cd $(HANDOFF_DIR) && find rxfe rxfe_trib -type f ! -name '*.log' | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: views in $(HANDOFF_DIR)"; cat $(HANDOFF_DIR)/SHA256SUMS

@@ -62,3 +62,9 @@ min = 16
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 20
+
+# Outline at RTL freeze: the top's own cells and macros at 54% of the area outside the
+# partitions and channels, in a 1.6:1 rectangle
+[[goal]]
+figure = "die_area_um2"
+max = 63560

@@ -24,3 +24,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at RTL freeze: the partition's cells and macros at 52% of its core
+[[goal]]
+figure = "die_area_um2"
+max = 12110

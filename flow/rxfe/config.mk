@@ -45,7 +45,16 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
 # FLOORPLAN
-# Outline, macro and pin places from flow/scripts/floorplan_top.py
+# The outline is fixed at RTL freeze: 54% of the area outside the partitions and channels,
+# 1.6:1. The band is what the partitions leave of the height, the centre column what the
+# west strip and the partitions leave of the width (flow/scripts/floorplan_top.py).
+export RXFE_DIE_SIZE = 318.924 199.260
+# The west strip has no rows: it carries the west pins' wires, and the APB side is placed
+# in the band's west end beside those pins. Rows there filled with the centre column's
+# overflow, and the register bank missed setup by 209 ps at placement.
+export RXFE_WEST_STRIP = 3.0
+export RXFE_WEST_ROWS = 0
+# Macro and pin places from flow/scripts/floorplan_top.py
 -include $(WORK_HOME)/floorplan/outline.mk
 export FOOTPRINT_TCL = $(WORK_HOME)/floorplan/footprint.tcl
 # Half the 4 um channel on either side, so the channels get no rows at all.
@@ -72,6 +81,10 @@ export SCAN_CLOCKS = clk pclk
 export SCAN_EXCLUDE = u_reset_sync/* u_apb/u_reset_sync/*
 export SCAN_NO_TAIL = *_sync/first_stage*
 export RXFE_SCAN_FREE = 1
+# Each clock gate's flops form one stretch of a chain, so that shift paths seldom cross
+# between branches of the tree. The third build's chain wandered between gated and free
+# flops, and those hops took about a quarter of its hold repair.
+export SCAN_GROUP_BY_CLOCK = 1
 
 # PLACEMENT
 # Global placement of this top diverges near an overflow of 0.2 and then reverts to its best
@@ -100,8 +113,12 @@ export POST_RESIZE_TCL = $(LEVEL_DIR)/post_resize.tcl
 # BUFx12 throughout, over clock wires estimated on M5. The SRAM clock pins hang on the
 # register tree, and the partitions' feed and the clock gates' branches are balanced
 # against it (flow/rxfe/post_cts.tcl).
+# Leaf clusters are held to 30 um and wires over 40 um get a buffer. On the 54% outline the
+# stock clustering fed the band's west end from buffers 120 um away, whose registers came
+# 55 ps after the port registers' mean and launched into the statistics 130 ps late.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-  -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
+  -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
+  -sink_clustering_max_diameter 30 -distance_between_buffers 40
 export PRE_CTS_TCL = $(LEVEL_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl

@@ -37,10 +37,11 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
 # FLOORPLAN
-# flow/scripts/floorplan.py sizes the core from the synthesized area (cells and macros at
-# FLOORPLAN_UTILIZATION percent, shaped as FLOORPLAN_SHAPE) and places the macros and pins.
+# The core is fixed at RTL freeze, with the cells and macros at 52% of it
+# (FLOORPLAN_UTILIZATION, the floorplan check's target). flow/scripts/floorplan.py places
+# the macros and pins and prints the utilization that results.
 export FLOORPLAN_UTILIZATION = 52
-export FLOORPLAN_SHAPE = 51 133
+export FLOORPLAN_CORE_SIZE = 66.582 173.880
 -include $(WORK_HOME)/floorplan/outline.mk
 export FOOTPRINT_TCL = $(WORK_HOME)/floorplan/footprint.tcl
 export MACRO_ROWS_HALO_X = 2

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import re
 import sys
 from pathlib import Path
@@ -8,6 +9,10 @@ import odb
 
 TARGETS = {
     "rxfe_trib": {
+        "outline": ("FLOORPLAN_CORE_SIZE", "core"),
+        "margin_um": 1.08,
+        "width_to_height": None,
+        "utilization_setting": "FLOORPLAN_UTILIZATION",
         "utilization_pct": 52.0,
         "routing_layers": ("M2", "M6"),
         "top_layer": "M6",
@@ -25,6 +30,26 @@ TARGETS = {
         "halo_um": 2.0,
         "scan_chains": 2,
         "scan_exclude": [],
+    },
+    "rxfe": {
+        "outline": ("RXFE_DIE_SIZE", "die"),
+        "margin_um": 1.08,
+        "width_to_height": (1.6, 0.01),
+        # Placeable area is the core less the partitions and the plain channels between them.
+        "utilization_pct": 54.0,
+        "routing_layers": ("M2", "M7"),
+        "partition_master": "rxfe_trib",
+        "partitions": ["u_trib0", "u_trib1", "u_trib2", "u_trib3"],
+        "channels": [(0, 1), (2, 3)],  # lanes either side
+        "channel_max_um": 10.0,
+        "column_master": "fakeram_256x64",
+        "column_count": 2,
+        "column_between": (1, 2),
+        "pin_edges": {"south": ("M5", ["in_data", "out_data", "clk", "rst_n", "in_valid", "in_block_start",
+                                       "out_valid"]),
+                      "west": ("M4", ["p*", "scan_*", "test_mode"])},
+        "scan_chains": 2,
+        "scan_exclude": ["u_reset_sync/*", "u_apb/u_reset_sync/*"],
     },
 }
 FLUSH_UM = 0.05
@@ -67,11 +92,13 @@ def area(block, master):
 
 # SETTINGS
 def check_settings(config, targets):
-    setting = config.get("FLOORPLAN_UTILIZATION")
-    if setting is None or float(setting) != targets["utilization_pct"]:
-        fail(f"FLOORPLAN_UTILIZATION is {setting}, the floorplan target is {targets['utilization_pct']:g}")
-    else:
-        ok(f"FLOORPLAN_UTILIZATION {setting}")
+    name = targets.get("utilization_setting")
+    if name:
+        setting = config.get(name)
+        if setting is None or float(setting) != targets["utilization_pct"]:
+            fail(f"{name} is {setting}, the floorplan target is {targets['utilization_pct']:g}")
+        else:
+            ok(f"{name} {setting}")
     layers = (config.get("MIN_ROUTING_LAYER"), config.get("MAX_ROUTING_LAYER"))
     if layers != targets["routing_layers"]:
         fail(f"routing layers {layers[0]} to {layers[1]}, planned {targets['routing_layers'][0]} to {targets['routing_layers'][1]}")
@@ -82,28 +109,122 @@ def check_settings(config, targets):
         fail(f"SCAN_CHAINS is {chains}, planned {targets['scan_chains']}")
     else:
         ok(f"SCAN_CHAINS {chains}")
-    for axis in "XY":
+    for axis in "XY" if "halo_um" in targets else "":
         halo = config.get(f"MACRO_ROWS_HALO_{axis}")
         if halo is None or float(halo) < targets["halo_um"]:
             fail(f"MACRO_ROWS_HALO_{axis} is {halo}, planned {targets['halo_um']:g} um")
 
 
+# OUTLINE
+def check_outline(block, config, targets):
+    dbu = block.getDbUnitsPerMicron()
+    name, kind = targets["outline"]
+    setting = config.get(name)
+    try:
+        width, height = (float(value) for value in setting.split())
+    except (AttributeError, ValueError):
+        fail(f"{name} is {setting}, not a width and a height")
+        return
+    margin = targets["margin_um"]
+    held = f"{name} {setting}"
+    if kind == "core":
+        width, height = width + 2 * margin, height + 2 * margin
+        held += f" plus {margin:g} um on each side"
+    edge = round(margin * dbu)
+    die = (0, 0, round(width * dbu), round(height * dbu))
+    core = (edge, edge, die[2] - edge, die[3] - edge)
+
+    def corners(box):
+        return f"{(box[2] - box[0]) / dbu:.3f} x {(box[3] - box[1]) / dbu:.3f} um at ({box[0] / dbu:.3f}, {box[1] / dbu:.3f})"
+
+    die_box, core_box = block.getDieArea(), block.getCoreArea()
+    got_die = (die_box.xMin(), die_box.yMin(), die_box.xMax(), die_box.yMax())
+    got_core = (core_box.xMin(), core_box.yMin(), core_box.xMax(), core_box.yMax())
+    held_ok = False
+    if got_die != die:
+        fail(f"die {corners(got_die)}, {held} gives {corners(die)}")
+    elif got_core != core:
+        fail(f"core {corners(got_core)}, the die less {margin:g} um is {corners(core)}")
+    else:
+        held_ok = True
+        ok(f"die {width:.3f} x {height:.3f} um at the origin from {held}")
+
+    # Without a ratio target the die setting alone holds the shape.
+    ratio = die_box.dx() / die_box.dy()
+    if targets["width_to_height"] is None:
+        if held_ok:
+            ok(f"width to height {ratio:.3f}, held to {name} {setting} through the die")
+        return
+    target, tolerance = targets["width_to_height"]
+    if abs(ratio / target - 1.0) > tolerance:
+        fail(f"width to height {ratio:.3f}, target {target:g} within {100 * tolerance:g}%")
+    else:
+        ok(f"width to height {ratio:.3f}, target {target:g} within {100 * tolerance:g}%")
+
+
 # UTILIZATION
+def footprints(block, targets):
+    master = targets.get("partition_master")
+    return sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == master),
+                  key=lambda inst: inst.getBBox().xMin())
+
+
+def channels(block, targets):
+    # ORFS create_blockage makes placement blockages. The channels are those that lie
+    # between two partitions along x, so a blockage over the west strip stays placeable.
+    found = []
+    parts = footprints(block, targets)
+    for blockage in block.getBlockages():
+        box = blockage.getBBox()
+        for west, east in zip(parts, parts[1:]):
+            if box.xMin() >= west.getBBox().xMax() and box.xMax() <= east.getBBox().xMin():
+                found.append((west, east, box))
+    return found
+
+
 def check_utilization(block, targets):
     core = block.getCoreArea()
     dbu = block.getDbUnitsPerMicron()
-    core_area = core.dx() * core.dy() / dbu ** 2
+    parts = footprints(block, targets)
+    names = {inst.getName() for inst in parts}
+    gaps = channels(block, targets)
+    placeable = (core.dx() * core.dy() - sum(inst.getBBox().getDX() * inst.getBBox().getDY() for inst in parts)
+                 - sum(box.getDX() * box.getDY() for _, _, box in gaps)) / dbu ** 2
     used = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.isEndCap() or master.isFiller() or master.getType() in ("CORE_WELLTAP", "CORE_SPACER"):
             continue
+        if inst.getName() in names:
+            continue
         used += area(block, master)
-    utilization = 100.0 * used / core_area
+    utilization = 100.0 * used / placeable
+    basis = f"{used:.0f} of {placeable:.0f} um2"
+    if parts:
+        basis += f", core less {len(parts)} partitions and {len(gaps)} channels"
     if abs(utilization - targets["utilization_pct"]) > 1.0:
-        fail(f"utilization at the floorplan {utilization:.2f}%, target {targets['utilization_pct']:g}% within a point")
+        fail(f"utilization at the floorplan {utilization:.2f}% ({basis}), target {targets['utilization_pct']:g}% within a point")
     else:
-        ok(f"utilization at the floorplan {utilization:.2f}%")
+        ok(f"utilization at the floorplan {utilization:.2f}% ({basis})")
+
+
+def check_channels(block, targets):
+    dbu = block.getDbUnitsPerMicron()
+    lanes = targets["partitions"]
+    planned = {(lanes[west], lanes[east]) for west, east in targets["channels"]}
+    found = set()
+    for west, east, box in channels(block, targets):
+        pair = (west.getName(), east.getName())
+        width = box.getDX() / dbu
+        if pair not in planned:
+            fail(f"blockage between {pair[0]} and {pair[1]}, where no channel is planned")
+        elif width > targets["channel_max_um"]:
+            fail(f"channel between {pair[0]} and {pair[1]} is {width:.3f} um wide, over {targets['channel_max_um']:g} um")
+        else:
+            ok(f"channel between {pair[0]} and {pair[1]}, {width:.3f} um wide")
+        found.add(pair)
+    for pair in sorted(planned - found):
+        fail(f"no channel blockage between {pair[0]} and {pair[1]}")
 
 
 # MACROS
@@ -140,6 +261,61 @@ def check_macros(block, targets):
         else:
             ok(f"{name} at the {match[1]} of the core, {match[2]}")
         check_keepout(block, inst, targets["halo_um"])
+
+
+def fixed(inst):
+    return inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER")
+
+
+def check_partitions(block, targets):
+    core = block.getCoreArea()
+    dbu = block.getDbUnitsPerMicron()
+    insts = {inst.getName(): inst for inst in block.getInsts()}
+    lanes = [insts.get(name) for name in targets["partitions"]]
+    names = f"{targets['partitions'][0]} to {targets['partitions'][-1]}"
+
+    # Partitions
+    if None in lanes or any(inst.getMaster().getName() != targets["partition_master"] for inst in lanes):
+        fail(f"{names} are not all {targets['partition_master']} instances")
+        return
+    extra = [inst.getName() for inst in footprints(block, targets) if inst.getName() not in targets["partitions"]]
+    if extra:
+        fail(f"{targets['partition_master']} instances outside the plan: {' '.join(extra)}")
+    boxes = [inst.getBBox() for inst in lanes]
+    problems = [f"{inst.getName()} is {inst.getOrient()}" for inst in lanes if inst.getOrient() != "R0"]
+    problems += [f"{inst.getName()} is {inst.getPlacementStatus()}" for inst in lanes if not fixed(inst)]
+    problems += [f"{inst.getName()} is not flush with the north edge of the core" for inst, box in zip(lanes, boxes)
+                 if not 0 <= (core.yMax() - box.yMax()) / dbu <= FLUSH_UM]
+    if len({box.yMin() for box in boxes}) > 1:
+        problems.append("the partitions are not in one row")
+    problems += [f"{west.getName()} is not west of {east.getName()}" for west, east, one, two
+                 in zip(lanes, lanes[1:], boxes, boxes[1:]) if one.xMax() > two.xMin()]
+    problems += [f"{inst.getName()} lies outside the core" for inst, box in zip(lanes, boxes)
+                 if box.xMin() < core.xMin() or box.xMax() > core.xMax() or box.yMin() < core.yMin()]
+    if problems:
+        fail(f"partitions: {problems[0]}" + (f" and {len(problems) - 1} more" if len(problems) > 1 else ""))
+    else:
+        ok(f"{names} R0 in one row at the north edge of the core, west to east")
+
+    # Centre column
+    west, east = (boxes[index] for index in targets["column_between"])
+    column = [inst for inst in block.getInsts() if inst.getMaster().getName() == targets["column_master"]]
+    if len(column) != targets["column_count"]:
+        fail(f"{len(column)} {targets['column_master']} macros, planned {targets['column_count']}")
+    for inst in sorted(column, key=lambda inst: inst.getName()):
+        box = inst.getBBox()
+        name = f"{inst.getName()} ({targets['column_master']})"
+        if box.xMin() < west.xMax() or box.xMax() > east.xMin() or box.yMin() < west.yMin() or box.yMax() > core.yMax():
+            fail(f"{name} is not in the centre column between {lanes[targets['column_between'][0]].getName()} "
+                 f"and {lanes[targets['column_between'][1]].getName()}")
+        elif inst.getOrient() != "R0" or not fixed(inst):
+            fail(f"{name} is {inst.getOrient()} {inst.getPlacementStatus()}, planned R0 and fixed")
+        else:
+            ok(f"{name} R0 in the centre column")
+    others = [inst.getName() for inst in block.getInsts() if inst.getMaster().isBlock()
+              and inst.getMaster().getName() not in (targets["partition_master"], targets["column_master"])]
+    if others:
+        fail(f"macros outside the plan: {' '.join(others)}")
 
 
 def check_overlaps(block):
@@ -245,6 +421,41 @@ def check_pins(block, targets):
         ok(f"{len(order)} signal pins on the {targets['pin_edge']} edge in the planned order, {clock} at the middle")
 
 
+def check_pin_edges(block, targets):
+    die = block.getDieArea()
+    placed = {edge: 0 for edge in targets["pin_edges"]}
+    wrong = []
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = bterm.getName()
+        planned = next((edge for edge, (_, patterns) in targets["pin_edges"].items()
+                        if any(fnmatch.fnmatchcase(bus_key(name)[0], pattern) for pattern in patterns)), None)
+        pins = bterm.getBPins()
+        if planned is None:
+            wrong.append(f"{name} has no edge in the plan")
+            continue
+        if not pins:
+            wrong.append(f"{name} is not placed")
+            continue
+        box = pins[0].getBoxes()[0]
+        edge = next((edge for edge, on in (("south", box.yMin() == die.yMin()), ("west", box.xMin() == die.xMin()),
+                                           ("north", box.yMax() == die.yMax()), ("east", box.xMax() == die.xMax()))
+                     if on), "no")
+        layer = targets["pin_edges"][planned][0]
+        if edge != planned:
+            wrong.append(f"{name} is on the {edge} edge, planned {planned}")
+        elif box.getTechLayer().getName() != layer:
+            wrong.append(f"{name} is on {box.getTechLayer().getName()}, planned {layer}")
+        else:
+            placed[edge] += 1
+    if wrong:
+        fail(f"{len(wrong)} signal pins off plan, for example {wrong[0]}")
+    else:
+        ok("signal pins " + ", ".join(f"{count} on the {edge} edge on {targets['pin_edges'][edge][0]}"
+                                      for edge, count in placed.items()) + ", none elsewhere")
+
+
 # LAYERS
 def check_layers(block, targets):
     top = block.getTech().findLayer(targets["top_layer"]).getRoutingLevel()
@@ -296,7 +507,7 @@ def next_scan_stage(net, seen):
     return found
 
 
-def check_scan(block, targets):
+def check_scan_flops(block, targets):
     flops = [inst for inst in block.getInsts()
              if inst.getMaster().isSequential() and not inst.getMaster().isBlock()
              and not inst.getMaster().getName().startswith("ICG")]
@@ -304,6 +515,15 @@ def check_scan(block, targets):
              if not SCAN_FLOP.fullmatch(inst.getMaster().getName()) and not excluded(inst.getName(), targets)]
     if plain:
         fail(f"{len(plain)} flops are no scan flops, for example {plain[0]}")
+    elif not flops:
+        fail("no flops found")
+    else:
+        ok(f"{len(flops)} flops, every one a scan flop or excluded")
+    return flops, plain
+
+
+def check_scan(block, targets):
+    flops, plain = check_scan_flops(block, targets)
 
     on_chain = set()
     chains = 0
@@ -349,8 +569,22 @@ def main():
     if not Path(args.config).is_file():
         print(f"FAIL {args.config} is missing")
         sys.exit(1)
-    check_settings(read_config(args.config), targets)
-    check_utilization(load(results / "2_floorplan.odb"), targets)
+    config = read_config(args.config)
+    check_settings(config, targets)
+    floorplan = load(results / "2_floorplan.odb")
+    check_outline(floorplan, config, targets)
+    check_utilization(floorplan, targets)
+
+    # The top is checked at the floorplan alone, as its chains are stitched in placement.
+    if "partitions" in targets:
+        check_channels(floorplan, targets)
+        check_partitions(floorplan, targets)
+        check_overlaps(floorplan)
+        check_supplies(floorplan)
+        check_pin_edges(floorplan, targets)
+        check_scan_flops(floorplan, targets)
+        finish()
+        return
     placed = load(results / "3_place.odb")
     check_macros(placed, targets)
     check_overlaps(placed)
@@ -358,7 +592,10 @@ def main():
     check_pins(placed, targets)
     check_layers(placed, targets)
     check_scan(placed, targets)
+    finish()
 
+
+def finish():
     if failures:
         print(f"check_floorplan: {len(failures)} failed")
         sys.exit(1)

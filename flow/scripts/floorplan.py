@@ -48,12 +48,11 @@ def ordered(bterms, base_names):
 
 
 class Plan:
-    def __init__(self, block, utilization, width_to_height, margin):
+    def __init__(self, block, core_size, margin):
         self.block = block
         self.dbu = block.getDbUnitsPerMicron()
         self.grid = block.getTech().getManufacturingGrid() / self.dbu
-        self.utilization = utilization
-        self.width_to_height = width_to_height
+        self.core_size = core_size
         self.margin = margin
         self.macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
         self.cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
@@ -85,9 +84,9 @@ class Plan:
                 scan_growth += self.master_area(twin_master) - self.master_area(inst.getMaster())
 
         placed_area = cell_area + scan_growth + macro_area
-        core_target = placed_area / self.utilization
-        width = snap_down(math.sqrt(core_target * self.width_to_height), SITE_WIDTH)
-        height = snap_up(core_target / width, ROW_HEIGHT)
+        width, height = self.core_size
+        if abs(width / SITE_WIDTH - round(width / SITE_WIDTH)) > 1e-6 or abs(height / ROW_HEIGHT - round(height / ROW_HEIGHT)) > 1e-6:
+            fail(f"core of {width} x {height} um is not a whole number of sites and rows")
 
         self.core = (self.margin, self.margin, self.margin + width, self.margin + height)
         self.die = (0.0, 0.0, width + 2 * self.margin, height + 2 * self.margin)
@@ -216,15 +215,14 @@ def main():
     parser.add_argument("--design", required=True, choices=sorted(PLANS))
     parser.add_argument("--odb", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--utilization", type=float, required=True, help="percent of the core")
-    parser.add_argument("--shape", type=float, nargs=2, required=True, help="core width and height, about")
+    parser.add_argument("--core-size", type=float, nargs=2, required=True, help="core width and height, um")
     parser.add_argument("--margin", type=float, default=1.08)
     args = parser.parse_args()
 
     db = odb.dbDatabase.create()
     odb.read_db(db, args.odb)
     block = db.getChip().getBlock()
-    plan = Plan(block, args.utilization / 100.0, args.shape[0] / args.shape[1], args.margin)
+    plan = Plan(block, args.core_size, args.margin)
     PLANS[args.design](plan)
     plan.write(args.out)
     plan.report()

@@ -9,13 +9,9 @@ import odb
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.270
 MARGIN = 1.08
-TARGET_UTILIZATION = 0.54
-WIDTH_TO_HEIGHT = 1.6
 WIRE_SHARE = 0.75        # of the usable band tracks
-REGION_LIMIT = 0.55      # row density of any one region, under the placer's target
 CHANNEL = 4.0            # between partitions 0 and 1, and 2 and 3
 CHANNEL_MAX = 10.0
-WEST_STRIP_MIN = 5.0
 SRAM_ACCESS = 6.0        # west of the SRAM pin edge: two row halos and rows for buffers
 SRAM_EAST_GAP = 0.5
 SRAM_GAP = 1.0
@@ -147,53 +143,43 @@ class Top:
             self.figures[f"{region}_cell_area_um2"] = area
 
     # OUTLINE
-    def layout(self, scale):
-        partition_width, partition_height = self.partition_size
-        sram_width, sram_height = self.sram_size
-        cell_area = sum(self.areas.values())
-        sram_area = 2 * sram_width * sram_height
-        partition_area = 4 * partition_width * partition_height + 2 * CHANNEL * partition_height
-
-        core_area = scale * (cell_area + sram_area) / TARGET_UTILIZATION + partition_area
-        core_height = math.sqrt(core_area / WIDTH_TO_HEIGHT)
-        core_width = core_area / core_height
-
-        band = snap_up(core_height - partition_height, ROW_HEIGHT)
-        west = snap_up(max(WEST_STRIP_MIN, self.areas["west"] / (TARGET_UTILIZATION * partition_height)), 0.048)
-        centre = core_width - west - 4 * partition_width - 2 * CHANNEL
-        return band, west, centre
-
-    def place_outline(self, band, west, centre):
+    # The die is a committed setting. The band takes the height that the partitions leave,
+    # the west strip its setting, and the centre column the width that remains.
+    def place_outline(self, die_width, die_height, west):
         partition_width, partition_height = self.partition_size
         sram_width, sram_height = self.sram_size
         x0 = y0 = MARGIN
+        x1, y1 = die_width - MARGIN, die_height - MARGIN
+        if abs(x1 / SITE_WIDTH - round(x1 / SITE_WIDTH)) > 1e-6:
+            fail(f"die width {die_width} puts the core's east edge off the {SITE_WIDTH} um site grid")
+        band = y1 - y0 - partition_height
+        if band <= 0 or abs(band / ROW_HEIGHT - round(band / ROW_HEIGHT)) > 1e-6:
+            fail(f"die height {die_height} leaves a band of {band:.3f} um, not a whole number of rows")
         band_top = y0 + band
 
         # Partition origins sit on the M5 track pitch, so their pins meet the top's tracks.
-        xs = []
-        x = snap_up(x0 + west, 0.048)
-        for t in range(4):
-            xs.append(x)
-            x += partition_width
-            if t in (0, 2):
-                x = snap_up(x + CHANNEL, 0.048)
-            elif t == 1:
-                column = (x, snap_up(x + centre, 0.048))
-                x = column[1]
-        x1 = snap_up(x, SITE_WIDTH)
-        y1 = snap_up(band_top + partition_height, ROW_HEIGHT, y0)
+        xs = [snap_up(x0 + west, 0.048)]
+        xs.append(snap_up(xs[0] + partition_width + CHANNEL, 0.048))
+        xs.append(None)
+        xs.append(snap_down(x1 - partition_width, 0.048))
+        xs[2] = snap_down(xs[3] - CHANNEL - partition_width, 0.048)
+        column = (xs[1] + partition_width, xs[2])
 
         self.core = (x0, y0, x1, y1)
-        self.die = (0.0, 0.0, x1 + MARGIN, y1 + MARGIN)
+        self.die = (0.0, 0.0, die_width, die_height)
         self.band = (x0, y0, x1, band_top)
         self.west_strip = (x0, band_top, xs[0], y1)
         self.column = (column[0], band_top, column[1], y1)
         self.partition_boxes = [(x, band_top, x + partition_width, band_top + partition_height) for x in xs]
         self.channels = [(self.partition_boxes[0][2], band_top, self.partition_boxes[1][0], y1),
                          (self.partition_boxes[2][2], band_top, self.partition_boxes[3][0], y1)]
+        if column[1] - column[0] < sram_width + SRAM_ACCESS + SRAM_EAST_GAP:
+            fail(f"centre column of {column[1] - column[0]:.3f} um cannot hold the SRAMs and their access rows")
         for channel in self.channels:
             if channel[2] - channel[0] > CHANNEL_MAX:
                 fail(f"channel of {channel[2] - channel[0]:.3f} um is wider than {CHANNEL_MAX} um")
+            if channel[2] - channel[0] < CHANNEL - 1e-6:
+                fail(f"channel of {channel[2] - channel[0]:.3f} um is narrower than {CHANNEL} um")
 
         # SRAMs from the column's north edge, on M4 tracks, east, so that rows stay free
         # beside their pins for the read registers and hold buffers
@@ -207,6 +193,8 @@ class Top:
         # Rows are cut around every macro by the row halo.
         blocked = [(box[0] - self.halo[0], box[1] - self.halo[1], box[2] + self.halo[0], box[3] + self.halo[1])
                    for box in self.partition_boxes + self.sram_boxes]
+        if self.blocked_west:
+            blocked.append(self.blocked_west)
         area = 0.0
         y = region[1]
         while y + ROW_HEIGHT <= region[3] + 1e-6:
@@ -223,7 +211,12 @@ class Top:
     def densities(self):
         regions = {"band": self.band, "west": self.west_strip, "centre": self.column}
         rows = {name: self.row_area(box) for name, box in regions.items()}
-        densities = {name: self.areas[name] / max(rows[name], 1e-6) for name in regions}
+        areas = dict(self.areas)
+        # a strip without rows leaves the APB side to the band's west end
+        if rows["west"] < ROW_HEIGHT:
+            areas["band"] += areas.pop("west")
+            del regions["west"]
+        densities = {name: areas[name] / rows[name] for name in regions}
         densities["all"] = sum(self.areas.values()) / sum(rows.values())
         return densities
 
@@ -385,6 +378,36 @@ class Top:
             self.commands.append(f"  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {corners}")
             self.commands.append("}")
 
+    # WEST STRIP
+    # The strip keeps rows only at its south end, RXFE_WEST_ROWS um of them. Above that it
+    # carries the west pins' wires alone, so that no unit spills into it.
+    def plan_west_rows(self, height):
+        strip = self.west_strip
+        top = snap_up(min(strip[1] + self.halo[1] + height, strip[3]) if height > 0 else strip[1], ROW_HEIGHT, MARGIN)
+        if top < strip[3]:
+            # The rows above start at the partition's edge instead. A placement blockage would
+            # leave the rows' end caps on blocked sites, which detailed placement refuses.
+            self.commands += [
+                "set block [ord::get_db_block]",
+                "set dbu [$block getDbUnitsPerMicron]",
+                "foreach row [$block getRows] {",
+                "  set box [$row getBBox]",
+                f"  if {{[$box yMin] >= round({top:.3f} * $dbu) && [$box xMin] < round({strip[2]:.3f} * $dbu)}} {{",
+                "    set site [$row getSite]",
+                "    set name [$row getName]",
+                "    set orient [$row getOrient]",
+                "    set spacing [$site getWidth]",
+                f"    set first [expr {{[$box xMin] + $spacing * int(ceil(double(round({strip[2]:.3f} * $dbu) - [$box xMin]) / $spacing))}}]",
+                "    set count [expr {([$box xMax] - $first) / $spacing}]",
+                "    set y [$box yMin]",
+                "    odb::dbRow_destroy $row",
+                "    odb::dbRow_create $block $name $site $first $y $orient HORIZONTAL $count $spacing",
+                "  }",
+                "}",
+            ]
+        self.figures["west_strip_rows_um"] = top - strip[1]
+        self.blocked_west = (strip[0], top, strip[2], strip[3]) if top < strip[3] else None
+
     # OUTPUT
     def write(self, folder):
         os.makedirs(folder, exist_ok=True)
@@ -432,30 +455,20 @@ def main():
     straps = strap_setting(os.environ["PDN_TCL"])
     top.measure()
 
-    # OUTLINE SEARCH
-    # The outline keeps its 1.6:1 and grows until the cells and the band's wires fit.
-    scale = 1.0
-    while True:
-        band, west, centre = top.layout(scale)
-        if centre >= top.sram_size[0] + SRAM_ACCESS + SRAM_EAST_GAP:
-            top.place_outline(band, west, centre)
-            densities = top.densities()
-            # Every region stays under the placer's target, with room for repair. At 65% the
-            # column spilled statistics cells over the partitions into the far end of the west
-            # strip, and their adders then missed setup by 240 ps.
-            fits = densities.pop("all") <= place_density
-            if fits and max(densities.values()) <= REGION_LIMIT:
-                top.pins = {}
-                top.commands = []
-                top.plan_pins()
-                crossings = top.count_crossings()
-                worst = max(count for _, _, count in crossings)
-                _, _, usable = top.band_tracks(band, straps)
-                if worst <= WIRE_SHARE * usable:
-                    break
-        scale += 0.01
-        if scale > 2.0:
-            fail("no outline up to twice the planned area holds the band's wires and cells")
+    # OUTLINE
+    die_width, die_height = (float(value) for value in os.environ["RXFE_DIE_SIZE"].split())
+    top.place_outline(die_width, die_height, float(os.environ["RXFE_WEST_STRIP"]))
+    top.plan_west_rows(float(os.environ["RXFE_WEST_ROWS"]))
+    band = top.band[3] - top.band[1]
+    densities = top.densities()
+    if densities.pop("all") > place_density:
+        fail(f"the rows are {100 * top.densities()['all']:.1f}% full, over the placement density {place_density}")
+    top.plan_pins()
+    crossings = top.count_crossings()
+    worst = max(count for _, _, count in crossings)
+    _, _, usable = top.band_tracks(band, straps)
+    if worst > WIRE_SHARE * usable:
+        fail(f"the band's worst cut carries {worst} wires, over {100 * WIRE_SHARE:.0f}% of its {round(usable)} tracks")
     top.plan_macros()
 
     raw, blocked, usable = top.band_tracks(band, straps)
@@ -467,7 +480,6 @@ def main():
     cell_area = sum(top.areas.values())
     die_width, die_height = top.die[2], top.die[3]
     top.figures.update({
-        "outline_scale": scale,
         "die_width_um": die_width,
         "die_height_um": die_height,
         "width_to_height": die_width / die_height,

@@ -179,6 +179,30 @@ proc scan_order { flops band } {
   return $order
 }
 
+# With SCAN_GROUP_BY_CLOCK, the flops of each clock net (a clock gate's output or the clock
+# itself) form one stretch of the chain, stretches from west to east. A chain that wanders
+# between gated and free flops crosses branches of the tree that are tens of ps apart, and
+# each such hop needs hold buffers in shift mode.
+proc scan_order_by_clock { flops band } {
+  set groups [dict create]
+  foreach inst $flops {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set keyed {}
+  dict for {net group} $groups {
+    set total 0
+    foreach inst $group {
+      incr total [lindex [scan_flop_point $inst] 0]
+    }
+    lappend keyed [list [expr { $total / [llength $group] }] $net]
+  }
+  set order {}
+  foreach entry [lsort -integer -index 0 $keyed] {
+    lappend order {*}[scan_order [dict get $groups [lindex $entry 1]] $band]
+  }
+  return $order
+}
+
 # Remove a constant driver and the port buffer or tie cell behind it.
 proc scan_drop_driver { iterm } {
   set inst [$iterm getInst]
@@ -280,7 +304,12 @@ proc scan_stitch { } {
   set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
   for { set index 0 } { $index < $chains } { incr index } {
     set chain [expr { $first_port + $index }]
-    set order [scan_keep_tail [scan_order [dict get $members_of $index] [expr { 5 * $dbu }]]]
+    if { [scan_option SCAN_GROUP_BY_CLOCK 0] } {
+      set order [scan_order_by_clock [dict get $members_of $index] [expr { 5 * $dbu }]]
+    } else {
+      set order [scan_order [dict get $members_of $index] [expr { 5 * $dbu }]]
+    }
+    set order [scan_keep_tail $order]
 
     # scan_in, through its own buffer where the port has none yet
     set in_net [scan_port_net $block "scan_in\[$chain\]"]

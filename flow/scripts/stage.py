@@ -175,8 +175,7 @@ class Level:
                        str(self.root / "flow" / "scripts" / "floorplan.py"),
                        "--design", self.design, "--odb", str(self.results / RESULTS["synth"][0]),
                        "--out", str(folder),
-                       "--utilization", *self.variable("FLOORPLAN_UTILIZATION"),
-                       "--shape", *self.variable("FLOORPLAN_SHAPE")]
+                       "--core-size", *self.variable("FLOORPLAN_CORE_SIZE")]
             print("+", " ".join(command), flush=True)
             subprocess.run(command, check=True)
             sdc = Path(self.variable("SDC_FILE")[0])

@@ -1,0 +1,158 @@
+rxfe fourth build
+=================
+
+The fourth build of the top puts it at its outline of RTL freeze, 318.924 x
+199.260 um (1.6 : 1, 63,549 um\ :sup:`2`), with its own cells and SRAMs at 54%
+of the area outside the partitions and channels, against 64,847 um\ :sup:`2`
+and 49.0% for the third build. The partition is unchanged. Each attempt below
+was run from the third build's netlist to detailed placement on 4 threads and
+judged there, with the placed database timed at the slow corner on placement
+parasitics and ideal clocks (the flow's own SDC, scan inputs free).
+
+Outline attempts
+----------------
+
+The earlier attempt, before freeze, had set a region limit of 70% of the rows:
+198 statistics cells went 150 um into the west strip and missed setup by
+240 ps, and the outline was then grown until no region exceeded 55%.
+
+At the new outline the band is 2.43 um lower (21.06 um) and the centre column
+and west strip 2.59 um narrower between them. The top's own cells divide as
+3,349 um\ :sup:`2` for the band (both Gram-Schmidt units, pin and boundary
+registers), 1,807 for the centre column (statistics 991, estimator 623, history
+228) and 251 for the west strip (bridge 121, register bank 136, APB 9).
+
+A. Rebalanced regions, no fence. The 5.06 um west strip kept its rows and the
+column became 28.65 um. The column's rows were 63% full against a placement
+density of 62%, and its overflow went into the empty west strip, the nearest
+free rows that the placer's density force found:
+
+.. code-block:: text
+
+   unit          band    column    west strip   (um2 of cells)
+   u_stats         5.3     974.3      54.2
+   u_regs         68.7      29.4      49.6
+   u_hist          9.6     217.2      12.4
+   worst slack max -209.1   (u_regs/bus_sel[3] to u_regs/access_error, 20 wire buffers)
+   tns max -1383.5
+
+B. A fence on the APB side. The whole west strip became an exclusive region
+for the APB side and the bridge (132 um\ :sup:`2` in 538 um\ :sup:`2` of rows),
+so that nothing else could spill into it. Global placement stopped:
+
+.. code-block:: text
+
+   [INFO GPL-0015] Region area:                   537.732 um^2
+   [INFO GPL-0017] Fixed instances area:         1444.936 um^2
+   [INFO GPL-0019] Utilization:                    -8.048 %
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation
+
+The placer counts 1,445 um\ :sup:`2` of fixed area against the region, nearly
+three times its rows. The strip's rows are cut to 3 um by the partition's halo,
+so the dummy cells that fill the rest of its box outweigh the rows. A region
+whose box is mostly outside rows cannot be sized by its cells alone, so the
+fence was dropped for a strip without rows. Keeping rows only at the strip's
+south end, sized from the APB side at the placement density (70.5 um), placed
+globally but failed legalization on a register-bank flop
+(``DPL-0036 u_regs/access_rdata[22]``), which the placer had left in the
+strip above those rows.
+
+C. The APB side moves to its pins. The west strip narrows to 3.0 um and has no
+rows above the band, so the APB side, the bridge and the register bank are
+placed in the band's west end, next to the APB pins at the south end of the
+west edge. The column gains 2.06 um (30.71 um) and its rows are 56% full. The
+strip carries only the wires of the west pins above the band.
+
+.. code-block:: text
+
+   unit          band    column    west strip
+   u_stats         4.5     990.6       -
+   u_regs        111.6      18.1       -
+   u_hist          2.9     224.3       -
+   u_bridge      121.8       -         -
+   worst slack max -35.6   (u_gs_x/q_sum_12[58])
+   tns max -104.8
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - setup WNS / TNS (ps)
+     - HPWL (um)
+     - repair buffers
+     - max displacement
+   * - third build (49.0%)
+     - -57.1 / -185.9
+     - 269,390
+     - 730
+     - 47.0 um
+   * - A
+     - -209.1 / -1,383.5
+     - 336,205
+     - 1,220
+     - 74.0 um
+   * - B
+     - GPL-0305; rows at the south end only: DPL-0036
+     -
+     -
+     -
+   * - C
+     - -35.6 / -104.8
+     - 288,541
+     - 669
+     - 36.1 um
+
+C's worst paths are the Gram-Schmidt sums that the third build also started
+with, 22 ps better. It was carried through the tree, routing and sign-off
+(``RXFE_WEST_STRIP = 3.0``, ``RXFE_WEST_ROWS = 0``).
+
+Hold repair of the third build
+------------------------------
+
+The third build inserted 1,877 hold buffers. To trace them, its database after
+the tree (``4_cts.odb``) was read at the fast corner alone with the flow's SDC
+and clock wire model (M5), every buffer named ``hold*`` was taken out (1,534 of
+them, the rest having been resized or merged), and each endpoint within the
+10 ps hold margin was listed with its startpoint. The needed delay below is the
+sum over the endpoints of 10 ps less their slack:
+
+.. code-block:: text
+
+   start                end              pin   endpoints  worst (ps)  needed (ps)
+   in_data ports        pin registers    D        128       -57.9       5,419
+   partitions           boundary regs    D        146       -18.2       1,552
+   u_hist               u_stats          SI        37       -27.9       1,044
+   u_regs               u_bridge         SI        15       -40.8         649
+   u_regs               u_gs_x           SI        19       -38.0         495
+   u_regs               boundary regs    SI        12       -40.0         315
+   u_estimator          u_gs_x, u_gs_y   SI        32       -10.5         477
+   ... (836 endpoints in all)
+
+* The ADC inputs need most of it. The budget gives them a minimum delay of 0
+  against the mean clock arrival, so the input is timed from the reference
+  register that the SDC picks (``u_stats/block_sum[27]``, early by 5% OCV) to
+  a pin register on another branch of the tree (late by 5%). With no common
+  path to credit, that is 25 ps of derate on a 250 ps tree, 8 ps of
+  uncertainty, 6 ps of hold time and the 10 ps margin, plus the pin register's
+  own offset from the mean (up to 23 ps at the east end of the band), less
+  about 10 ps of input buffer and wire. This is the budget's own requirement
+  and stays: about three buffers an input.
+* The boundary registers take the partitions' outputs with no logic between.
+  The partitions' clock feed leaves the register tree at the clock pin, so the
+  same 5% derate on both trees is left against the outputs' clock-to-output
+  time. That also stays.
+* About a third of the scan inputs' need comes from chain hops between clock
+  branches: the chain of the top's ``clk`` flops was stitched by location
+  alone, and passed between the flops behind the clock gates of
+  ``u_estimator``, ``u_hist`` and ``u_regs`` and the free tree: its 3,352
+  flops changed clock net 338 times along the chain (placement A, which was
+  stitched that way), with up to 40 ps between the branches.
+
+The second build's 199 buffers are the exception: the first build inserted
+2,126 and the third 1,877. The second build's databases no longer exist, so
+why its repair stopped at 199 with 1,112 endpoints listed was not found.
+
+The fix at the cause that the flow controls is the chain order: with
+``SCAN_GROUP_BY_CLOCK = 1``, the flops of each clock net (a gate's output or
+the clock itself) form one stretch of the chain, the stretches in west to
+east order, so that a chain crosses between branches only a few times.
