@@ -252,10 +252,24 @@ netlist needs ``rxfe_trib.v`` as well. The top's Liberty at each corner is
 built on the partition's Liberty of the same corner and on the SRAM's single
 typical Liberty. It is written from the routed database and SPEF in ``func``
 with the port driver removed, so shift timing of the chip uses the netlist,
-the SPEF and ``rxfe_shift.sdc``. The SDCs are stand-alone: the port budgets are
-written as numbers, still counted from the mean arrival at the port registers,
-and need no sign-off helper. Sign-off assumed a ``BUFx4_ASAP7_75t_L``
-driving every input and 10 fF on every output, as the SDCs state.
+the SPEF and ``rxfe_shift.sdc``. The SDCs are stand-alone plain SDC, written by
+``make handoff-sdc`` from the routed layout: every value that the flow's SDC
+computes is written out. The port budgets count from the clock pin of the one
+register whose arrival is nearest the mean at every corner
+(``-reference_pin``), and a comment above each group gives the mean arrival at
+SS, TT and FF. A reference pin keeps the budgets right at every corner and
+under the chip's own clock tree, where fixed numbers would need one file a
+corner. ``make handoff-sdc-check`` reads each SDC back in ``sta`` with the
+hand-off netlist and SPEF and holds the worst slack and the slack of every
+endpoint to the sign-off run within 2% of the period. Sign-off assumed a
+``BUFx4_ASAP7_75t_L`` driving every input and 10 fF on every output, as the
+SDCs state.
+
+The kit's clock gate ``ICGx1_ASAP7_75t_R`` conditions its clock arc on
+``(ENA) + (!ENA * SE)`` in its Liberty, and ``sta`` then drops the arc, which
+leaves every gated register untimed in ``shift``. Sign-off, the flat timing
+and the hand-off check read a copy of that Liberty without the condition, and
+chip timing must do the same.
 
 The kit's fakeram macros have no layout, so the 14 SRAM cells are empty in
 both GDS files, and DRC and LVS of the slice cover none of their insides. The

@@ -32,7 +32,10 @@ views are built from them. The last changes before the freeze came from the
 layout and sign-off runs: the partition's assertions wait for the first reset,
 which the gate-level runs of the first sign-off showed to be needed. A later
 change to the RTL needs a reason from a report, a review or a failing test,
-named in its commit message and in ``runs/``.
+named in its commit message and in ``runs/``. One such change followed: at the
+top's outline of 54%, the statistics register their inputs once more, because
+the wire from the band's far lanes missed setup at global route
+(``runs/rxfe_build_4.rst``).
 
 Notation
 --------
@@ -343,7 +346,10 @@ Statistics (``rxfe_stats``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The statistics use sample 0 of every word of each lane, reduced to its 8 MSBs,
-``v8 = v12 >>> 4``. Seven 24-bit accumulators run over each block, each closed
+``v8 = v12 >>> 4``. They register the four samples, the valid and the block
+start once more on entry, because those come from the boundary registers of
+every lane across the band, so every statistic below lags the lanes' boundary
+registers by one more cycle than the products alone would need. Seven 24-bit accumulators run over each block, each closed
 in one cycle:
 
 .. list-table::

@@ -63,25 +63,44 @@ module rxfe_stats
     return level[2][0] + level[2][1];
   endfunction
 
+  // INPUT REGISTERS
+  // The samples come from the boundary registers of all four lanes, up to 150 um away
+  // across the band, so they are registered before the squares.
+  logic             valid_0;
+  logic             start_0;
+  logic [7:0]       xi_0, xq_0, yi_0, yq_0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      valid_0 <= 1'b0;
+    else
+      valid_0 <= in_valid;
+    start_0 <= in_block_start;
+    xi_0 <= in_xi;
+    xq_0 <= in_xq;
+    yi_0 <= in_yi;
+    yq_0 <= in_yq;
+  end
+
   logic             valid_1;
   logic             start_1;
   logic [5:0][15:0] product;
 
   always_ff @(posedge clk) begin
-    product[0] <= multiply(in_xi, in_xi);
-    product[1] <= multiply(in_xq, in_xq);
-    product[2] <= multiply(in_xi, in_xq);
-    product[3] <= multiply(in_yi, in_yi);
-    product[4] <= multiply(in_yq, in_yq);
-    product[5] <= multiply(in_yi, in_yq);
+    product[0] <= multiply(xi_0, xi_0);
+    product[1] <= multiply(xq_0, xq_0);
+    product[2] <= multiply(xi_0, xq_0);
+    product[3] <= multiply(yi_0, yi_0);
+    product[4] <= multiply(yq_0, yq_0);
+    product[5] <= multiply(yi_0, yq_0);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       valid_1 <= 1'b0;
     else
-      valid_1 <= in_valid;
-    start_1 <= in_block_start;
+      valid_1 <= valid_0;
+    start_1 <= start_0;
   end
 
   // STAGE 2: ACCUMULATORS

@@ -106,6 +106,105 @@ C's worst paths are the Gram-Schmidt sums that the third build also started
 with, 22 ps better. It was carried through the tree, routing and sign-off
 (``RXFE_WEST_STRIP = 3.0``, ``RXFE_WEST_ROWS = 0``).
 
+Clock tree
+----------
+
+The tree of the third build's settings (stock clustering, BUFx12 over M5) on
+placement C left the port registers 56 ps from their mean at the slow corner,
+over the 47.1 ps that sign-off allows, and the cuts of long nets could only
+bring that to 51.5 ps. The band's west end was the late side:
+
+.. code-block:: text
+
+   port registers by x (um) against their mean (ps), slow corner, after the tree
+   0:+42  20:+55  40:+52  80:-9  100:-13  120:-16  ...  240:+0  280:-3  300:+1
+   out_data[14] <- clkbuf_leaf_232 (10, 4) <- clkbuf_5_1__f (129, 15) <- clkbuf_4_0_0 (145, 12)
+
+The tree's root stands in the centre column, where most of the top's registers
+are, and the west end's leaves hang on a buffer 120 um away. At global route
+the same lateness made the worst setup path: ``boundary_data[9]`` at the west
+end, clocked 130 ps after ``u_stats/increment[48]`` that it feeds, left
+11.5 ps after repair, against 40.0 ps for the third build. The tree was
+rebuilt from the same placement with other clustering settings, each on 4
+threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - port registers from their mean (before and after cuts)
+     - hold buffers
+     - setup, slow (ps)
+   * - stock clustering
+     - 56.0, 51.5 ps
+     - 1,417
+     - 37.3
+   * - buffers every 40 um
+     - 61.3 ps
+     - not run further
+     -
+   * - clusters of 30 um, buffers every 40 um
+     - 37.2, 37.3 ps
+     - 1,798
+     - 36.6
+   * - the same with balanced levels
+     - 37.2, 37.3 ps
+     - 1,798
+     - 36.6
+   * - clusters of 20 um, buffers every 40 um
+     - 31.8, 31.8 ps
+     - 1,566
+     - 34.8
+
+The build uses clusters of 20 um with buffers every 40 um. The west end is
+still the late side (+41 ps against -29 ps at the band's middle on the
+netlist with the statistics' input register, 39.9 ps in all), so the leaves
+of the band's middle whose port registers are more than 10 ps early now get a
+delay buffer at their input, each kept only where the port registers come
+closer to their mean (``flow/rxfe/post_cts.tcl``). On that tree eight leaves
+were delayed and the spread fell from 43.2 ps to 36.6 ps, by the same
+count as above; the repair after it then has the hold misses that the later
+leaves make (-4.0 ps before repair).
+
+Global route and the statistics' input
+--------------------------------------
+
+Placement C with the 20 um tree reached global route at -44.6 ps of setup
+(slow corner, TNS -81.4 ps), where the third build had +40.0 ps; the repair
+before the hold repair had it at +25.6 ps. Every failing endpoint is a product
+register of the statistics, fed from a boundary register of lane 0:
+
+.. code-block:: text
+
+   Startpoint: boundary_data[6]$_DFF_P_        clock at 515.1 ps (band, x = 40 um)
+   ^ boundary_data[6]$_DFF_P_/QN                98.3   613.3
+   v _826_/Y (INVx2_ASAP7_75t_SL)               31.2   644.6
+   v wire767/Y (BUFx12f_ASAP7_75t_SL)           33.8   678.4
+   v u_stats/wire766/Y (BUFx12f_ASAP7_75t_SL)   81.5   759.9
+   ... 17 cells of squarer and adder ...
+   Endpoint: u_stats/increment[48]$_DFF_P_      clock at 335 ps (centre column)
+   slack (VIOLATED)                                    -44.6
+
+The sample leaves a register 150 um away at the band's west end, whose clock
+comes late because that end of the tree is the farthest from its root in the
+centre column, and crosses the band in two wire buffers (115 ps) before the
+squarer. The wire and the late launch, not the logic, take the path past the
+period: the same squarer and adder from a register beside them fit with
+margin. Paths out of the statistics had 77.6 ps to spare, so delaying the
+statistics' clock instead was tried on the same database: one buffer on each
+of its 24 leaves gained 15 ps on the way in and lost 24 ps on the way out, and
+a second gained nothing more.
+
+The statistics therefore register their four samples, the valid and the block
+start on entry (``rtl/rxfe_stats.sv``), so that the wire across the band has a
+cycle of its own. The netlist with that register reached global route at
++37.4 ps of setup (slow) and +9.7 ps of hold (fast) after repair, with SLVT at
+30.1% of the top's cells. Every statistic comes one cycle later against the lanes; the
+output samples' latency of 14 cycles and the single-cycle accumulators are
+unchanged, and the coefficients still load about 100 and 180 cycles after a
+block start, long before the next one. The bench passes at the top (15 of 15
+runs, latency 14 cycles).
+
 Hold repair of the third build
 ------------------------------
 
@@ -152,7 +251,23 @@ The second build's 199 buffers are the exception: the first build inserted
 2,126 and the third 1,877. The second build's databases no longer exist, so
 why its repair stopped at 199 with 1,112 endpoints listed was not found.
 
-The fix at the cause that the flow controls is the chain order: with
-``SCAN_GROUP_BY_CLOCK = 1``, the flops of each clock net (a gate's output or
-the clock itself) form one stretch of the chain, the stretches in west to
-east order, so that a chain crosses between branches only a few times.
+The fix at the cause that the flow controls is the chain order. With
+``SCAN_GROUP_BY_CLOCK = 1`` the flops of each clock net (a gate's output or the
+clock itself) form one stretch of the chain, the stretches in west to east
+order, and chain 8 now changes clock net 3 times along its 3,352 flops. The
+same count of the fourth build's tree, before its repair, by kind of endpoint:
+
+.. code-block:: text
+
+   kind                      third build              fourth build
+   in_data to pin register   128 endpoints  5,419 ps  128 endpoints  6,130 ps
+   partition to boundary     146            1,552     141            2,880
+   scan input, across units  303            4,570      63              295
+   scan input, same unit     181              922     235            1,315
+   other                      75              482      28              202
+   all                       833           12,945     595           10,822
+
+The scan inputs' need across units fell from 4,570 ps to 295 ps. The ports'
+and the boundary's need rose with the new tree, whose band registers stand
+later against the reference register and the partitions' outputs.
+

@@ -125,6 +125,8 @@ export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 export RXFE_SDC_FILE = $(SDC_FILE)
 # Clock nets longer than this (half perimeter, um) are split in two (flow/rxfe/post_cts.tcl).
 export RXFE_CLOCK_SPAN = 40
+# Leaves whose port registers are this early (ps, slow corner) get a delay buffer.
+export RXFE_PORT_EARLY = 10
 export HOLD_SLACK_MARGIN = 10
 # Setup came out 39 ps worse after detailed routing than at global route.
 export SETUP_SLACK_MARGIN = 40

@@ -486,5 +486,82 @@ foreach gate [$block getInsts] {
   }
 }
 
+# PORT REGISTER LEAVES
+# After the tree and the balancing above, the leaves in the middle of the band came about
+# 30 ps early and those at its west end 40 ps late against the port registers' mean. A leaf
+# whose port registers are early by more than RXFE_PORT_EARLY ps gets a delay buffer at its
+# input, kept only where the port registers then come closer to their mean by 0.5 ps.
+proc clock_port_leaf_offsets { pins } {
+  sta::worst_slack_cmd max
+  set times {}
+  foreach pin $pins {
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if { [dict exists $arrival clk slow] } {
+      lappend times [list $pin [expr { 1e12 * [dict get $arrival clk slow] }]]
+    }
+  }
+  set mean 0.0
+  foreach entry $times {
+    set mean [expr { $mean + [lindex $entry 1] }]
+  }
+  set mean [expr { $mean / [llength $times] }]
+  set leaves [dict create]
+  foreach entry $times {
+    lassign $entry pin time
+    set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
+    foreach driver [[$iterm getNet] getITerms] {
+      if { [$driver isOutputSignal] } {
+        dict lappend leaves [[$driver getInst] getName] [expr { $time - $mean }]
+      }
+    }
+  }
+  set offsets {}
+  dict for {leaf values} $leaves {
+    lappend offsets [list $leaf [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]]
+  }
+  return [lsort -real -index 1 $offsets]
+}
+set port_pins [clock_port_pins]
+set spread [clock_port_spread $port_pins]
+set leaf_delays 0
+set tried {}
+while { 1 } {
+  set candidate ""
+  foreach entry [clock_port_leaf_offsets $port_pins] {
+    lassign $entry leaf offset
+    if { $offset < -$::env(RXFE_PORT_EARLY) && [lsearch -exact $tried $leaf] < 0 } {
+      set candidate $leaf
+      break
+    }
+  }
+  if { $candidate == "" } {
+    break
+  }
+  lappend tried $candidate
+  set inst [$block findInst $candidate]
+  set input [$inst findITerm A]
+  set parent [$input getNet]
+  lassign [$inst getLocation] x y
+  set name clock_port_delay_[incr leaf_delays]
+  set net [clock_feed_buffer $name $x $y $parent]
+  $input disconnect
+  $input connect $net
+  estimate_parasitics -placement
+  set new_spread [clock_port_spread $port_pins]
+  if { $new_spread < $spread - 0.5 } {
+    puts [format "cts: %s delayed, port registers at most %.1f ps from their mean" $candidate $new_spread]
+    set spread $new_spread
+  } else {
+    $input disconnect
+    $input connect $parent
+    odb::dbInst_destroy [$block findInst $name]
+    odb::dbNet_destroy $net
+    incr leaf_delays -1
+    estimate_parasitics -placement
+  }
+}
+puts [format "cts: %d port register leaves delayed; port registers at most %.1f ps from their mean" \
+  $leaf_delays $spread]
+
 # SRAM CLOCK PINS, CONSTRAINTS AND REPAIR
 source [file join [file dirname [info script]] .. scripts post_cts.tcl]
