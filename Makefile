@@ -58,3 +58,4 @@ include flow/signoff.mk
 include flow/handoff_sdc.mk
 include flow/ir_maps.mk
 include flow/pin_order.mk
+include flow/integration_figures.mk

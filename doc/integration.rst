@@ -305,35 +305,9 @@ The runs are named as follows:
   its hand-off abstract;
 * *check-targets* and *flat-timing*: ``make check-targets`` and ``make
   flat-timing-all`` on both sign-off runs, ``020d2b9``;
-* *derived*: computed in this note from the rows named.
+* *derived*: computed from the rows named.
 
-.. csv-table::
-   :header: "figure", "value", "run"
-   :widths: 30, 45, 25
+``make integration-figures`` (``scripts/integration_figures.py``) writes the
+table from these runs after each build, and it is not edited by hand.
 
-   "outline", "321.516 x 201.690 um", "layout"
-   "margin left open by the abstract, north and east", "0.94 um and 1.08 um", "layout"
-   "partition outline", "68.742 x 176.040 um", "partition sign-off"
-   "partition origins, R0", "``u_trib0`` (6.144, 24.570), ``u_trib1`` (78.912, 24.570), ``u_trib2`` (178.896, 24.570), ``u_trib3`` (251.664, 24.570) um", "layout"
-   "history SRAM origins, R0, each 16.72 x 42.00 um", "``u_hist/u_ram_x`` (161.664, 158.592), ``u_hist/u_ram_y`` (161.664, 115.584) um", "layout"
-   "south band height, centre column width, channels", "23.49 um, 31.24 um, 4.03 um", "layout"
-   "south pins", "293 on M5, x = 20.028 to 306.444 um, ``clk`` at 160.716 um", "layout"
-   "west pins", "116 on M4, y = 2.076 to 46.236 um, ``pclk`` at 10.524 um", "layout"
-   "bumps over the outline", "24 (i = 0 to 5, j = 0 to 3), 12 VDD and 12 VSS, with 192 VDD and 144 VSS landing points", "layout, ``signoff/rxfe.toml``"
-   "power on the workload, TT", "147.1 mW, of which 29.76 mW in each partition", "top sign-off"
-   "supply current per rail, workload and 1.25 times", "210.2 mA and 262.7 mA", "derived (147.1 mW at 0.7 V)"
-   "mean current per VDD bump, workload and 1.25 times", "17.5 mA and 21.9 mA", "derived (12 VDD bumps)"
-   "IR drop of the top (share 1.9%)", "VDD 1.27% (8.88 mV), VSS 1.14% (8.01 mV)", "top sign-off"
-   "IR drop of the partition (share 0.5%)", "VDD 0.27% (1.88 mV), VSS 0.27% (1.89 mV)", "partition sign-off"
-   "both levels at 1.25 times (limit 3%)", "VDD 1.92%, VSS 1.77%, leaving 1.08 and 1.23 points", "check-targets"
-   "mean ``clk`` arrival at the 292 port registers, SS, TT, FF", "369.6, 281.8, 231.6 ps", "top sign-off"
-   "mean ``pclk`` arrival at the 88 port registers, SS, TT, FF", "73.7, 55.4, 44.9 ps", "top sign-off"
-   "largest ``clk`` port register distance from the mean, SS, TT, FF (bound 47.1 ps)", "29.2, 30.7, 32.0 ps", "top sign-off, check-targets"
-   "largest ``pclk`` port register distance from the mean (bound 0.5 ns)", "3.0 ps", "top sign-off"
-   "setup slack at SS, hold slack at FF", "14.4 ps and 0.7 ps (flat 13.1 ps and 0.7 ps)", "top sign-off, flat-timing"
-   "worst slack from an input port, setup at SS, hold at FF", "208.8 ps (``in_data``), 9.3 ps (``pwdata``)", "top sign-off"
-   "worst slack to an output port, setup at SS, hold at FF", "214.8 ps and 38.1 ps (``out_data``)", "top sign-off"
-   "estimate: worst setup slack into an SRAM at SS", "231 ps top (history SRAM address), 280 ps partition (snapshot write data)", "top and partition sign-off"
-   "estimate: worst setup slack out of an SRAM at SS", "609 ps top, 599 ps partition", "top and partition sign-off"
-   "estimate: worst hold slack at an SRAM pin at FF", "7.4 ps top, 13.7 ps partition", "top and partition sign-off"
-   "estimate: SRAM power", "11.86 mW of each partition's 29.76 mW, 51.7 mW of the slice's 147.1 mW", "partition and top sign-off, derived"
+.. include:: integration_figures.rst

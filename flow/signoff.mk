@@ -72,6 +72,7 @@ signoff:
 	$(MAKE) --no-print-directory handoff-views || failed="$$failed handoff"; \
 	$(MAKE) --no-print-directory handoff-sdc-check || failed="$$failed handoff-sdc-check"; \
 	$(MAKE) --no-print-directory pin-order || failed="$$failed pin-order"; \
+	$(MAKE) --no-print-directory integration-figures || failed="$$failed integration-figures"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 

@@ -28,3 +28,12 @@ rxfe_grt_3,rxfe,grt,40.01,0.00,10.01,0,,5943.1,50049,020d2b9
 rxfe_final_3,rxfe,final,14.37,0.00,0.68,0,0,5943.1,50049,020d2b9
 rxfe_signoff_3,rxfe,signoff,14.37,0.00,0.68,,0,5841.8,50049,020d2b9
 rxfe_signoff_3_record,rxfe,signoff,14.37,0.00,0.68,,0,5841.8,50049,0eee585
+rxfe_place_4a,rxfe,place,-209.10,-1383.50,,,,,,446f16a
+rxfe_place_4b,rxfe,place,,,,,,,,446f16a
+rxfe_place_4c,rxfe,place,-35.60,-104.80,,,,,,446f16a
+rxfe_cts_4c_stock,rxfe,cts,37.31,0.00,9.93,,,,,446f16a
+rxfe_grt_4c_stock,rxfe,grt,11.54,0.00,9.91,0,,,,446f16a
+rxfe_cts_4c_d30,rxfe,cts,36.60,0.00,10.00,,,,,446f16a
+rxfe_cts_4c_d20,rxfe,cts,34.76,0.00,9.89,,,,,b9b8eb0
+rxfe_grt_4c_d20,rxfe,grt,-44.61,-81.39,4.32,0,,,,b9b8eb0
+rxfe_grt_4d,rxfe,grt,37.35,0.00,9.69,0,,,,b9b8eb0 with rtl of 1c4242b
