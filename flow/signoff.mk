@@ -21,9 +21,14 @@ layout:
 	$(MAKE) views-rxfe_trib
 	$(MAKE) final-rxfe RXFE_CORES=$(SIGNOFF_THREADS)
 
-# SIGNOFF_OPTIONS passes --record or --release to both runs.
+# SIGNOFF_OPTIONS passes --record or --release to both runs. A run with --record deletes
+# its parasitics, which flat timing reads, so the partition records in a folder of its
+# own and a plain run follows.
 signoff-rxfe_trib:
-	signoff run signoff/rxfe_trib.toml -j $(SIGNOFF_THREADS) --out $(TRIB_SIGNOFF_RUN) $(SIGNOFF_OPTIONS)
+	$(if $(filter --record,$(SIGNOFF_OPTIONS)),signoff run signoff/rxfe_trib.toml -j $(SIGNOFF_THREADS) \
+	  --out $(TRIB_SIGNOFF_RUN)_record $(SIGNOFF_OPTIONS) &&) \
+	signoff run signoff/rxfe_trib.toml -j $(SIGNOFF_THREADS) --out $(TRIB_SIGNOFF_RUN) \
+	  $(filter-out --record,$(SIGNOFF_OPTIONS))
 
 # The top's [[macro]] rxfe_trib reads the partition's report from $(TRIB_SIGNOFF_RUN).
 signoff-rxfe:
