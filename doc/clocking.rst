@@ -89,7 +89,11 @@ registers are clocked at the partitions' internal arrival, so that the
 boundary paths see no skew beyond the tree's own. Flat timing across both
 levels checks this.
 
-The top's tree gets three repairs after it is built (``flow/rxfe/post_cts.tcl``).
+The top's tree is built with leaf clusters of at most 20 um and a buffer on
+every clock wire longer than 40 um. With the stock clustering, the 54% outline
+fed the band's west end from buffers 120 um away, and its port registers came
+55 ps after their mean. The top's tree then gets four repairs
+(``flow/rxfe/post_cts.tcl``).
 A register left on a branch net among buffers moves to the nearest leaf. A net
 of the tree whose driver and loads span more than 40 um, with at least six
 loads, can be cut in two, the far half on a new buffer at the same depth: a
@@ -98,7 +102,10 @@ read 70 ps of clock slew against 60 ps; a net of buffers only where that brings
 the port registers closer to their mean arrival, because a cut at one end of
 the band can delay the other end through the shared parent net. Then the
 partitions' feed and the three clock-gate branches are balanced against the
-register tree.
+register tree. Last, a leaf whose port registers are more than 10 ps early
+against their mean gets a delay buffer at its input, kept only where the port
+registers then come closer to their mean. The band's west end is still the
+late side of the tree, and its middle the early side.
 
 Resets
 ------
@@ -131,7 +138,10 @@ it read 0.47 ns of slew against 0.32 ns.
 the scan input of every flop.
 
 The scan flops are swapped in after synthesis in the placed database (every
-``DFFHQN`` to its ``SDFH`` twin) and stitched by location. ASAP7's ``SDFH`` has
+``DFFHQN`` to its ``SDFH`` twin) and stitched by location. At the top each
+clock net (a clock gate's output or the clock itself) is one stretch of the
+chain, so that the chain crosses between branches of the tree only a few
+times; each crossing needs hold buffers in ``shift``. ASAP7's ``SDFH`` has
 only ``QN``, so each chain inverts at every stage. Each partition has two
 chains. The top has ten scan ports: eight pass the partition chains through,
 one is the top's core chain and one its ``pclk`` chain. The reset

@@ -271,3 +271,49 @@ The scan inputs' need across units fell from 4,570 ps to 295 ps. The ports'
 and the boundary's need rose with the new tree, whose band registers stand
 later against the reference register and the partitions' outputs.
 
+
+Tree and global route of the final flow
+---------------------------------------
+
+The flow of ``bd06574`` (statistics' input register, 20 um clusters, scan by
+clock net, delayed port-register leaves) was run in the working build to
+global route on 8 threads, ahead of the whole run from a clean checkout, and
+stopped there:
+
+.. code-block:: text
+
+   cts: 289 port registers, at most 39.9 ps from their mean
+   cts: 3 port register leaves delayed; port registers at most 36.9 ps from their mean
+   [INFO RSZ-0032] Inserted 1575 hold buffers.
+   slack: slow setup 40.45 ps (tns 0.00) hold 14.64 ps (tns 0.00)
+   slack: fast setup 300.95 ps (tns 0.00) hold 9.12 ps (tns 0.00)
+   global route: 0 overflow
+   [INFO RSZ-0032] Inserted 668 hold buffers.
+   slack: slow setup 37.85 ps (tns 0.00) hold 14.46 ps (tns 0.00)
+   slack: fast setup 268.31 ps (tns 0.00) hold 10.04 ps (tns 0.00)
+
+In the flow, the leaf delays stop after three leaves, because each is judged
+at the worse of the two corners, where a scratch session with the slow corner
+alone took eight (43.2 to 36.6 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - third build
+     - fourth build, this flow
+   * - hold buffers after the tree
+     - 1,877
+     - 1,575
+   * - hold buffers at global route
+     - not recorded
+     - 668
+   * - setup at SS after the tree / at global route
+     - 40.7 / 40.0 ps
+     - 40.5 / 37.9 ps
+   * - hold at FF after the tree / at global route
+     - 9.7 / 10.0 ps
+     - 9.1 / 10.0 ps
+   * - SLVT share of the top's cells at global route
+     - 34.6% (final)
+     - 30.1% (netlist before the leaf delays)
