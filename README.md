@@ -10,35 +10,14 @@ It hands four 10-bit I and Q samples per polarization per cycle to the
 dispersion equalizer. The tributary partition `rxfe_trib` is hardened once and
 placed four times in the top `rxfe`, with 14 SRAMs in all.
 
-![Routed top (third build): four partitions along the north edge, centre column, south band](runs/rxfe_route.png)
+![Routed top: four partitions along the north edge, centre column with the history SRAMs, south band](runs/rxfe_route.png)
 
-The specification is in [doc/](doc/): [spec.rst](doc/spec.rst) (architecture
-and arithmetic), [interface.rst](doc/interface.rst) (ports, registers, resets,
-ordering), [clocking.rst](doc/clocking.rst), [floorplan.rst](doc/floorplan.rst),
-[verification.rst](doc/verification.rst) and
-[design_review.rst](doc/design_review.rst). The runs are recorded in
-[runs/](runs/).
+## Targets
 
-## Status
-
-Both levels are signed off. The partition `rxfe_trib` and the top `rxfe`
-(with its four partitions and two SRAMs) each end their whole sign-off run on
-the routed layout in SIGNOFF PASS, with their figures recorded in
-[runs/signoff.csv](runs/signoff.csv)
-([runs/rxfe_trib_signoff.rst](runs/rxfe_trib_signoff.rst),
-[runs/rxfe_build_3.rst](runs/rxfe_build_3.rst)). The top's third build carries
-one fix for each item that its second build left open (`test_mode` buffered at
-placement, long clock nets cut, denser M8 and M9 straps, placement stopped
-before it diverges). Its first sign-off run passed every check but ended in
-SIGNOFF FAIL on the second build's pending rows, under which nothing failed any
-more; they were removed, and the run repeated with `--record` ended in
-`SIGNOFF PASS rxfe: 29 passed`. The project's own checks pass on both levels but one: the top's utilization at the
-floorplan is 49.0% against 54%, listed in [signoff/pending](signoff/pending).
-Flat timing of both levels passes in both modes at SS and FF, with hold at FF
-met by 0.7 ps. The RTL is frozen at commit `ce28fe7` (see the specification,
-"RTL freeze"). Every run is in [runs/runs.csv](runs/runs.csv) with a record of
-each run that decided something; the worst paths of both levels are in
-[runs/worst_paths.rst](runs/worst_paths.rst).
+The table gives the figures of the last layouts that were signed off, the
+third build of each level (flow of `020d2b9`, the top at 49.0% of its
+placeable area). The current flow builds the top at its 54% outline instead
+(the fourth build); its whole sign-off is described under Status.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -56,7 +35,7 @@ each run that decided something; the worst paths of both levels are in
 | cells | about 116,000 placed | 42,625 per partition and 46,572 in the top, 217,072 in all (taps and fill left out) | `check-targets`, 020d2b9 |
 | SLVT share | at most 35% of cells | 2.5% partition, 34.6% top, 9.4% all levels | `check-targets`, 020d2b9 |
 | partition utilization | 52% | 51.99% at the floorplan | `check-targets`, 020d2b9 |
-| top utilization | 54% of the placeable area | 48.99% at the floorplan (open) | `check-targets`, 020d2b9 |
+| top utilization | 54% of the placeable area | 48.99% at the floorplan; 53.4% in the flow of bd06574 (fourth build) | `check-targets`, 020d2b9; `check-floorplan-rxfe`, bd06574 |
 | plain channels | at most 10 um | 4.03 um | `check-targets`, 020d2b9 |
 | port-register skew | 5% of the period (47.1 ps) | 8.7 ps partition, 32.0 ps top | `check-targets`, 020d2b9 |
 | scan chains | every chain shifts | 2 partition chains and 10 top chains pass | `scan-shift`, 020d2b9 |
@@ -64,17 +43,88 @@ each run that decided something; the worst paths of both levels are in
 
 Figures with commit 020d2b9 come from the layouts built from that commit in
 one session: the partition's and the top's third build. The top's sign-off
-read its power sources as committed in 0eee585, written by `make ir-rxfe` for
-the denser M8 and M9 straps of 020d2b9. The hand-off views and a clean-checkout
-CI run were made from 020d2b9.
-
-The design is about 1.9 times the planned cell count: the FIR length was set to
-5 taps, the accepted length nearest the plan, and the adders of the products
-are mapped to plain gates because the kit's full-adder cells missed the clock
+read its power sources as committed in 0eee585. The design is about 1.9 times
+the planned cell count: the FIR length was set to 5 taps, the accepted length
+nearest the plan, and the adders of the products are mapped to plain gates
+because the kit's full-adder cells missed the clock
 ([runs/cell_count.rst](runs/cell_count.rst)). Figures that rest on the fakeram
 models are estimates, because their timing views are typical only.
 
-![Routed partition](runs/rxfe_trib_route.png)
+
+## Status
+
+The current flow builds the top at its outline of RTL freeze, 318.924 x
+199.260 um (1.6 : 1, 63,549 um2, within the specification's 63,560 um2), with
+its own cells and SRAMs at 53.4% of the area outside the partitions and
+channels; the partition is unchanged
+([runs/rxfe_build_4.rst](runs/rxfe_build_4.rst)). Three placements decided the
+regions: rows in the west strip drew the centre column's overflow (-209 ps at
+placement), a fence on the APB side stopped the placer (GPL-0305), and with no
+rows in the strip the APB side sits in the band's west end beside its pins
+(-36 ps at placement, against -57 ps for the third build). The tree is built
+with 20 um leaf clusters, and the leaves of the band's middle whose port
+registers come early are delayed. The statistics register their inputs once
+more, a change to the frozen RTL whose reason is the global-route report in
+that record: the wire from lane 0 across the band missed setup by 44.6 ps.
+The scan chains are stitched one clock net at a time, which took the hold
+repair's need on scan inputs across units from 4,570 ps to 295 ps; the rest
+of the hold repair is the ADC inputs' minimum delay of 0 and the boundary
+registers, both against 5% of derate on clock paths that share only the clock
+pin. In the working build this flow reached global route at +37.9 ps of setup
+(SS) and +10.0 ps of hold (FF) with no overflow.
+
+The fourth build is not yet signed off. `make signoff` of commit `bd06574`
+started from a clean checkout with an empty build folder at 22:15 UTC on 12
+threads (`SIGNOFF_THREADS=12 TRIB_SIGNOFF_THREADS=4 SIGNOFF_OPTIONS=--record`);
+the partition's layout it rebuilt is the same, stage for stage through global
+route, as the one signed off. Its result is recorded in
+[runs/clean_signoff.rst](runs/clean_signoff.rst) when it ends. Release 1.0 is
+not made: it needs that run to pass and `signoff run --release` on each level
+after it.
+
+Open, besides that run:
+
+- A read refused because the core is in reset returns the previous read's data
+  with `PSLVERR`, where [doc/interface.rst](doc/interface.rst) says 0. A
+  directed simulation of the RTL showed it; the bench does not check it.
+- The top's hold at FF was met by 0.7 ps in the third build.
+- DRC runs on the windows that sign-off draws, not the whole die.
+
+CI (`make ci`) passed on a clean clone of `b9b8eb0` with an empty HOME in
+3,688 s on a loaded machine. The RTL is frozen at `ce28fe7` but for the
+statistics' input register of `1c4242b` (see the specification, "RTL
+freeze"). Every run is in [runs/runs.csv](runs/runs.csv), with a record of
+each run that decided something.
+
+## Hand-off views
+
+`make handoff` builds both levels and writes what chip integration takes into
+`build/handoff/`, one folder a level, with `SHA256SUMS` over both:
+
+| view | `build/handoff/rxfe/` | `build/handoff/rxfe_trib/` |
+|---|---|---|
+| layout | `rxfe.gds`, the partitions merged | `rxfe_trib.gds` |
+| abstract | `rxfe.lef` | `rxfe_trib.lef` |
+| timing | `rxfe_ss.lib`, `rxfe_tt.lib`, `rxfe_ff.lib`, one session a corner | `rxfe_trib_ss.lib`, `_tt.lib`, `_ff.lib` |
+| netlist | `rxfe.v` | `rxfe_trib.v` |
+| parasitics | `rxfe.spef` | `rxfe_trib.spef` |
+| constraints | `rxfe_func.sdc`, `rxfe_shift.sdc`, stand-alone | `rxfe_trib_func.sdc`, `rxfe_trib_shift.sdc` |
+
+The SDCs need no sign-off installation: `make handoff-sdc` writes every value
+that the flow's SDC computes as plain SDC against the built tree, and `make
+handoff-sdc-check` reads each one back in `sta` with the hand-off netlist and
+SPEF and holds its slacks to the sign-off run's within 2% of the period. The
+pin order of both levels is in [doc/pin_order.rst](doc/pin_order.rst), written
+from the routed databases by `make pin-order`, which also checks the top's
+LEF against it. What integration needs beyond the specification is in
+[doc/integration.rst](doc/integration.rst).
+
+The specification is in [doc/](doc/): [spec.rst](doc/spec.rst) (architecture
+and arithmetic), [interface.rst](doc/interface.rst) (ports, registers, resets,
+ordering), [clocking.rst](doc/clocking.rst), [floorplan.rst](doc/floorplan.rst),
+[verification.rst](doc/verification.rst) and
+[design_review.rst](doc/design_review.rst). The runs are recorded in
+[runs/](runs/).
 
 ## Tools
 
@@ -84,7 +134,8 @@ The project needs these tools, as installed on the build machine:
   signed off.
 - OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), and the
   ASAP7 platform it ships.
-- Verilator 5 for the bench, Python 3 with NumPy for the model.
+- Verilator 5 for the bench, Icarus Verilog for the four-state check, Python 3
+  with NumPy for the model and the pictures.
 
 ## Building and testing
 
@@ -94,31 +145,26 @@ The test command is
 
 It runs the model's self-tests, the check that the committed cases match the
 model, the elaboration of the partition at every FIR length, the bench,
-coverage and mutation checks at both levels, the
-partition through placement, the partition's views and the top's synthesis,
-the early sign-off of both levels, and the floorplan check. The physical
-stages of the partition are `make synth-rxfe_trib`, `floorplan-rxfe_trib`,
+coverage and mutation checks at both levels, the partition through placement,
+the partition's views, the top's synthesis and floorplan, the early sign-off
+of both levels, and the floorplan checks of both levels. The physical stages
+of the partition are `make synth-rxfe_trib`, `floorplan-rxfe_trib`,
 `place-rxfe_trib`, `cts-rxfe_trib`, `route-rxfe_trib`, `final-rxfe_trib` and
 `views-rxfe_trib`, and those of the top `synth-rxfe`, `floorplan-rxfe`,
-`place-rxfe`, `cts-rxfe`, `route-rxfe` and `final-rxfe`. The project's own
-checks of what `signoff` does not measure are `make check-targets` (SLVT
-share, utilization, channels, skew, IR drop of both levels), `make
-flat-timing` (both levels flat in sta), `make scan-shift` (every chain of both
-levels) and `make xcheck` (four-state simulation of the synthesized netlists
-in Icarus).
+`place-rxfe`, `cts-rxfe`, `grt-rxfe`, `route-rxfe` and `final-rxfe`. Every
+result goes under `build/`, and a stage is redone when the content of its
+inputs changes.
 
-`make` builds both levels to GDS and writes the hand-off views into
-`build/handoff/` (`make handoff`): for the top and for the partition, the GDS
-(the top's with the partitions merged), the abstract LEF, Liberty at SS, TT and
-FF (one session a corner), the final netlist, the SPEF and the SDC of both
-modes, with their SHA-256 sums. `make signoff` does the same and then runs
-`signoff run` on the partition (`build/signoff/rxfe_trib`) and on the top
-(`build/signoff/rxfe_full`), flat timing in both modes at SS and FF, `make
-check-targets`, `make scan-shift` and `make xcheck`. It runs every step even
-after one fails and ends by naming the steps that failed. Each of its steps
-was run on its own on the third build; the target as a whole has not yet been
-run from a clean checkout, which should take about three hours on 8 cores. Every result goes under
-`build/`, and a stage is redone when the content of its inputs changes.
+`make signoff` builds both levels from scratch, runs `signoff run` on the
+partition (`build/signoff/rxfe_trib`, beside the top's build) and on the top
+(`build/signoff/rxfe_full`), then the project's own checks of what `signoff`
+does not measure: the worst paths, the IR maps of the whole top, flat timing
+of both levels in both modes at SS and FF, `make check-targets` (SLVT share,
+utilization, channels, port-register skew, IR drop of both levels), `make
+scan-shift` (every chain of both levels), `make xcheck` (four-state simulation
+in Icarus), the hand-off views with their SDC check, and the pin order. It
+runs every step even after one fails and ends by naming the steps that failed.
+`SIGNOFF_OPTIONS=--record` records the figures in `runs/signoff.csv`.
 
 ## Repository
 
@@ -129,6 +175,7 @@ run from a clean checkout, which should take about three hours on 8 cores. Every
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/` | cases generated by `model/make_cases.py` |
 | `flow/` | constraints by mode, ORFS configuration and hook scripts of each level |
+| `scripts/` | the project's own checks and generators |
 | `signoff/` | sign-off configurations; `*.limits.toml` are the specification's |
-| `doc/` | specification and integration notes |
+| `doc/` | specification, integration notes and the generated pin order |
 | `runs/` | runs table, run records and pictures |
