@@ -90,8 +90,8 @@ Open, besides that run:
 - The top's hold at FF was met by 0.7 ps in the third build.
 - DRC runs on the windows that sign-off draws, not the whole die.
 
-CI (`make ci`) passed on a clean clone of `b9b8eb0` with an empty HOME in
-3,688 s on a loaded machine. The RTL is frozen at `ce28fe7` but for the
+CI (`.ci/run`, which calls `make ci`) passed on a clean clone of `db292e4`
+with an empty HOME in 2,187 s, with the whole sign-off running beside it. The RTL is frozen at `ce28fe7` but for the
 statistics' input register of `1c4242b` (see the specification, "RTL
 freeze"). Every run is in [runs/runs.csv](runs/runs.csv), with a record of
 each run that decided something.
