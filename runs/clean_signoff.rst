@@ -24,3 +24,23 @@ those of the third build (``2b834ee6``, ``3cf657c2``, ``49f021fa``,
 ``49a4217f``). An earlier start of the same commit's partition had given
 another global route (``abd24e72``) while the machine was loaded, so the
 route is not certain to repeat under load.
+
+Its recording sign-off (``build/signoff/rxfe_trib_record``, 4 threads, beside
+the top's build) ended as the third build's did, with the same figures:
+
+.. code-block:: text
+
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: ... cell_area_um2=5342.8 wire_length_um=1.8484e+05 power_mw=29.759 period_ns=0.94118 setup_slack_ns=0.010861 hold_slack_ns=0.011384
+   SIGNOFF PASS rxfe_trib: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+``lock`` is not applicable in a clone outside the project's folder, where the
+lock it compares against is not present; CI has the same.
+
+Top
+---
+
+The top's build reached the tree with the same figures as the working build
+of the same flow (``runs/rxfe_build_4.rst``): port registers 39.9 ps from
+their mean before the leaf delays and 36.9 ps after, 1,575 hold buffers,
++40.45 ps of setup at SS and +9.12 ps of hold at FF.
