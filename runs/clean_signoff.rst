@@ -35,7 +35,16 @@ the top's build) ended as the third build's did, with the same figures:
    SIGNOFF PASS rxfe_trib: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 ``lock`` is not applicable in a clone outside the project's folder, where the
-lock it compares against is not present; CI has the same.
+lock it compares against is not present; CI has the same. The plain run that
+follows it (``build/signoff/rxfe_trib``, whose parasitics flat timing reads)
+compared the figures with the record:
+
+.. code-block:: text
+
+   SIGNOFF PASS rxfe_trib: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``signoff run signoff/rxfe_trib.toml --release`` then ran in the same clone,
+on 3 threads beside the top's route.
 
 Top
 ---
@@ -44,3 +53,22 @@ The top's build reached the tree with the same figures as the working build
 of the same flow (``runs/rxfe_build_4.rst``): port registers 39.9 ps from
 their mean before the leaf delays and 36.9 ps after, 1,575 hold buffers,
 +40.45 ps of setup at SS and +9.12 ps of hold at FF.
+The top was built on 12 threads to a routed database with no violation (flow
+report: +2.49 ps setup at SS, +4.24 ps hold at FF), from 23:48 to 01:32 UTC,
+and the whole run's own sign-off of the top started at 01:32. A second run of
+the timing, clock, electrical, power and IR checks (``--only``, 4 threads,
+``build/signoff/rxfe_quick``) ended at 01:45: slack passes in every mode and
+corner, and port-register skew (78.7 ps against 47.1 ps), clock slew at TT
+(66.3 ps against 60 ps) and one data pin's slew (0.343 ns against 0.32 ns)
+fail (``runs/rxfe_build_4.rst``). The top is therefore not signed off, and
+the whole run cannot end in SIGNOFF PASS at the top.
+
+Partition release
+-----------------
+
+``signoff run signoff/rxfe_trib.toml --release -j 3`` on the same clone, after
+the recording run:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed

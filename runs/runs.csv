@@ -37,3 +37,8 @@ rxfe_cts_4c_d30,rxfe,cts,36.60,0.00,10.00,,,,,446f16a
 rxfe_cts_4c_d20,rxfe,cts,34.76,0.00,9.89,,,,,b9b8eb0
 rxfe_grt_4c_d20,rxfe,grt,-44.61,-81.39,4.32,0,,,,b9b8eb0
 rxfe_grt_4d,rxfe,grt,37.35,0.00,9.69,0,,,,b9b8eb0 with rtl of 1c4242b
+rxfe_cts_4,rxfe,cts,40.45,0.00,9.12,,,,,bd06574
+rxfe_grt_4,rxfe,grt,37.85,0.00,10.04,0,,,,bd06574
+rxfe_final_4,rxfe,final,2.49,0.00,4.24,0,0,,45748,bd06574
+rxfe_signoff_4_partial,rxfe,signoff,2.49,0.00,3.78,,,,,bd06574
+rxfe_trib_signoff_4_record,rxfe_trib,signoff,10.86,0.00,11.38,,,5342.8,,bd06574

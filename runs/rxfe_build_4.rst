@@ -317,3 +317,67 @@ alone took eight (43.2 to 36.6 ps).
    * - SLVT share of the top's cells at global route
      - 34.6% (final)
      - 30.1% (netlist before the leaf delays)
+
+Detailed route and sign-off
+---------------------------
+
+The whole run from a clean checkout (``runs/clean_signoff.rst``) built the top
+with the same tree and global route. The detailed route ended with no
+violation, and the flow's final report read:
+
+.. code-block:: text
+
+   slack: slow setup 2.49 ps (tns 0.00) hold 24.43 ps (tns 0.00)
+   slack: fast setup 273.68 ps (tns 0.00) hold 4.24 ps (tns 0.00)
+
+Setup lost 35.4 ps between global and detailed routing (26 ps in the third
+build). A sign-off run of the timing, clock, electrical, power and IR checks on
+that layout (``--only``, beside the whole run's own) passed slack in every
+mode and corner and failed three items:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   FAIL  clocks       11 of 16 items passed
+           fail port_skew/func/SS/clk: 0.078661 ns (at most 0.047059), out_data[6]$_DFF_P_/CLK at 0.4553, mean 0.3766; 72 of 292 port registers over
+           fail slew/func/TT: 66.316 ps (at most 60), u_hist/u_ram_x/read_data[47]$_DFF_P_/CLK; 6 of 3482 pins over
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 1 pins over; worst u_stats/xi_0[0]$_DFF_P_/D 0.343 ns (at most 0.32)
+   PASS  ir           2 of 2 items passed
+   figures: power_mw=145.77 period_ns=0.94118 setup_slack_ns=0.002492 hold_slack_ns=0.003779
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - third build (49.0%)
+     - fourth build (54% outline)
+   * - setup at SS, hold at FF
+     - +14.4 ps, +0.7 ps
+     - +2.5 ps, +3.8 ps
+   * - port-register skew (limit 47.1 ps)
+     - 32.0 ps
+     - 78.7 ps (36.9 ps estimated after the tree)
+   * - clock slew at TT (limit 60 ps)
+     - passes
+     - 66.3 ps on 6 pins
+   * - IR drop of the top (share 1.9%)
+     - 1.27% VDD
+     - 1.51%
+   * - power on the workload
+     - 147.1 mW
+     - 145.8 mW
+   * - SLVT share of the top's cells
+     - 34.6%
+     - 30.0%
+
+The port registers' skew is the limit. The band's west end is the late side of
+the tree after routing, 79 ps after the port registers' mean, where the tree's
+estimate on M5 wires had left it 37 ps; the estimate's error grew with the
+long wires that feed that end from the centre column. The three items stand
+in ``signoff/pending``. Three attempts at the outline now miss (A and B at
+placement, C at sign-off), so the outline of 54% is not signed off; the last
+signed-off top remains the third build's at 49.0%. A trunk of its own for the
+band's west end, or clocking the port registers there from a branch taken off
+before the centre column, are the fixes that the routed skew points to; both
+change the tree and were not run.
