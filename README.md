@@ -17,7 +17,7 @@ placed four times in the top `rxfe`, with 14 SRAMs in all.
 The table gives the figures of the last layouts that were signed off, the
 third build of each level (flow of `020d2b9`, the top at 49.0% of its
 placeable area). The current flow builds the top at its 54% outline instead
-(the fourth build); its whole sign-off is described under Status.
+(the fourth build), which is not signed off; its figures are under Status.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -53,48 +53,58 @@ models are estimates, because their timing views are typical only.
 
 ## Status
 
+The last layouts signed off are the third builds of both levels (flow of
+`020d2b9`): SIGNOFF PASS at each level, with the figures in the table above
+and in [runs/signoff.csv](runs/signoff.csv). The top's outline there is
+64,847 um2 at 49.0% utilization, over the specification's 63,560 um2.
+
 The current flow builds the top at its outline of RTL freeze, 318.924 x
-199.260 um (1.6 : 1, 63,549 um2, within the specification's 63,560 um2), with
-its own cells and SRAMs at 53.4% of the area outside the partitions and
-channels; the partition is unchanged
+199.260 um (1.6 : 1, 63,549 um2), with its own cells and SRAMs at 53.4% of the
+area outside the partitions and channels; the partition is unchanged
 ([runs/rxfe_build_4.rst](runs/rxfe_build_4.rst)). Three placements decided the
 regions: rows in the west strip drew the centre column's overflow (-209 ps at
 placement), a fence on the APB side stopped the placer (GPL-0305), and with no
-rows in the strip the APB side sits in the band's west end beside its pins
-(-36 ps at placement, against -57 ps for the third build). The tree is built
-with 20 um leaf clusters, and the leaves of the band's middle whose port
-registers come early are delayed. The statistics register their inputs once
-more, a change to the frozen RTL whose reason is the global-route report in
-that record: the wire from lane 0 across the band missed setup by 44.6 ps.
-The scan chains are stitched one clock net at a time, which took the hold
-repair's need on scan inputs across units from 4,570 ps to 295 ps; the rest
-of the hold repair is the ADC inputs' minimum delay of 0 and the boundary
-registers, both against 5% of derate on clock paths that share only the clock
-pin. In the working build this flow reached global route at +37.9 ps of setup
-(SS) and +10.0 ps of hold (FF) with no overflow.
+rows in the strip the APB side sits in the band's west end beside its pins.
+The tree is built with 20 um leaf clusters, and early port-register leaves are
+delayed. The statistics register their inputs once more, a change to the
+frozen RTL whose reason is the global-route report in that record (the wire
+from lane 0 across the band missed setup by 44.6 ps). The scan chains are
+stitched one clock net at a time, which took the hold repair's need on scan
+inputs across units from 4,570 ps to 295 ps; the rest of the hold repair is
+the ADC inputs' minimum delay of 0 and the boundary registers, both against 5%
+of derate on clock paths that share only the clock pin.
 
-The fourth build is not yet signed off. `make signoff` of commit `bd06574`
-started from a clean checkout with an empty build folder at 22:15 UTC on 12
-threads (`SIGNOFF_THREADS=12 TRIB_SIGNOFF_THREADS=4 SIGNOFF_OPTIONS=--record`);
-the partition's layout it rebuilt is the same, stage for stage through global
-route, as the one signed off. Its result is recorded in
-[runs/clean_signoff.rst](runs/clean_signoff.rst) when it ends. Release 1.0 is
-not made: it needs that run to pass and `signoff run --release` on each level
-after it.
+This fourth build of the top is not signed off. `make signoff` of `bd06574`
+ran from a clean checkout with an empty build folder
+([runs/clean_signoff.rst](runs/clean_signoff.rst)): it rebuilt the partition
+identically and signed it off again (SIGNOFF PASS rxfe_trib, the same
+figures), and built the top to a routed database with no violation. A sign-off
+run of the timing, clock, electrical, power and IR checks on that top passed
+slack in every mode and corner (+2.5 ps setup at SS, +3.8 ps hold at FF) and
+IR (1.51%), and failed three items, which stand in
+[signoff/pending](signoff/pending): the port registers are 78.7 ps from their
+mean against 47.1 ps (the band's west end is clocked late after routing),
+clock slew at TT is 66.3 ps against 60 ps on six pins, and one data pin's slew
+is 0.343 ns against 0.32 ns. The whole run's own sign-off of the top and its
+later steps had not ended when this was written. Three attempts at the 54%
+outline have now missed, so that target is open with this figure and cause,
+and release 1.0 is not made.
 
-Open, besides that run:
+Open, besides those:
 
 - A read refused because the core is in reset returns the previous read's data
   with `PSLVERR`, where [doc/interface.rst](doc/interface.rst) says 0. A
   directed simulation of the RTL showed it; the bench does not check it.
-- The top's hold at FF was met by 0.7 ps in the third build.
 - DRC runs on the windows that sign-off draws, not the whole die.
+- The pin order, the integration figures and the hand-off views in the
+  repository are still those of the third build.
 
 CI (`.ci/run`, which calls `make ci`) passed on a clean clone of `db292e4`
-with an empty HOME in 2,187 s, with the whole sign-off running beside it. The RTL is frozen at `ce28fe7` but for the
-statistics' input register of `1c4242b` (see the specification, "RTL
-freeze"). Every run is in [runs/runs.csv](runs/runs.csv), with a record of
-each run that decided something.
+with an empty HOME in 2,187 s, with the whole sign-off running beside it. The
+RTL is frozen at `ce28fe7` but for the statistics' input register of
+`1c4242b` (see the specification, "RTL freeze"). Every run is in
+[runs/runs.csv](runs/runs.csv), with a record of each run that decided
+something.
 
 ## Hand-off views
 
