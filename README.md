@@ -10,7 +10,7 @@ It hands four 10-bit I and Q samples per polarization per cycle to the
 dispersion equalizer. The tributary partition `rxfe_trib` is hardened once and
 placed four times in the top `rxfe`, with 14 SRAMs in all.
 
-![Routed top: four partitions along the north edge, centre column with the history SRAMs, south band](runs/rxfe_route.png)
+![Routed top, fourth build (54% outline, clean run of bd06574): four partitions along the north edge, centre column with the history SRAMs, south band](runs/rxfe_route.png)
 
 ## Targets
 
