@@ -71,4 +71,11 @@ the recording run:
 
 .. code-block:: text
 
-   PASS  record       16 of 16 items passed
+   PASS  drc          3 of 3 items passed, 3095 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rxfe_trib: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+It took 3,347 s. The partition passes the release bars on the layout of
+``bd06574``. The top's release run was not made, because the top is not
+signed off.
