@@ -78,7 +78,8 @@ This fourth build of the top is not signed off. `make signoff` of `bd06574`
 ran from a clean checkout with an empty build folder
 ([runs/clean_signoff.rst](runs/clean_signoff.rst)): it rebuilt the partition
 identically and signed it off again (SIGNOFF PASS rxfe_trib, the same
-figures), and built the top to a routed database with no violation. A sign-off
+figures; `signoff run --release` on it then passed too), and built the top to
+a routed database with no violation. A sign-off
 run of the timing, clock, electrical, power and IR checks on that top passed
 slack in every mode and corner (+2.5 ps setup at SS, +3.8 ps hold at FF) and
 IR (1.51%), and failed three items, which stand in
