@@ -79,3 +79,31 @@ the recording run:
 It took 3,347 s. The partition passes the release bars on the layout of
 ``bd06574``. The top's release run was not made, because the top is not
 signed off.
+
+Top sign-off of the whole run
+-----------------------------
+
+The whole run's own recording sign-off of the top (``build/signoff/rxfe_full``,
+12 threads) ended at 02:15 UTC with the same three failures as the partial
+run, and every other check passed, DRC and LVS included:
+
+.. code-block:: text
+
+   PASS  drc          (the windows that sign-off draws)
+   PASS  lvs          7 of 7 items passed, 1100 s
+   FAIL  electrical   11 of 13 items passed, 210 s
+           fail slew/func/SS: 1 pins over; worst u_stats/xi_0[0]$_DFF_P_/D 0.343 ns (at most 0.32)
+   FAIL  clocks       11 of 16 items passed, 684 s
+           fail port_skew/func/SS/clk: 0.078661 ns (at most 0.047059), out_data[6]$_DFF_P_/CLK at 0.4553, mean 0.3766; 72 of 292 port registers over
+           fail slew/func/TT: 66.316 ps (at most 60), u_hist/u_ram_x/read_data[47]$_DFF_P_/CLK; 6 of 3482 pins over
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: ... die_area_um2=63549 core_area_um2=62434 cell_area_um2=5716.5 wire_length_um=3.3224e+05 power_mw=145.77 period_ns=0.94118 setup_slack_ns=0.002492 hold_slack_ns=0.003779 timed_endpoints=15082
+   SIGNOFF FAIL rxfe (not signed off): 26 passed; failed: clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The recorded figures are committed in ``runs/signoff.csv``, so that a run of
+the current flow compares against its own layout; the third build's figures
+are in that file's history. ``make signoff`` then went on to its own checks
+(worst paths, IR maps, flat timing, targets, scan shift, four-state check,
+hand-off views and their SDC check, pin order), which had not ended when the
+session's time ran out; they are not recorded here, and the run as a whole
+ends with the top failed in any case.

@@ -42,3 +42,4 @@ rxfe_grt_4,rxfe,grt,37.85,0.00,10.04,0,,,,bd06574
 rxfe_final_4,rxfe,final,2.49,0.00,4.24,0,0,,45748,bd06574
 rxfe_signoff_4_partial,rxfe,signoff,2.49,0.00,3.78,,,,,bd06574
 rxfe_trib_signoff_4_record,rxfe_trib,signoff,10.86,0.00,11.38,,,5342.8,,bd06574
+rxfe_signoff_4_record,rxfe,signoff,2.49,0.00,3.78,,0,5716.5,,bd06574

@@ -1,19 +1,19 @@
 name,figure,value
 rxfe,bench_latency_cycles,14
 rxfe,bench_samples_per_cycle,16
-rxfe,cell_area_um2,5841.75
-rxfe,core_area_um2,63721.1
-rxfe,die_area_um2,64846.6
+rxfe,cell_area_um2,5716.54
+rxfe,core_area_um2,62434.2
+rxfe,die_area_um2,63548.8
 rxfe,excepted_endpoints,400
 rxfe,exceptions,17
-rxfe,hold_slack_ns,0.000681
+rxfe,hold_slack_ns,0.003779
 rxfe,max_delays_ns,0.941176
 rxfe,period_ns,0.941176
-rxfe,power_mw,147.113
-rxfe,setup_slack_ns,0.014374
-rxfe,synth_cells,42612
-rxfe,timed_endpoints,14946
-rxfe,wire_length_um,322166
+rxfe,power_mw,145.771
+rxfe,setup_slack_ns,0.002492
+rxfe,synth_cells,42098
+rxfe,timed_endpoints,15082
+rxfe,wire_length_um,332243
 rxfe_trib,bench_latency_cycles,14
 rxfe_trib,bench_samples_per_cycle,16
 rxfe_trib,cell_area_um2,5342.77

@@ -55,7 +55,8 @@ models are estimates, because their timing views are typical only.
 
 The last layouts signed off are the third builds of both levels (flow of
 `020d2b9`): SIGNOFF PASS at each level, with the figures in the table above
-and in [runs/signoff.csv](runs/signoff.csv). The top's outline there is
+and in the history of [runs/signoff.csv](runs/signoff.csv), which now holds
+the fourth build's. The top's outline there is
 64,847 um2 at 49.0% utilization, over the specification's 63,560 um2.
 
 The current flow builds the top at its outline of RTL freeze, 318.924 x
@@ -86,8 +87,11 @@ IR (1.51%), and failed three items, which stand in
 [signoff/pending](signoff/pending): the port registers are 78.7 ps from their
 mean against 47.1 ps (the band's west end is clocked late after routing),
 clock slew at TT is 66.3 ps against 60 ps on six pins, and one data pin's slew
-is 0.343 ns against 0.32 ns. The whole run's own sign-off of the top and its
-later steps had not ended when this was written. Three attempts at the 54%
+is 0.343 ns against 0.32 ns. The whole run's own recording sign-off of the
+top ended the same way, `SIGNOFF FAIL rxfe: 26 passed; failed: clocks,
+electrical`, with DRC, LVS and the outline's goal passing; its figures are
+now those in `runs/signoff.csv`. The run's later steps had not ended when the
+session's time ran out. Three attempts at the 54%
 outline have now missed, so that target is open with this figure and cause,
 and release 1.0 is not made.
 
