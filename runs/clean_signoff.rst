@@ -89,7 +89,9 @@ run, and every other check passed, DRC and LVS included:
 
 .. code-block:: text
 
-   PASS  drc          (the windows that sign-off draws)
+   PASS  drc          3 of 3 items passed, 2345 s
+           note: the deck ran on 128 of the die's 640 windows; --seed draws others
+   PASS  goals        3 of 3 items passed, 0 s
    PASS  lvs          7 of 7 items passed, 1100 s
    FAIL  electrical   11 of 13 items passed, 210 s
            fail slew/func/SS: 1 pins over; worst u_stats/xi_0[0]$_DFF_P_/D 0.343 ns (at most 0.32)
