@@ -134,7 +134,9 @@ export SETUP_SLACK_MARGIN = 40
 # ROUTING
 # Signals on M2 to M7 (set with the floorplan), clocks from M4. M8 and M9 carry power only.
 export MIN_CLK_ROUTING_LAYER = M4
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
+# The tree is balanced again on global-route estimates, the SRAM clock pins get buffers of
+# their own, and timing, slew and load are repaired again (flow/rxfe/post_global_route.tcl).
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/post_global_route.tcl
 
 # FINAL
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/layer_rc.tcl

@@ -101,14 +101,16 @@ place-rxfe: floorplan-rxfe
 
 cts-rxfe: place-rxfe
 	$(call top_stage,cts,place,--sections CLOCK_TREE \
-	  --variables RXFE_SDC_FILE PRE_CTS_TCL POST_CTS_TCL --files $(SCRIPTS)/corner_slack.tcl \
+	  --variables RXFE_SDC_FILE PRE_CTS_TCL POST_CTS_TCL \
+	  --files $(SCRIPTS)/corner_slack.tcl $(SCRIPTS)/post_cts.tcl $(RXFE_ROOT)/flow/rxfe/clock_procs.tcl \
 	  --results $(TOP_RESULTS)/4_cts.odb, \
 	  $(TOP_ORFS) clean_cts && $(TOP_ORFS) do-cts)
 
 # Global route alone, to read congestion and timing before the detailed route
 grt-rxfe: cts-rxfe
 	$(call top_stage,grt,cts,--sections ROUTING \
-	  --variables FASTROUTE_TCL PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL --files $(SCRIPTS)/corner_slack.tcl \
+	  --variables FASTROUTE_TCL PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL RXFE_SDC_FILE \
+	  --files $(SCRIPTS)/corner_slack.tcl $(SCRIPTS)/post_global_route.tcl $(RXFE_ROOT)/flow/rxfe/clock_procs.tcl \
 	  --results $(TOP_RESULTS)/5_1_grt.odb, \
 	  $(TOP_ORFS) clean_route && $(TOP_ORFS) do-5_1_grt)
 

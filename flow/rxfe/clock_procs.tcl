@@ -1,0 +1,320 @@
+# Procedures of the top's clock tree steps, shared by post_cts.tcl (after the tree) and
+# post_global_route.tcl (at global route).
+
+proc clock_feed_buffer { name x y input } {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_feed_cell] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_clk]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# A buffer between a net and its loads, but for the instance named keep. It returns the
+# buffer's output net.
+proc clock_delay_buffer { name x y net { keep "" } } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [[$iterm getInst] getName] != $keep } {
+      lappend loads $iterm
+    }
+  }
+  set output [clock_feed_buffer $name $x $y $net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  return $output
+}
+
+# Register clock pins reached from a net through buffers
+proc clock_sinks_below { net } {
+  set sinks {}
+  set nets [list $net]
+  while { [llength $nets] } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if { [string match BUF* [$master getName]] } {
+        set output [[$inst findITerm Y] getNet]
+        if { $output != "NULL" } {
+          lappend nets $output
+        }
+      } elseif { [$master isSequential] && ![$master isBlock] } {
+        lappend sinks [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $sinks
+}
+
+# A leaf net drives registers and no clock buffer.
+proc clock_leaf { net } {
+  if { $net == "NULL" } {
+    return 0
+  }
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if { [string match BUF* [$master getName]] } {
+      return 0
+    }
+    if { [$master isSequential] && ![$master isBlock] } {
+      incr registers
+    }
+  }
+  return [expr { $registers > 0 }]
+}
+
+proc clock_mean_arrival { pins } {
+  set total 0.0
+  foreach pin $pins {
+    set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow]
+    set total [expr { $total + 1e12 * $arrival }]
+  }
+  return [expr { $total / [llength $pins] }]
+}
+
+# The view's clock-pin latency at the slow corner, midway between its first and last register
+proc partition_latency { } {
+  foreach lib $::env(SLOW_LIB_FILES) {
+    if { [string match *rxfe_trib* [file tail $lib]] } {
+      set stream [open $lib r]
+      set text [read $stream]
+      close $stream
+      set times {}
+      foreach kind {min max} {
+        set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) .\s*values\("([0-9.]+)"\)} $kind]
+        if { ![regexp $pattern $text -> time] } {
+          error "cts: $lib gives no $kind clock tree path"
+        }
+        lappend times $time
+      }
+      return [expr { 0.5 * ([lindex $times 0] + [lindex $times 1]) }]
+    }
+  }
+  error "cts: no slow view of rxfe_trib in SLOW_LIB_FILES"
+}
+
+# {kind far x y span}, or empty where the net is not to be cut
+# With macros set, a macro clock pin counts as a register.
+proc clock_split_plan { driver max_span { macros 0 } } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set net [[$driver findITerm Y] getNet]
+  if { $net == "NULL" } {
+    return {}
+  }
+  set loads {}
+  set kind ""
+  lassign [$driver getLocation] driver_x driver_y
+  set xs [list $driver_x]
+  set ys [list $driver_y]
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if { [string match BUF* [$master getName]] } {
+      set load_kind buffer
+    } elseif { [$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]] } {
+      set load_kind register
+    } elseif { $macros && [$master isBlock] } {
+      set load_kind register
+    } else {
+      return {}
+    }
+    if { $kind != "" && $load_kind != $kind } {
+      return {}
+    }
+    set kind $load_kind
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $iterm $x $y]
+    lappend xs $x
+    lappend ys $y
+  }
+  if { [llength $loads] < 6 } {
+    return {}
+  }
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set span [expr { double($width + $height) / $dbu }]
+  if { $span <= $max_span } {
+    return {}
+  }
+  set axis [expr { $width >= $height ? 1 : 2 }]
+  set ordered [lsort -integer -index $axis $loads]
+  set half [expr { [llength $ordered] / 2 }]
+  set low [lrange $ordered 0 [expr { $half - 1 }]]
+  set high [lrange $ordered $half end]
+  set driver_at [expr { $axis == 1 ? $driver_x : $driver_y }]
+  set low_mean 0.0
+  foreach load $low { set low_mean [expr { $low_mean + [lindex $load $axis] }] }
+  set high_mean 0.0
+  foreach load $high { set high_mean [expr { $high_mean + [lindex $load $axis] }] }
+  set low_mean [expr { $low_mean / [llength $low] }]
+  set high_mean [expr { $high_mean / [llength $high] }]
+  set far [expr { abs($high_mean - $driver_at) > abs($low_mean - $driver_at) ? $high : $low }]
+  set x 0.0
+  set y 0.0
+  foreach load $far {
+    set x [expr { $x + [lindex $load 1] }]
+    set y [expr { $y + [lindex $load 2] }]
+  }
+  set far_iterms {}
+  foreach load $far {
+    lappend far_iterms [lindex $load 0]
+  }
+  return [list $kind $far_iterms [expr { round($x / [llength $far]) }] [expr { round($y / [llength $far]) }] \
+    $span [llength $loads]]
+}
+
+# The new buffer
+proc clock_split_apply { driver plan } {
+  lassign $plan kind far x y
+  set name clock_split_[incr ::clock_split_count]
+  set output [clock_feed_buffer $name $x $y [[$driver findITerm A] getNet]]
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  return [[ord::get_db_block] findInst $name]
+}
+
+proc clock_split_undo { driver plan buffer } {
+  set net [[$driver findITerm Y] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [lindex $plan 1] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+# Clock pins of the registers that take an input port or drive an output port, through
+# buffers and inverters only
+proc clock_port_walk_in { net depth } {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if { [string match BUF* [$master getName]] || [string match INV* [$master getName]] } {
+      if { $depth < 8 } {
+        lappend found {*}[clock_port_walk_in [[$inst findITerm Y] getNet] [expr { $depth + 1 }]]
+      }
+    } elseif { [$master isSequential] && ![$master isBlock] } {
+      lappend found [$inst getName]
+    }
+  }
+  return $found
+}
+
+proc clock_port_walk_out { net depth } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] != "OUTPUT" } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if { [string match BUF* [$master getName]] || [string match INV* [$master getName]] } {
+      if { $depth < 8 } {
+        return [clock_port_walk_out [[$inst findITerm A] getNet] [expr { $depth + 1 }]]
+      }
+    } elseif { [$master isSequential] && ![$master isBlock] } {
+      return [$inst getName]
+    }
+  }
+  return ""
+}
+
+proc clock_port_pins { } {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if { $net == "NULL" } {
+      continue
+    }
+    if { [string match in_* [$bterm getName]] } {
+      lappend names {*}[clock_port_walk_in $net 0]
+    } elseif { [string match out_* [$bterm getName]] } {
+      lappend names [clock_port_walk_out $net 0]
+    }
+  }
+  set pins {}
+  foreach name [lsort -unique $names] {
+    if { $name != "" } {
+      lappend pins [sta::find_pin $name/CLK]
+    }
+  }
+  return $pins
+}
+
+# The farthest that a port register is from the port registers' mean arrival of clk, in ps,
+# at the worse corner
+proc clock_port_spread { pins } {
+  sta::worst_slack_cmd max
+  set times [dict create]
+  foreach pin $pins {
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if { [dict exists $arrival clk] } {
+      dict for {corner time} [dict get $arrival clk] {
+        dict lappend times $corner [expr { 1e12 * $time }]
+      }
+    }
+  }
+  set spread 0.0
+  dict for {corner values} $times {
+    set mean [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+    foreach value $values {
+      set spread [expr { max($spread, abs($value - $mean)) }]
+    }
+  }
+  return $spread
+}
+
+# The mean offset of each leaf's port registers from the port registers' mean, at the slow
+# corner, earliest first
+proc clock_port_leaf_offsets { pins } {
+  sta::worst_slack_cmd max
+  set times {}
+  foreach pin $pins {
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if { [dict exists $arrival clk slow] } {
+      lappend times [list $pin [expr { 1e12 * [dict get $arrival clk slow] }]]
+    }
+  }
+  set mean 0.0
+  foreach entry $times {
+    set mean [expr { $mean + [lindex $entry 1] }]
+  }
+  set mean [expr { $mean / [llength $times] }]
+  set leaves [dict create]
+  foreach entry $times {
+    lassign $entry pin time
+    set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
+    foreach driver [[$iterm getNet] getITerms] {
+      if { [$driver isOutputSignal] } {
+        dict lappend leaves [[$driver getInst] getName] [expr { $time - $mean }]
+      }
+    }
+  }
+  set offsets {}
+  dict for {leaf values} $leaves {
+    lappend offsets [list $leaf [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]]
+  }
+  return [lsort -real -index 1 $offsets]
+}
