@@ -137,6 +137,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 # The tree is balanced again on global-route estimates, the SRAM clock pins get buffers of
 # their own, and timing, slew and load are repaired again (flow/rxfe/post_global_route.tcl).
 export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/post_global_route.tcl
+# Leaves whose port registers are this late (ps, slow corner) at global route are fed from a
+# level higher (flow/rxfe/post_global_route.tcl).
+export RXFE_PORT_LATE = 25
 
 # FINAL
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/layer_rc.tcl

@@ -16,7 +16,43 @@ source /opt/signoff/sdc.tcl
 
 set block [ord::get_db_block]
 set ::clock_feed_cell BUFx12_ASAP7_75t_L
-set ::clock_split_count [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] clock_split_*]]
+# The highest number that post_cts.tcl gave a buffer of the kind, so that new names are free
+proc grt_last_number { prefix } {
+  set last 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [regexp "^${prefix}(\\d+)\$" [$inst getName] -> number] } {
+      set last [expr { max($last, $number) }]
+    }
+  }
+  return $last
+}
+set ::clock_split_count [grt_last_number clock_split_]
+
+# The clock buffer that drives a net, or empty
+proc clock_net_source { net } {
+  if { $net == "NULL" } {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set inst [$iterm getInst]
+      if { [string match BUF* [[$inst getMaster] getName]] } {
+        return $inst
+      }
+    }
+  }
+  return ""
+}
+
+proc clock_net_loads { net } {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr loads
+    }
+  }
+  return $loads
+}
 
 # An edit is routed globally before the parasitics are estimated again.
 proc grt_edit_begin { } {
@@ -92,11 +128,65 @@ for { set pass 1 } { $pass <= 3 } { incr pass } {
 }
 puts [format "grt: %d long clock nets split; port registers at most %.1f ps from their mean" $split_count $spread]
 
+# LATE PORT REGISTER LEAVES
+# Cutting the west end's long net left its far leaves on a new buffer 130 um from the buffer
+# that feeds it, and their port registers still 46 ps after the mean. Where a leaf's port
+# registers are late by more than RXFE_PORT_LATE ps, the buffer that feeds the leaf is fed
+# from one level higher in the tree, kept where the port registers come closer to their mean
+# by 1 ps. The buffer passed over must keep other loads.
+set raised 0
+set tried {}
+while { 1 } {
+  set candidate ""
+  foreach entry [lreverse [clock_port_leaf_offsets $port_pins]] {
+    lassign $entry leaf offset
+    if { $offset <= $::env(RXFE_PORT_LATE) } {
+      break
+    }
+    set feed [clock_net_source [[[$block findInst $leaf] findITerm A] getNet]]
+    if { $feed == "" || [lsearch -exact $tried [$feed getName]] >= 0 } {
+      continue
+    }
+    lappend tried [$feed getName]
+    set over [clock_net_source [[$feed findITerm A] getNet]]
+    if { $over == "" || [clock_net_loads [[$over findITerm Y] getNet]] < 2 } {
+      continue
+    }
+    set candidate $feed
+    break
+  }
+  if { $candidate == "" } {
+    break
+  }
+  set input [$candidate findITerm A]
+  set parent [$input getNet]
+  grt_edit_begin
+  $input disconnect
+  $input connect [[$over findITerm A] getNet]
+  grt_edit_end
+  set new_spread [clock_port_spread $port_pins]
+  if { $new_spread < $spread - 1.0 } {
+    puts [format "grt: %s fed past %s, port registers at most %.1f ps from their mean" \
+      [$candidate getName] [$over getName] $new_spread]
+    set spread $new_spread
+    incr raised
+  } else {
+    grt_edit_begin
+    $input disconnect
+    $input connect $parent
+    grt_edit_end
+    puts [format "grt: %s fed past %s undone, port registers would be %.1f ps from their mean" \
+      [$candidate getName] [$over getName] $new_spread]
+  }
+}
+puts [format "grt: %d buffers fed from a level higher; port registers at most %.1f ps from their mean" \
+  $raised $spread]
+
 # PORT REGISTER LEAVES
 # As in post_cts.tcl: a leaf whose port registers are early by more than RXFE_PORT_EARLY ps
 # gets a delay buffer at its input, kept where the port registers come closer to their mean
 # by 0.5 ps.
-set leaf_delays [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] clock_port_delay_*]]
+set leaf_delays [grt_last_number clock_port_delay_]
 set added 0
 set tried {}
 while { 1 } {
