@@ -137,8 +137,8 @@ export MIN_CLK_ROUTING_LAYER = M4
 # The tree is balanced again on global-route estimates, the SRAM clock pins get buffers of
 # their own, and timing, slew and load are repaired again (flow/rxfe/post_global_route.tcl).
 export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/post_global_route.tcl
-# Leaves whose port registers are this late (ps, slow corner) at global route are fed from a
-# level higher (flow/rxfe/post_global_route.tcl).
+# Leaves whose port registers are farther than this (ps, slow corner) from the registers' mean
+# at global route are fed from a level higher or delayed (flow/rxfe/post_global_route.tcl).
 export RXFE_PORT_LATE = 25
 
 # FINAL

@@ -1,15 +1,17 @@
 # The tree balanced again at global route
 #
 # post_cts.tcl balances the port registers on placement estimates of the clock wires, which
-# understate long clock nets. In the fourth build those estimates put the port registers at
-# most 36.9 ps from their mean, and the routed top read 78.7 ps (limit 47.1 ps): one buffer
-# (wire999, added by the tree builder's net repair, so not among the nets that post_cts.tcl
-# cuts) fed 16 leaves over 77 um at the band's west end, and its far leaves came 127 ps after
-# it, against 97 ps estimated. Estimated from the global route, the same tree read 71.7 ps on
-# the port registers reached below, and each leaf's arrival relative to the others was within
-# 2 ps of the routed one (runs/rxfe_build_5.rst). So the long clock nets and the early port
-# register leaves are judged here again on global-route estimates, each edit routed globally
-# before it is judged, and timing, slew and load are repaired once more afterwards.
+# understate long clock nets, and against the port registers' own mean arrival. The
+# specification's port skew, like the port budgets of the SDC, counts from the mean arrival
+# of all registers. In the fourth build, post_cts.tcl read its port registers at most 36.9 ps
+# from their own mean, and sign-off read them up to 78.7 ps from the mean of all registers
+# (limit 47.1 ps): one buffer (wire999, added by the tree builder's net repair, so not among
+# the nets that post_cts.tcl cuts) fed 16 leaves over 77 um at the band's west end, and its far
+# leaves came 127 ps after it, against 97 ps estimated. Estimated from the global route, each
+# leaf's arrival relative to the others was within 2 ps of the routed one
+# (runs/rxfe_build_5.rst). So the port registers are judged here against the mean of all
+# registers on global-route estimates, each edit routed globally before it is judged, and
+# timing, slew and load are repaired once more afterwards.
 
 source [file join [file dirname [info script]] clock_procs.tcl]
 source /opt/signoff/sdc.tcl
@@ -54,6 +56,49 @@ proc clock_net_loads { net } {
   return $loads
 }
 
+# The farthest that a port register is from the mean clock arrival of all registers, in ps,
+# at either corner
+proc grt_port_skew { pins } {
+  sta::worst_slack_cmd max
+  set skew 0.0
+  foreach corner $::env(CORNERS) {
+    set mean [mean_clock_arrival clk $corner]
+    foreach pin $pins {
+      set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      if { [dict exists $arrival clk $corner] } {
+        set skew [expr { max($skew, abs(1e12 * [dict get $arrival clk $corner] - $mean)) }]
+      }
+    }
+  }
+  return $skew
+}
+
+# Each leaf's port registers' mean offset from the mean clock arrival of all registers, at
+# the slow corner, largest first
+proc grt_port_leaf_offsets { pins } {
+  sta::worst_slack_cmd max
+  set mean [mean_clock_arrival clk slow]
+  set leaves [dict create]
+  foreach pin $pins {
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if { ![dict exists $arrival clk slow] } {
+      continue
+    }
+    set offset [expr { 1e12 * [dict get $arrival clk slow] - $mean }]
+    set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
+    foreach driver [[$iterm getNet] getITerms] {
+      if { [$driver isOutputSignal] } {
+        dict lappend leaves [[$driver getInst] getName] $offset
+      }
+    }
+  }
+  set offsets {}
+  dict for {leaf values} $leaves {
+    lappend offsets [list $leaf [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]]
+  }
+  return [lsort -real -decreasing -index 1 $offsets]
+}
+
 # An edit is routed globally before the parasitics are estimated again.
 proc grt_edit_begin { } {
   global_route -start_incremental
@@ -69,13 +114,13 @@ set port_pins [clock_port_pins]
 if { [llength $port_pins] < 200 } {
   error "grt: only [llength $port_pins] port registers found"
 }
-set spread [clock_port_spread $port_pins]
-puts [format "grt: %d port registers, at most %.1f ps from their mean" [llength $port_pins] $spread]
+set spread [grt_port_skew $port_pins]
+puts [format "grt: %d port registers, at most %.1f ps from the registers' mean" [llength $port_pins] $spread]
 
 # LONG CLOCK NETS
 # Every buffer of the tree, whatever made it, is tried as in post_cts.tcl: a net of buffers
 # longer than RXFE_CLOCK_SPAN is cut in two where that brings the port registers closer to
-# their mean by 1 ps. New buffers are tried in the next pass, up to three passes.
+# the registers' mean by 1 ps. New buffers are tried in the next pass, up to three passes.
 proc grt_tree_buffers { } {
   set buffers {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -107,9 +152,9 @@ for { set pass 1 } { $pass <= 3 } { incr pass } {
     grt_edit_begin
     set buffer [clock_split_apply $inst $plan]
     grt_edit_end
-    set new_spread [clock_port_spread $port_pins]
+    set new_spread [grt_port_skew $port_pins]
     if { $new_spread < $spread - 1.0 } {
-      set verdict [format "kept, port registers at most %.1f ps from their mean" $new_spread]
+      set verdict [format "kept, port registers at most %.1f ps from the registers' mean" $new_spread]
       set spread $new_spread
       incr split_count
       incr kept
@@ -117,7 +162,7 @@ for { set pass 1 } { $pass <= 3 } { incr pass } {
       grt_edit_begin
       clock_split_undo $inst $plan $buffer
       grt_edit_end
-      set verdict [format "undone, port registers would be %.1f ps from their mean" $new_spread]
+      set verdict [format "undone, port registers would be %.1f ps from the registers' mean" $new_spread]
     }
     puts [format "grt: %s spans %.1f um; %d of its %d buffers to clock_split_%d: %s" [$inst getName] $span \
       [llength $far] $load_count $::clock_split_count $verdict]
@@ -126,109 +171,99 @@ for { set pass 1 } { $pass <= 3 } { incr pass } {
     break
   }
 }
-puts [format "grt: %d long clock nets split; port registers at most %.1f ps from their mean" $split_count $spread]
-
-# LATE PORT REGISTER LEAVES
-# Cutting the west end's long net left its far leaves on a new buffer 130 um from the buffer
-# that feeds it, and their port registers still 46 ps after the mean. Where a leaf's port
-# registers are late by more than RXFE_PORT_LATE ps, the buffer that feeds the leaf is fed
-# from one level higher in the tree, kept where the port registers come closer to their mean
-# by 1 ps. The buffer passed over must keep other loads.
-set raised 0
-set tried {}
-while { 1 } {
-  set candidate ""
-  foreach entry [lreverse [clock_port_leaf_offsets $port_pins]] {
-    lassign $entry leaf offset
-    if { $offset <= $::env(RXFE_PORT_LATE) } {
-      break
-    }
-    set feed [clock_net_source [[[$block findInst $leaf] findITerm A] getNet]]
-    if { $feed == "" || [lsearch -exact $tried [$feed getName]] >= 0 } {
-      continue
-    }
-    lappend tried [$feed getName]
-    set over [clock_net_source [[$feed findITerm A] getNet]]
-    if { $over == "" || [clock_net_loads [[$over findITerm Y] getNet]] < 2 } {
-      continue
-    }
-    set candidate $feed
-    break
-  }
-  if { $candidate == "" } {
-    break
-  }
-  set input [$candidate findITerm A]
-  set parent [$input getNet]
-  grt_edit_begin
-  $input disconnect
-  $input connect [[$over findITerm A] getNet]
-  grt_edit_end
-  set new_spread [clock_port_spread $port_pins]
-  if { $new_spread < $spread - 1.0 } {
-    puts [format "grt: %s fed past %s, port registers at most %.1f ps from their mean" \
-      [$candidate getName] [$over getName] $new_spread]
-    set spread $new_spread
-    incr raised
-  } else {
-    grt_edit_begin
-    $input disconnect
-    $input connect $parent
-    grt_edit_end
-    puts [format "grt: %s fed past %s undone, port registers would be %.1f ps from their mean" \
-      [$candidate getName] [$over getName] $new_spread]
-  }
-}
-puts [format "grt: %d buffers fed from a level higher; port registers at most %.1f ps from their mean" \
-  $raised $spread]
+puts [format "grt: %d long clock nets split; port registers at most %.1f ps from the registers' mean" $split_count $spread]
 
 # PORT REGISTER LEAVES
-# As in post_cts.tcl: a leaf whose port registers are early by more than RXFE_PORT_EARLY ps
-# gets a delay buffer at its input, kept where the port registers come closer to their mean
-# by 0.5 ps.
+# The leaves are taken from the farthest from the mean, while their port registers are more
+# than RXFE_PORT_LATE ps from it. A late leaf's feed buffer is fed from one level higher in
+# the tree (the buffer passed over must keep other loads); this brought the west end's far
+# leaves, on a new buffer 130 um from the one feeding it after the cut above, closer. An early
+# leaf gets a delay buffer at its input, as in post_cts.tcl, if it is within 5 ps of the
+# farthest, since nothing else moves the skew. Each edit is kept where the skew falls by
+# 0.5 ps.
+set raised 0
+set delayed 0
 set leaf_delays [grt_last_number clock_port_delay_]
-set added 0
 set tried {}
 while { 1 } {
-  set candidate ""
-  foreach entry [clock_port_leaf_offsets $port_pins] {
-    lassign $entry leaf offset
-    if { $offset < -$::env(RXFE_PORT_EARLY) && [lsearch -exact $tried $leaf] < 0 } {
-      set candidate $leaf
+  set edit ""
+  foreach entry [lsort -real -decreasing -index 2 [lmap entry [grt_port_leaf_offsets $port_pins] \
+    { list {*}$entry [expr { abs([lindex $entry 1]) }] }]] {
+    lassign $entry leaf offset distance
+    if { $distance <= $::env(RXFE_PORT_LATE) } {
+      break
+    }
+    if { $offset > 0 } {
+      set feed [clock_net_source [[[$block findInst $leaf] findITerm A] getNet]]
+      if { $feed == "" || [lsearch -exact $tried [$feed getName]] >= 0 } {
+        continue
+      }
+      lappend tried [$feed getName]
+      set over [clock_net_source [[$feed findITerm A] getNet]]
+      if { $over == "" || [clock_net_loads [[$over findITerm Y] getNet]] < 2 } {
+        continue
+      }
+      set edit raise
+      break
+    } elseif { $distance > $spread - 5.0 && [lsearch -exact $tried $leaf] < 0 } {
+      lappend tried $leaf
+      set edit delay
       break
     }
   }
-  if { $candidate == "" } {
-    break
-  }
-  lappend tried $candidate
-  set inst [$block findInst $candidate]
-  set input [$inst findITerm A]
-  set parent [$input getNet]
-  lassign [$inst getLocation] x y
-  set name clock_port_delay_[incr leaf_delays]
-  grt_edit_begin
-  set net [clock_feed_buffer $name $x $y $parent]
-  $input disconnect
-  $input connect $net
-  grt_edit_end
-  set new_spread [clock_port_spread $port_pins]
-  if { $new_spread < $spread - 0.5 } {
-    puts [format "grt: %s delayed, port registers at most %.1f ps from their mean" $candidate $new_spread]
-    set spread $new_spread
-    incr added
-  } else {
+  if { $edit == "raise" } {
+    set input [$feed findITerm A]
+    set parent [$input getNet]
     grt_edit_begin
     $input disconnect
-    $input connect $parent
-    odb::dbInst_destroy [$block findInst $name]
-    odb::dbNet_destroy $net
+    $input connect [[$over findITerm A] getNet]
     grt_edit_end
-    incr leaf_delays -1
+    set new_spread [grt_port_skew $port_pins]
+    set what [format "%s fed past %s" [$feed getName] [$over getName]]
+    if { $new_spread < $spread - 0.5 } {
+      incr raised
+    } else {
+      grt_edit_begin
+      $input disconnect
+      $input connect $parent
+      grt_edit_end
+    }
+  } elseif { $edit == "delay" } {
+    set inst [$block findInst $leaf]
+    set input [$inst findITerm A]
+    set parent [$input getNet]
+    lassign [$inst getLocation] x y
+    set name clock_port_delay_[incr leaf_delays]
+    grt_edit_begin
+    set net [clock_feed_buffer $name $x $y $parent]
+    $input disconnect
+    $input connect $net
+    grt_edit_end
+    set new_spread [grt_port_skew $port_pins]
+    set what "$leaf delayed"
+    if { $new_spread < $spread - 0.5 } {
+      incr delayed
+    } else {
+      grt_edit_begin
+      $input disconnect
+      $input connect $parent
+      odb::dbInst_destroy [$block findInst $name]
+      odb::dbNet_destroy $net
+      grt_edit_end
+      incr leaf_delays -1
+    }
+  } else {
+    break
+  }
+  if { $new_spread < $spread - 0.5 } {
+    puts [format "grt: %s, port registers at most %.1f ps from the registers' mean" $what $new_spread]
+    set spread $new_spread
+  } else {
+    puts [format "grt: %s undone, port registers would be %.1f ps from the registers' mean" $what $new_spread]
   }
 }
-puts [format "grt: %d port register leaves delayed; port registers at most %.1f ps from their mean" \
-  $added $spread]
+puts [format "grt: %d feed buffers raised, %d leaves delayed; port registers at most %.1f ps from the registers' mean" \
+  $raised $delayed $spread]
 
 # SRAM CLOCK PINS
 # post_cts.tcl hangs each SRAM clock pin on the nearest free leaf. Its 25 fF on a leaf of 30
@@ -289,7 +324,7 @@ repair_design_helper
 detailed_placement
 grt_edit_end
 check_placement -verbose
-puts [format "grt: port registers at most %.1f ps from their mean after repair" [clock_port_spread $port_pins]]
+puts [format "grt: port registers at most %.1f ps from the registers' mean after repair" [grt_port_skew $port_pins]]
 report_check_types -max_slew -max_capacitance -violators -digits 3
 
 # The guides that detailed routing reads follow the edits.
