@@ -175,9 +175,12 @@ puts [format "grt: %d long clock nets split; port registers at most %.1f ps from
 
 # PORT REGISTER LEAVES
 # The leaves are taken from the farthest from the mean, while their port registers are more
-# than RXFE_PORT_LATE ps from it. A late leaf's feed buffer is fed from one level higher in
-# the tree (the buffer passed over must keep other loads); this brought the west end's far
-# leaves, on a new buffer 130 um from the one feeding it after the cut above, closer. An early
+# than RXFE_PORT_LATE ps from it. For a late leaf, the nearest buffer above it that has not
+# been tried is fed from one level higher in the tree (the buffer passed over must keep other
+# loads). On the fourth build's global route, the cut above left the west end 57.4 ps after
+# the mean; raising the buffer that feeds its far leaves put 190 um of wire on its new
+# parent and made it 65.3 ps, but the tree there drops from level 2 to level 3 through a
+# buffer 35 um away and back, which raising the level-3 buffer skips. An early
 # leaf gets a delay buffer at its input, as in post_cts.tcl, if it is within 5 ps of the
 # farthest, since nothing else moves the skew. Each edit is kept where the skew falls by
 # 0.5 ps.
@@ -194,15 +197,25 @@ while { 1 } {
       break
     }
     if { $offset > 0 } {
+      # The nearest buffer above the leaf that is untried and can be raised
       set feed [clock_net_source [[[$block findInst $leaf] findITerm A] getNet]]
-      if { $feed == "" || [lsearch -exact $tried [$feed getName]] >= 0 } {
+      set chosen ""
+      for { set level 0 } { $feed != "" && $level < 12 } { incr level } {
+        set over [clock_net_source [[$feed findITerm A] getNet]]
+        if { $over == "" } {
+          break
+        }
+        if { [lsearch -exact $tried [$feed getName]] < 0
+             && [clock_net_loads [[$over findITerm Y] getNet]] >= 2 } {
+          set chosen $feed
+          break
+        }
+        set feed $over
+      }
+      if { $chosen == "" } {
         continue
       }
       lappend tried [$feed getName]
-      set over [clock_net_source [[$feed findITerm A] getNet]]
-      if { $over == "" || [clock_net_loads [[$over findITerm Y] getNet]] < 2 } {
-        continue
-      }
       set edit raise
       break
     } elseif { $distance > $spread - 5.0 && [lsearch -exact $tried $leaf] < 0 } {
