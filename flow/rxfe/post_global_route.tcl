@@ -327,13 +327,15 @@ unset_input_delay [all_inputs]
 unset_output_delay [all_outputs]
 log_cmd read_sdc $::env(RXFE_SDC_FILE)
 set_propagated_clock [all_clocks]
+# As in the flow's own repair at this stage, each repair runs outside an incremental route
+# (inside one it stops with EST-0104), and the legalisation after it is routed incrementally.
 estimate_parasitics -global_routing
-grt_edit_begin
 repair_timing_helper
+grt_edit_begin
 detailed_placement
 grt_edit_end
-grt_edit_begin
 repair_design_helper
+grt_edit_begin
 detailed_placement
 grt_edit_end
 check_placement -verbose
