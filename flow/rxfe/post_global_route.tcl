@@ -327,8 +327,12 @@ unset_input_delay [all_inputs]
 unset_output_delay [all_outputs]
 log_cmd read_sdc $::env(RXFE_SDC_FILE)
 set_propagated_clock [all_clocks]
-# As in the flow's own repair at this stage, each repair runs outside an incremental route
-# (inside one it stops with EST-0104), and the legalisation after it is routed incrementally.
+# As in the flow's own repair at this stage, each repair runs outside an incremental route,
+# and the legalisation after it is routed incrementally. After the undone trials above, whose
+# buffers and nets were destroyed, repair_timing stopped with EST-0104 (inconsistent
+# parasitics state) until the parasitics were estimated from the placement once and then
+# from the global route again.
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 repair_timing_helper
 grt_edit_begin
