@@ -1,0 +1,121 @@
+rxfe fifth build
+================
+
+The fifth build of the top keeps the fourth build's netlist, outline,
+placement and clock tree (the clock tree stage's database is the same to the
+byte, SHA-256 ``685d107c``), and balances the tree again at global route
+(``flow/rxfe/post_global_route.tcl``). It answers the three items that the
+fourth build's sign-off failed: port-register skew 78.7 ps (limit 47.1 ps),
+clock slew 66.3 ps at TT on six pins (limit 60 ps) and one data pin's slew
+0.343 ns at SS (limit 0.32 ns).
+
+Why the routed skew missed
+--------------------------
+
+Two causes, both read from the fourth build's databases.
+
+The reference. Sign-off measures each port register's clock arrival from the
+mean arrival of all registers, the same mean that the SDC's port budgets use
+(``out_data[6]`` at 455.3 ps against 376.6 ps). ``post_cts.tcl`` measured the
+port registers from their own mean, which is 9 to 16 ps later: it read the
+tree at 36.9 ps where the same tree was about 50 ps from the registers' mean.
+
+The estimate. One buffer of the tree, ``wire999`` (added by the tree
+builder's net repair, so not among the ``clkbuf*`` nets that ``post_cts.tcl``
+cuts), fed 16 leaves over 77 um at the band's west end. The placement
+estimate, on which the tree is balanced, understates such nets:
+
+.. code-block:: text
+
+   slow corner, clock arrival at the leaf output (ps)   tree     global route   routed
+   clkbuf_3_0_0 (148, 33)                               310.7    317.4          301.3
+   wire999 (87, 21)                                      349.2    369.8          356.8
+   clkbuf_leaf_96 (15, 3), west end                      445.9    503.8          483.6
+   clkbuf_leaf_52 (174, 3), band middle                  369.2    378.4          357.0
+   leaf_96 - leaf_52                                      76.7    125.4          126.6
+
+The global route's estimate is pessimistic by 10 to 20 ps in absolute terms,
+but tracks the routed arrivals relative to each other within 2 ps. On the
+fourth build's global route it read the port registers 82.3 ps from the
+registers' mean (257 port registers reached through up to eight buffers;
+sign-off read 78.7 ps on 292 routed).
+
+What the global-route step does
+-------------------------------
+
+``flow/rxfe/post_global_route.tcl`` runs at the end of the flow's global
+route, judges every edit on global-route estimates after routing it
+incrementally, and measures against the registers' mean at both corners:
+
+- long clock nets: every buffer of the tree, whatever made it, is tried as in
+  ``post_cts.tcl`` (the far half of a net of buffers over 40 um moves to a new
+  buffer at its centre), kept where the skew falls by 1 ps;
+- port register leaves: from the farthest, while over ``RXFE_PORT_LATE``
+  (25 ps), a late leaf's nearest untried buffer above it is fed from one
+  level higher, and an early leaf within 5 ps of the farthest gets a delay
+  buffer; kept where the skew falls by 0.5 ps;
+- each SRAM clock pin gets a buffer of its own beside it, fed from its leaf
+  buffer's input, so that the SRAM stays at the depth of the flops that
+  register its output while the leaf loses its 25 fF;
+- the new cells are legalised, the SDC is read again (the budgets follow the
+  tree's mean), and setup and hold, then slew and load, are repaired again.
+
+The tree there drops from level 2 to level 3 through a buffer 35 um away and
+back (``clkbuf_2_0_0`` at (148, 31), ``clkbuf_2_0_1`` at (148, 66),
+``clkbuf_3_0_0`` at (148, 33)), which costs the west half about 70 ps without
+covering any distance. Raising a level-3 buffer skips it.
+
+The step was first run on a copy of the fourth build's global-route database
+(4 and 6 threads), which found two faults before the build: names of new
+buffers that ``post_cts.tcl`` had already used, and ``EST-0104``
+(inconsistent parasitics state) in the repair after trials whose buffers had
+been destroyed, cured by estimating from the placement once and then from the
+global route again. Its sequence there:
+
+.. code-block:: text
+
+   grt: 257 port registers, at most 82.3 ps from the registers' mean
+   grt: wire999 spans 96.8 um; 8 of its 16 buffers to clock_split_9: kept, ... 57.4 ps
+   grt: clock_split_9 fed past clkbuf_3_0_0_clk_regs undone, ... would be 65.3 ps
+   grt: clkbuf_3_0_0_clk_regs fed past clkbuf_2_0_1_clk_regs, ... 38.1 ps
+   grt: clkbuf_2_0_1_clk_regs fed past clkbuf_2_0_0_clk_regs, ... 32.2 ps
+   grt: clkbuf_leaf_77_clk_regs delayed, ... 30.1 ps
+   grt: clkbuf_leaf_78_clk_regs delayed, ... 26.8 ps
+   grt: port registers at most 27.0 ps from the registers' mean after repair
+   slack: slow setup 40.03 ps (tns 0.00) hold 28.58 ps (tns 0.00)
+   slack: fast setup 301.10 ps (tns 0.00) hold 10.00 ps (tns 0.00)
+
+Raising the buffer that feeds the west end's far leaves by one level put
+190 um of wire on its new parent and was undone; raising the level-3 buffer
+above it is what skips the detour.
+
+Global route of the build
+-------------------------
+
+In the build itself (clean checkout of ``bd06574``'s build folder, brought to
+``41d3b74``; the stages up to the tree were up to date by their content
+stamps, 8 threads), the flow's own global route and repair matched the fourth
+build's (overflow 0, 668 hold buffers), and the step then read:
+
+.. code-block:: text
+
+   grt: 257 port registers, at most 82.8 ps from the registers' mean
+   grt: wire999 spans 96.8 um; 8 of its 16 buffers to clock_split_9: kept, ... 78.0 ps
+   grt: clock_split_9 fed past clkbuf_3_0_0_clk_regs, ... 66.1 ps
+   grt: clkbuf_3_1_0_clk_regs fed past clkbuf_2_0_1_clk_regs, ... 63.9 ps
+   grt: clkbuf_3_0_0_clk_regs fed past clkbuf_2_0_1_clk_regs, ... 50.8 ps
+   grt: clkbuf_2_0_1_clk_regs fed past clkbuf_2_0_0_clk_regs, ... 31.6 ps
+   grt: clkbuf_leaf_77_clk_regs delayed, ... 23.2 ps
+   grt: u_hist/u_ram_x/u_macro/clk moved from clkbuf_leaf_4_u_hist\/gated_clk to a buffer of its own
+   grt: u_hist/u_ram_y/u_macro/clk moved from clkbuf_leaf_5_u_hist\/gated_clk to a buffer of its own
+   [INFO RSZ-0032] Inserted 56 hold buffers.
+   [INFO RSZ-0038] Inserted 10 buffers in 13 nets.
+   grt: port registers at most 23.4 ps from the registers' mean after repair
+   slack: slow setup 40.07 ps (tns 0.00) hold 25.15 ps (tns 0.00)
+   slack: fast setup 294.39 ps (tns 0.00) hold 10.09 ps (tns 0.00)
+
+The cut of ``wire999`` came out differently from the trial on the copied
+database (78.0 against 57.4 ps): the copy was loaded from the written
+database, the build judged it in the global route's own session, and the new
+long net was routed differently. The later edits reached a lower skew in the
+build. The step took 418 s, the whole global route 22 min.
