@@ -119,3 +119,67 @@ database (78.0 against 57.4 ps): the copy was loaded from the written
 database, the build judged it in the global route's own session, and the new
 long net was routed differently. The later edits reached a lower skew in the
 build. The step took 418 s, the whole global route 22 min.
+
+Detailed route and the three items
+----------------------------------
+
+The detailed route took 76 min on 8 threads (beside a second build on the
+same machine) and ended with no violation (332,587 um of wire, 526,955 vias).
+The flow's final report read setup +6.76 ps at the slow corner and hold
++3.77 ps at the fast corner (the fourth build: +2.49 and +4.24 ps).
+
+A sign-off run of the slack, clock and electrical checks on that layout
+(``signoff run signoff/rxfe.toml --only slack,clocks,electrical``, at
+``41d3b74``) passed all three items that had failed, and failed only the
+pending rows under which nothing failed any more:
+
+.. code-block:: text
+
+   port_skew/func/SS/clk  0.028731 ns (at most 0.047059), pin_valid at 0.3329, mean 0.3616; 0 of 292 port registers over
+   port_skew/func/TT/clk  0.025329 ns (at most 0.047059)
+   port_skew/func/FF/clk  0.023487 ns (at most 0.047059)
+   slew/func/TT           50.529 ps (at most 60), u_stats/accumulator[77]/CLK; 0 of 3482 pins over
+   slew/func/SS           0 pins over; worst output366/Y 0.3069 ns (at most 0.32)
+   setup/func/SS          0.006763 ns, u_regs/bus_addr[2] to u_hist/word[10]
+   hold/func/FF           0.003773 ns, u_gs_x/i_carry_12[33] to u_gs_x/i_sum_12[33]/SI
+   fail pending/port_skew/*: nothing fails under the pending row rxfe:clocks:port_skew/*: remove the row
+
+The port registers' extreme is now on the early side (``pin_valid``, 28.7 ps
+before the mean); the check reports only the extreme, so how late the latest
+ones are was not read. The rows were removed
+from ``signoff/pending``, which is now empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed top
+     - port-register skew, SS
+     - clock slew, TT
+     - worst data slew, SS
+     - setup SS / hold FF
+   * - fourth build
+     - 78.7 ps
+     - 66.3 ps
+     - 0.343 ns
+     - +2.49 / +3.78 ps
+   * - fifth build
+     - 28.7 ps
+     - 50.5 ps
+     - 0.307 ns
+     - +6.76 / +3.77 ps
+
+Weaknesses of the step
+----------------------
+
+- ``post_cts.tcl`` still balances the port registers against their own mean;
+  only the global-route step uses the registers' mean that sign-off and the
+  budgets use. Its leaf delays were made against the wrong reference and the
+  global-route step then corrects them.
+- The port registers are found through up to eight buffers or inverters. Hold
+  buffers at the inputs make longer chains, so 257 of sign-off's 292 port
+  registers are judged. On the fourth build's routed top the missing 35 lay
+  between the extremes of the 257 (the 289 found through 64 cells had the same
+  earliest and latest registers).
+- The outcome of a cut depends on how the new net is routed incrementally: the
+  same cut read 57.4 ps on a copy of the database and 78.0 ps in the build.
+- The worst data slew, 0.307 ns against 0.32 ns, has 4% of margin.
