@@ -107,6 +107,26 @@ against their mean gets a delay buffer at its input, kept only where the port
 registers then come closer to their mean. The band's west end is still the
 late side of the tree, and its middle the early side.
 
+These repairs judge the tree on placement estimates and against the port
+registers' own mean, and the routed fourth build missed the port-register
+limit (78.7 ps against 47.1 ps): the specification's skew, like the port
+budgets, counts from the mean arrival of all registers, and the one buffer
+that fed 16 leaves over 77 um at the west end came 30 ps later routed than
+estimated. So the tree is balanced again at global route
+(``flow/rxfe/post_global_route.tcl``), on global-route estimates, which
+tracked the routed arrivals relative to each other within 2 ps, and against
+the registers' mean. Long nets of buffers are cut as above, whatever made
+their buffer; while a leaf's port registers are more than 25 ps from the mean,
+a late leaf's nearest untried buffer is fed from one level higher (the west
+half of the tree drops from level 2 to level 3 through a buffer 35 um away
+and back) and an early leaf near the extreme is delayed; each edit is routed
+globally and kept only where the skew falls. Each SRAM clock pin then gets a
+buffer of its own beside it, fed from its leaf buffer's input, because its
+25 fF on a leaf of 30 flops gave 66 ps of clock slew at TT. Timing, slew and
+load are repaired once more after these edits. The fifth build's routed top
+reads 28.7 ps of port-register skew and 50.5 ps of clock slew
+(``runs/rxfe_build_5.rst``).
+
 Resets
 ------
 

@@ -170,8 +170,10 @@ activity 0.5 on the data inputs, each partition at its sign-off power) reads
 3.54% on VDD and 3.08% on VSS for the third build; its activity propagation
 overstates the top's own logic, so it serves to compare grids and placements,
 not as a figure. The sign-off run of the routed third build on the power-virus
-workload (147.1 mW with its partitions) reads 1.27% on VDD and 1.14% on VSS,
-within the top's 1.9% share. With the partition's 0.27% on each rail, both
-levels at 1.25 times the workload come to 1.92% on VDD and 1.77% on VSS,
-within the 3% limit (``make check-targets``). The second build, with the
-sparser M8 and M9 straps, read 1.98% and 1.72% at the top.
+workload (147.1 mW with its partitions) read 1.27% on VDD and 1.14% on VSS,
+and that of the fifth build at the 54% outline (145.8 mW) reads 1.47% and
+1.48%, within the top's 1.9% share. With the partition's 0.27% on each rail,
+both levels at 1.25 times the workload come to 2.18% on each rail in the
+fifth build, within the 3% limit (``make check-targets``, ``8986215``). The
+second build, with the sparser M8 and M9 straps, read 1.98% and 1.72% at the
+top.

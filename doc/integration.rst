@@ -295,16 +295,16 @@ Figures of the current build
 
 The runs are named as follows:
 
-* *top sign-off*: the top's third build (layout of ``020d2b9``), signed off in
-  ``build/signoff/rxfe_full`` and recorded in ``runs/signoff.csv`` at
-  ``0eee585``;
-* *partition sign-off*: the partition's third build (layout of ``5b1781d``),
-  signed off in ``build/signoff/rxfe_trib`` and recorded in
-  ``runs/signoff.csv`` at ``020d2b9``;
-* *layout*: the top's routed third build (``6_final.odb`` of ``020d2b9``) and
-  its hand-off abstract;
+* *top sign-off*: the top's fifth build (54% outline, flow of ``41d3b74``),
+  signed off in ``build/signoff/rxfe_full`` and recorded in
+  ``runs/signoff.csv`` at ``8986215``;
+* *partition sign-off*: the partition's third build, rebuilt identically from
+  a clean checkout of ``bd06574`` and signed off in
+  ``build/signoff/rxfe_trib``;
+* *layout*: the top's routed fifth build (``6_final.odb``) and its hand-off
+  abstract;
 * *check-targets* and *flat-timing*: ``make check-targets`` and ``make
-  flat-timing-all`` on both sign-off runs, ``020d2b9``;
+  flat-timing-all`` on both sign-off runs, ``8986215``;
 * *derived*: computed from the rows named.
 
 ``make integration-figures`` (``scripts/integration_figures.py``) writes the

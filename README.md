@@ -10,90 +10,77 @@ It hands four 10-bit I and Q samples per polarization per cycle to the
 dispersion equalizer. The tributary partition `rxfe_trib` is hardened once and
 placed four times in the top `rxfe`, with 14 SRAMs in all.
 
-![Routed top, fourth build (54% outline, clean run of bd06574): four partitions along the north edge, centre column with the history SRAMs, south band](runs/rxfe_route.png)
+![Routed top, fifth build (54% outline, clean checkout's build at 8986215): four partitions along the north edge, centre column with the history SRAMs, south band](runs/rxfe_route.png)
 
 ## Targets
 
-The table gives the figures of the last layouts that were signed off, the
-third build of each level (flow of `020d2b9`, the top at 49.0% of its
-placeable area). The current flow builds the top at its 54% outline instead
-(the fourth build), which is not signed off; its figures are under Status.
+The table gives the figures of the fifth build of the top and the third
+build of the partition, both signed off (SIGNOFF PASS). The partition was
+rebuilt from a clean checkout of `bd06574` equal to the third build stage by
+stage, and is unchanged since. The top was built in that checkout's build
+folder brought to `41d3b74` (its stages up to the clock tree were up to date
+by their content stamps, and global route, detailed route and the final
+stage ran again), and signed off at `8986215`, whose flow equals `41d3b74`'s
+([runs/rxfe_build_5.rst](runs/rxfe_build_5.rst)).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | 16 samples per cycle | 16 | bench `+test=workload`, 8dbb38c |
-| latency | at most 20 cycles | 14 | bench, every run, 8dbb38c |
-| partition setup at SS, 1.0625 GHz, 5% OCV | slack at least 0 | +10.9 ps | `rxfe_trib` sign-off, 020d2b9 |
-| partition hold at FF | slack at least 0 | +11.4 ps | `rxfe_trib` sign-off, 020d2b9 |
-| top setup at SS | slack at least 0 | +14.4 ps (sign-off), +13.1 ps (flat) | `rxfe` sign-off and `flat-timing`, 020d2b9 |
-| top hold | slack at least 0 | +0.7 ps at FF (sign-off and flat) | `rxfe` sign-off and `flat-timing`, 020d2b9 |
-| partition IR drop | 0.5% (partition's share) | 0.27% VDD, 0.27% VSS | `rxfe_trib` sign-off, 020d2b9 |
-| top IR drop | 1.9% (top's share) | 1.27% VDD, 1.14% VSS | `rxfe` sign-off, 020d2b9 |
-| IR drop of both levels at 1.25 times the workload | at most 3% per rail | 1.92% VDD, 1.77% VSS | `check-targets` on both sign-off runs, 020d2b9 |
-| DRC and LVS | no error beyond a stock block's | clean at both levels (DRC on the windows that sign-off draws) | both sign-off runs, 020d2b9 |
-| power on the workload | | 29.8 mW a partition, 147.1 mW the top with its partitions | both sign-off runs, 020d2b9 |
-| cells | about 116,000 placed | 42,625 per partition and 46,572 in the top, 217,072 in all (taps and fill left out) | `check-targets`, 020d2b9 |
-| SLVT share | at most 35% of cells | 2.5% partition, 34.6% top, 9.4% all levels | `check-targets`, 020d2b9 |
-| partition utilization | 52% | 51.99% at the floorplan | `check-targets`, 020d2b9 |
-| top utilization | 54% of the placeable area | 48.99% at the floorplan; 53.4% in the flow of bd06574 (fourth build) | `check-targets`, 020d2b9; `check-floorplan-rxfe`, bd06574 |
-| plain channels | at most 10 um | 4.03 um | `check-targets`, 020d2b9 |
-| port-register skew | 5% of the period (47.1 ps) | 8.7 ps partition, 32.0 ps top | `check-targets`, 020d2b9 |
-| scan chains | every chain shifts | 2 partition chains and 10 top chains pass | `scan-shift`, 020d2b9 |
-| control outputs after reset | never unknown | none unknown, ID read 0x52580005 | `xcheck`, 020d2b9 |
+| throughput | 16 samples per cycle | 16 | bench `+test=workload`, in both sign-off runs |
+| latency | at most 20 cycles | 14 | bench, in both sign-off runs |
+| partition setup at SS, 1.0625 GHz, 5% OCV | slack at least 0 | +10.9 ps | `rxfe_trib` sign-off, bd06574 |
+| partition hold at FF | slack at least 0 | +11.4 ps | `rxfe_trib` sign-off, bd06574 |
+| top setup at SS | slack at least 0 | +6.8 ps (sign-off and flat) | `rxfe` sign-off and `flat-timing`, 8986215 |
+| top hold | slack at least 0 | +3.8 ps at FF (sign-off and flat) | `rxfe` sign-off and `flat-timing`, 8986215 |
+| partition IR drop | 0.5% (partition's share) | 0.27% VDD, 0.27% VSS | `rxfe_trib` sign-off, bd06574 |
+| top IR drop | 1.9% (top's share) | 1.47% VDD, 1.48% VSS | `rxfe` sign-off, 8986215 |
+| IR drop of both levels at 1.25 times the workload | at most 3% per rail | 2.18% VDD, 2.18% VSS (sum of both levels' worst); 1.84% and 1.85% on the map of the whole top | `check-targets` and `ir-maps`, 8986215 |
+| DRC and LVS | no error beyond a stock block's | clean at both levels (DRC on the windows that sign-off draws) | both sign-off runs |
+| power on the workload | | 29.8 mW a partition, 145.8 mW the top with its partitions | both sign-off runs |
+| cells | about 116,000 placed | 42,625 per partition and 45,822 in the top, 216,322 in all (taps and fill left out) | `check-targets`, 8986215 |
+| SLVT share | at most 35% of cells | 2.5% partition, 30.0% top, 8.3% all levels | `check-targets`, 8986215 |
+| partition utilization | 52% | 51.99% at the floorplan | `check-targets`, 8986215 |
+| top utilization | 54% of the placeable area | 53.44% at the floorplan, outline 318.924 x 199.260 um (63,549 um2, goal at most 63,560) | `check-targets` and the `goals` check, 8986215 |
+| plain channels | at most 10 um | 4.03 um | `check-targets`, 8986215 |
+| port-register skew | 5% of the period (47.1 ps) | 8.7 ps partition, 28.7 ps top | `check-targets` and the `clocks` check, 8986215 |
+| scan chains | every chain shifts | 2 partition chains and 10 top chains pass | `scan-shift`, 8986215 |
+| control outputs after reset | never unknown | none unknown, ID read 0x52580005 | `xcheck`, 8986215 |
 
-Figures with commit 020d2b9 come from the layouts built from that commit in
-one session: the partition's and the top's third build. The top's sign-off
-read its power sources as committed in 0eee585. The design is about 1.9 times
-the planned cell count: the FIR length was set to 5 taps, the accepted length
-nearest the plan, and the adders of the products are mapped to plain gates
-because the kit's full-adder cells missed the clock
-([runs/cell_count.rst](runs/cell_count.rst)). Figures that rest on the fakeram
-models are estimates, because their timing views are typical only.
-
+The design is about 1.9 times the planned cell count: the FIR length was set
+to 5 taps, the accepted length nearest the plan, and the adders of the
+products are mapped to plain gates because the kit's full-adder cells missed
+the clock ([runs/cell_count.rst](runs/cell_count.rst)). Figures that rest on
+the fakeram models are estimates, because their timing views are typical
+only.
 
 ## Status
 
-The last layouts signed off are the third builds of both levels (flow of
-`020d2b9`): SIGNOFF PASS at each level, with the figures in the table above
-and in the history of [runs/signoff.csv](runs/signoff.csv), which now holds
-the fourth build's. The top's outline there is
-64,847 um2 at 49.0% utilization, over the specification's 63,560 um2.
+Both levels are signed off at the specification's targets: SIGNOFF PASS
+rxfe_trib (28 passed) and SIGNOFF PASS rxfe (28 passed, the top's recording
+run), with `signoff/pending` empty. `signoff run --release` of both levels on these
+layouts was running when this was written; release 1.0 is not tagged until
+both pass.
 
-The current flow builds the top at its outline of RTL freeze, 318.924 x
-199.260 um (1.6 : 1, 63,549 um2), with its own cells and SRAMs at 53.4% of the
-area outside the partitions and channels; the partition is unchanged
-([runs/rxfe_build_4.rst](runs/rxfe_build_4.rst)). Three placements decided the
-regions: rows in the west strip drew the centre column's overflow (-209 ps at
-placement), a fence on the APB side stopped the placer (GPL-0305), and with no
-rows in the strip the APB side sits in the band's west end beside its pins.
-The tree is built with 20 um leaf clusters, and early port-register leaves are
-delayed. The statistics register their inputs once more, a change to the
-frozen RTL whose reason is the global-route report in that record (the wire
-from lane 0 across the band missed setup by 44.6 ps). The scan chains are
-stitched one clock net at a time, which took the hold repair's need on scan
-inputs across units from 4,570 ps to 295 ps; the rest of the hold repair is
-the ADC inputs' minimum delay of 0 and the boundary registers, both against 5%
-of derate on clock paths that share only the clock pin.
+The fourth build of the top, at the 54% outline, had missed three sign-off
+items (port-register skew 78.7 ps, clock slew 66.3 ps at TT, one data slew
+0.343 ns). Their causes and the fix are in
+[runs/rxfe_build_5.rst](runs/rxfe_build_5.rst): the tree was balanced against
+the port registers' own mean on placement estimates, where sign-off and the
+budgets use the mean of all registers and one long clock net at the band's
+west end came 30 ps later routed than estimated; an SRAM's 25 fF clock pin
+sat on a leaf of 30 flops; and a pin's slew rose after the flow's last slew
+repair. The flow now balances the tree again at global route, on global-route
+estimates and against the registers' mean
+(`flow/rxfe/post_global_route.tcl`), gives each SRAM clock pin a buffer of its
+own and repairs timing, slew and load once more. The fifth build's routed top
+reads 28.7 ps of port-register skew, 50.5 ps of clock slew at TT and
+0.307 ns of worst data slew.
 
-This fourth build of the top is not signed off. `make signoff` of `bd06574`
-ran from a clean checkout with an empty build folder
-([runs/clean_signoff.rst](runs/clean_signoff.rst)): it rebuilt the partition
-identically and signed it off again (SIGNOFF PASS rxfe_trib, the same
-figures; `signoff run --release` on it then passed too), and built the top to
-a routed database with no violation. A sign-off
-run of the timing, clock, electrical, power and IR checks on that top passed
-slack in every mode and corner (+2.5 ps setup at SS, +3.8 ps hold at FF) and
-IR (1.51%), and failed three items, which stand in
-[signoff/pending](signoff/pending): the port registers are 78.7 ps from their
-mean against 47.1 ps (the band's west end is clocked late after routing),
-clock slew at TT is 66.3 ps against 60 ps on six pins, and one data pin's slew
-is 0.343 ns against 0.32 ns. The whole run's own recording sign-off of the
-top ended the same way, `SIGNOFF FAIL rxfe: 26 passed; failed: clocks,
-electrical`, with DRC, LVS and the outline's goal passing; its figures are
-now those in `runs/signoff.csv`. The run's later steps had not ended when the
-session's time ran out. Three attempts at the 54%
-outline have now missed, so that target is open with this figure and cause,
-and release 1.0 is not made.
+A second `make signoff` of `41d3b74`, from a fresh clone with an empty build
+folder, was running beside it: its partition came out equal to the signed-off
+one (the same SHA-256 after floorplan, placement, tree and final stage) and
+signed off with the same figures (SIGNOFF PASS rxfe_trib), and its top's
+clock tree equals the fifth build's byte for byte, with the same global-route
+step and figures (23.2 ps). Its detailed route had not ended at this commit.
 
 Open, besides those:
 
@@ -101,8 +88,9 @@ Open, besides those:
   with `PSLVERR`, where [doc/interface.rst](doc/interface.rst) says 0. A
   directed simulation of the RTL showed it; the bench does not check it.
 - DRC runs on the windows that sign-off draws, not the whole die.
-- The pin order, the integration figures and the hand-off views in the
-  repository are still those of the third build.
+- `post_cts.tcl` still balances the port registers against their own mean;
+  the global-route step corrects it. Margins are thin: setup +6.8 ps, hold
+  +3.8 ps, worst data slew 0.307 ns against 0.32 ns.
 
 CI (`.ci/run`, which calls `make ci`) passed on a clean clone of `db292e4`
 with an empty HOME in 2,187 s, with the whole sign-off running beside it. The
