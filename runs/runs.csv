@@ -46,3 +46,4 @@ rxfe_signoff_4_record,rxfe,signoff,2.49,0.00,3.78,,0,5716.5,,bd06574
 rxfe_grt_5,rxfe,grt,40.07,0.00,10.09,0,,,45822,41d3b74
 rxfe_final_5,rxfe,final,6.76,0.00,3.77,0,0,,45822,41d3b74
 rxfe_signoff_5_partial,rxfe,signoff,6.76,0.00,3.77,,,,,41d3b74
+rxfe_signoff_5_record,rxfe,signoff,6.76,0.00,3.77,,0,5723.5,45822,8986215

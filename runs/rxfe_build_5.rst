@@ -183,3 +183,38 @@ Weaknesses of the step
 - The outcome of a cut depends on how the new net is routed incrementally: the
   same cut read 57.4 ps on a copy of the database and 78.0 ps in the build.
 - The worst data slew, 0.307 ns against 0.32 ns, has 4% of margin.
+
+Sign-off of the build
+---------------------
+
+The rows were removed from ``signoff/pending`` (``8986215``), and the top's
+recording sign-off and the rest of ``make signoff``'s steps then ran in the
+same checkout, 6 threads beside the second build below, with the partition's
+sign-off of the clean run of ``bd06574`` in place (its layout and inputs are
+unchanged):
+
+.. code-block:: text
+
+   signoff run signoff/rxfe.toml -j 6 --out build/signoff/rxfe_full --record
+   PASS  drc          3 of 3 items passed, 4005 s
+   PASS  goals        3 of 3 items passed, 0 s
+   figures: ... die_area_um2=63549 core_area_um2=62434 cell_area_um2=5723.5 wire_length_um=3.3259e+05 power_mw=145.79 period_ns=0.94118 setup_slack_ns=0.006763 hold_slack_ns=0.003773 ...
+   SIGNOFF PASS rxfe: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+   flat-timing: func SS setup wns 6.8 ps tns 0.0 ps, hold wns 24.0 ps tns 0.0 ps
+   flat-timing: func FF setup wns 300.1 ps tns 0.0 ps, hold wns 3.8 ps tns 0.0 ps
+   flat-timing: shift SS setup wns 337.4 ps tns 0.0 ps, hold wns 24.0 ps tns 0.0 ps
+   flat-timing: shift FF setup wns 399.1 ps tns 0.0 ps, hold wns 3.8 ps tns 0.0 ps
+   PASS SLVT share rxfe 29.98% (13738 of 45822 cells, at most 35%)
+   PASS utilization rxfe 53.44% (cells 5336 + macros 1404 over 12611 um2 outside the partitions and channels, 54 +/- 1%)
+   PASS port register skew rxfe 28.7 ps (at most 47.1 ps), whole tree 62.3 ps
+   PASS IR drop VDD 2.177% (1.25 x (top 1.474% + partition 0.268%), at most 3%)
+   PASS IR drop VSS 2.184% (1.25 x (top 1.477% + partition 0.271%), at most 3%)
+   rxfe: 10 passed, 0 failed                     (scan-shift)
+   XCHECK PASS
+   handoff-sdc-check: 8 passed, 0 failed
+   integration_figures: 26 figures in doc/integration_figures.rst
+
+``lock`` is not applicable in a clone outside the project's folder; the
+release runs below ran in the project's folder, where it is compared. DRC ran
+on 128 of the die's 640 windows that sign-off draws.
