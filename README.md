@@ -79,8 +79,9 @@ A second `make signoff` of `41d3b74`, from a fresh clone with an empty build
 folder, was running beside it: its partition came out equal to the signed-off
 one (the same SHA-256 after floorplan, placement, tree and final stage) and
 signed off with the same figures (SIGNOFF PASS rxfe_trib), and its top's
-clock tree equals the fifth build's byte for byte, with the same global-route
-step and figures (23.2 ps). Its detailed route had not ended at this commit.
+routed database (`6_final.odb`) equals the signed-off fifth build's byte for
+byte (SHA-256 `90b65ae4`); the merged GDS differs in its bytes. Its own
+sign-off of the top had not ended at this commit.
 
 Open, besides those:
 
