@@ -47,3 +47,5 @@ rxfe_grt_5,rxfe,grt,40.07,0.00,10.09,0,,,45822,41d3b74
 rxfe_final_5,rxfe,final,6.76,0.00,3.77,0,0,,45822,41d3b74
 rxfe_signoff_5_partial,rxfe,signoff,6.76,0.00,3.77,,,,,41d3b74
 rxfe_signoff_5_record,rxfe,signoff,6.76,0.00,3.77,,0,5723.5,45822,8986215
+rxfe_trib_release_1_0,rxfe_trib,signoff,10.86,0.00,11.38,,0,5342.8,42625,fa1e027
+rxfe_release_1_0,rxfe,signoff,6.76,0.00,3.77,,0,5723.5,45822,fa1e027

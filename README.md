@@ -10,6 +10,9 @@ It hands four 10-bit I and Q samples per polarization per cycle to the
 dispersion equalizer. The tributary partition `rxfe_trib` is hardened once and
 placed four times in the top `rxfe`, with 14 SRAMs in all.
 
+Release 1.0 is the commit tagged `v1.0`: both levels signed off at the
+specification's targets, with nothing open in `signoff/pending`.
+
 ![Routed top, fifth build (54% outline, clean checkout's build at 8986215): four partitions along the north edge, centre column with the history SRAMs, south band](runs/rxfe_route.png)
 
 ## Targets
@@ -56,9 +59,11 @@ only.
 
 Both levels are signed off at the specification's targets: SIGNOFF PASS
 rxfe_trib (28 passed) and SIGNOFF PASS rxfe (28 passed, the top's recording
-run), with `signoff/pending` empty. `signoff run --release` of both levels on these
-layouts was running when this was written; release 1.0 is not tagged until
-both pass.
+run), with `signoff/pending` empty. `signoff run --release` passed on both levels
+(SIGNOFF PASS rxfe_trib, 29 passed; SIGNOFF PASS rxfe, 30 passed, `lock` and
+`record` included), and the commit tagged `v1.0` is release 1.0
+([runs/release_1_0.rst](runs/release_1_0.rst), which says how the released
+layouts were built).
 
 The fourth build of the top, at the 54% outline, had missed three sign-off
 items (port-register skew 78.7 ps, clock slew 66.3 ps at TT, one data slew
