@@ -4,7 +4,8 @@ Release 1.0
 Release 1.0 is the commit tagged ``v1.0``. Its flow, RTL, constraints and
 sign-off configurations equal those of ``41d3b74``; the commits after that
 changed ``signoff/pending`` (emptied at ``8986215``), the documents and the
-records only.
+records only. The second clone below was pulled to ``8986215`` during its run,
+before its sign-off steps, so that they read the emptied pending list.
 
 The build
 ---------
@@ -29,8 +30,12 @@ signoff`` from scratch (8 threads for the builds, 4 for the partition's
 sign-off), beside the steps above. Its partition signed off with the same
 figures (SIGNOFF PASS rxfe_trib, 28 passed), and its top's routed database
 ``6_final.odb`` has the same SHA-256 as the released one (``90b65ae4``). The
-merged GDS files differ in their bytes. Its own sign-off of the top and
-the steps after it had not ended when the release was tagged.
+merged GDS files differ in their bytes. Its own recording sign-off of the top
+passed (SIGNOFF PASS rxfe, 28 passed, with the same figures), and so did
+every later step: flat timing (setup +6.8 ps at SS, hold +3.8 ps at FF),
+check-targets, scan-shift (2 and 10 chains), xcheck, the hand-off views and
+their SDC check, the pin order and the integration figures; ``make signoff``
+ended with "signoff: every step passed" (21,632 s on 8 threads, beside the other runs; its generated tables and figures equal the committed ones).
 
 The release runs
 ----------------

@@ -49,3 +49,4 @@ rxfe_signoff_5_partial,rxfe,signoff,6.76,0.00,3.77,,,,,41d3b74
 rxfe_signoff_5_record,rxfe,signoff,6.76,0.00,3.77,,0,5723.5,45822,8986215
 rxfe_trib_release_1_0,rxfe_trib,signoff,10.86,0.00,11.38,,0,5342.8,42625,fa1e027
 rxfe_release_1_0,rxfe,signoff,6.76,0.00,3.77,,0,5723.5,45822,fa1e027
+rxfe_signoff_make_41d3b74_fresh,rxfe,signoff,6.76,0.00,3.77,,0,5723.5,45822,41d3b74

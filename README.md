@@ -86,7 +86,8 @@ one (the same SHA-256 after floorplan, placement, tree and final stage) and
 signed off with the same figures (SIGNOFF PASS rxfe_trib), and its top's
 routed database (`6_final.odb`) equals the signed-off fifth build's byte for
 byte (SHA-256 `90b65ae4`); the merged GDS differs in its bytes. Its own
-sign-off of the top had not ended at this commit.
+sign-off of the top passed with the same figures, and `make signoff` ended
+with every step passed ([runs/release_1_0.rst](runs/release_1_0.rst)).
 
 Open, besides those:
 
@@ -98,8 +99,8 @@ Open, besides those:
   the global-route step corrects it. Margins are thin: setup +6.8 ps, hold
   +3.8 ps, worst data slew 0.307 ns against 0.32 ns.
 
-CI (`.ci/run`, which calls `make ci`) passed on a clean clone of `db292e4`
-with an empty HOME in 2,187 s, with the whole sign-off running beside it. The
+CI (`.ci/run`, which calls `make ci`) passed on a clean clone of `2780e68`
+with an empty HOME in about 45 minutes, beside a whole `make signoff`. The
 RTL is frozen at `ce28fe7` but for the statistics' input register of
 `1c4242b` (see the specification, "RTL freeze"). Every run is in
 [runs/runs.csv](runs/runs.csv), with a record of each run that decided
