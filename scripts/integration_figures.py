@@ -34,6 +34,21 @@ def read_text(path):
     return Path(path).read_text()
 
 
+def read_config(path):
+    """A sign-off configuration with the files that it includes merged in."""
+    config = tomllib.loads(read_text(path))
+    included = config.pop("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        for key, value in read_config(name).items():
+            if isinstance(value, dict) and isinstance(config.get(key), dict):
+                config[key] = {**value, **config[key]}
+            elif isinstance(value, list) and isinstance(config.get(key), list):
+                config[key] = value + config[key]
+            else:
+                config.setdefault(key, value)
+    return config
+
+
 def sha256(path):
     if not Path(path).is_file():
         raise Stop(f"{path} is missing")
@@ -183,7 +198,7 @@ def abstract(path):
 
 
 def bumps(path, width, height, pitch, offset):
-    sources = tomllib.loads(read_text(path)).get("power", {}).get("sources", {})
+    sources = read_config(path).get("power", {}).get("sources", {})
     found, points = {}, {}
     for rail in RAILS:
         if not sources.get(rail):

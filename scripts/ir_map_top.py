@@ -639,6 +639,23 @@ def plain(name):
     return str(name).replace("\\", "")
 
 
+
+def read_config(path):
+    """A sign-off configuration with the files that it includes merged in."""
+    with open(path, "rb") as stream:
+        config = tomllib.load(stream)
+    included = config.pop("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        for key, value in read_config(name).items():
+            if isinstance(value, dict) and isinstance(config.get(key), dict):
+                config[key] = {**value, **config[key]}
+            elif isinstance(value, list) and isinstance(config.get(key), list):
+                config[key] = value + config[key]
+            else:
+                config.setdefault(key, value)
+    return config
+
+
 def main():
     parser = argparse.ArgumentParser(description="IR drop maps of the top with its partitions in place")
     parser.add_argument("--top-run", default="build/signoff/rxfe_full", help="the top's sign-off run folder")
@@ -677,8 +694,7 @@ def main():
     # supply, workload and bumps
     config_path = Path(args.config) if args.config else ROOT / "signoff" / f"{top['report'].get('name')}.toml"
     try:
-        with open(config_path, "rb") as stream:
-            config = tomllib.load(stream)
+        config = read_config(config_path)
     except (OSError, ValueError) as error:
         raise InputError(f"cannot read {config_path}: {error}")
     supply = args.supply or read_supply(top["run"] / "ir" / "VDD.log")
