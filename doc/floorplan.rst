@@ -75,6 +75,10 @@ cells fit. At freeze it became 318.924 x 199.260 um, the top's own cells and
 macros at 54% of the area outside the partitions and channels. The band then
 takes the 21.06 um that the partitions leave of the height, and the centre
 column the width that the partitions, the channels and the west strip leave.
+The outline was sized by the floorplan script's estimate of 54%. Measured on
+the released floorplan database (``make check-targets``), the cells and SRAMs
+fill 53.44% of that area, and that is the figure that the README and the table
+below give.
 
 Three placements decided the regions (``runs/rxfe_build_4.rst``). With a
 5 um west strip with rows, the centre column's overflow went into the strip,
@@ -103,8 +107,10 @@ pins are.
      - 3.00 um, no rows above the band
    * - channels
      - 4.03 um
+   * - placeable area (outside the partitions and channels)
+     - 12,611 um\ :sup:`2`
    * - utilization of the placeable area
-     - 54.0% (12,611 um\ :sup:`2`)
+     - 53.44% at the floorplan (cells 5,336 and SRAMs 1,404 um\ :sup:`2`, fifth build, ``make check-targets``)
    * - row density (band, column)
      - 55.3%, 56.0%
    * - worst band cut
