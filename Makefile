@@ -59,3 +59,4 @@ include flow/handoff_sdc.mk
 include flow/ir_maps.mk
 include flow/pin_order.mk
 include flow/integration_figures.mk
+include flow/eco.mk
