@@ -180,7 +180,7 @@ Runs
    * - ``+test=basic``
      - random words with bubbles, DC, AGC, presets and coefficient updates. ``DC_SHIFT`` takes all 16 values, four on each lane.
    * - ``+test=lms_level``
-     - input level stepped by 3 and 6 dB mid-run, taps against the zero-forcing solution
+     - input level stepped by 3 and 6 dB mid-run, taps against the zero-forcing solution, then frozen rounding passes over four blocks of constant samples (0, 1, 0 and 1), with ``LMS_LEVEL``, ``LMS_MEAN`` and ``SUM`` read after the last three
    * - ``+test=dc_offset``
      - an ADC offset with adaptation on, taps held at the zero-forcing solution
    * - ``+test=dispersed``
@@ -264,6 +264,10 @@ passes, because the sums of one pass are too noisy. The figures below are for
      - change of residual skew with ``TARGET`` at 0
      - over twice the calibrated change
      - 0.083, with the residual skew at about 0.10
+   * - ``lms_level``
+     - ``LMS_LEVEL`` of every lane after the passes over the two blocks of 1
+     - exactly 3, then 4
+     - 3, then 4
    * - ``workload``
      - ``h`` of both polarizations
      - not 0
@@ -272,21 +276,34 @@ passes, because the sums of one pass are too noisy. The figures below are for
 In ``workload`` 98.7% of the samples invert from one word to the next, and the
 presets have many set bits so that the products toggle.
 
+The rounding passes of ``lms_level`` check the LMS products where ``ys = y >>>
+14`` would otherwise hide an error. With the taps frozen, every lane takes
+blocks of constant samples 0, 1, 0 and 1, and each pass takes ``mq`` from the
+block before. A block of 1 after a block of 0 has ``mq`` at 0, so ``y`` is
+``4 * TAP[CENTRE]`` in all 128 words. With the centre tap at 16383 and the side
+taps at 0, ``y`` lies 4 below ``4 * 2^14`` and ``ys`` is 3. A word whose
+product sum comes out one LSB or more too high gives 4. The centre tap is then
+written to 16384, which puts ``y`` exactly on the multiple, so that a product
+sum that is too low gives 3 instead of 4. When the error comes in every word,
+``Sabs`` moves by 128 and ``LMS_LEVEL`` by one.
+
 Mutation
 --------
 
 ``signoff run signoff/rxfe.toml --only mutants`` draws 30 mutants over all
 modules of ``rxfe`` and 20 more in its control logic. At the default seed the
 bench catches 29 of the 30 and all 20, against the sign-off bars of 26 of 30
-and 14 of 20. The survivors of that draw and of the draws of ``--seed 2`` and
-``--seed 3`` follow, with the reason that the bench cannot show them at a port.
+and 14 of 20. At ``--seed 3`` it catches 28 of 30 and 19 of 20. The
+survivors of these draws and of the draw of ``--seed 2`` follow, with the
+reason that the bench cannot show them at a port, or the run that has caught
+them since.
 
 .. list-table::
    :header-rows: 1
 
    * - seed
      - mutant
-     - reason
+     - reason, or the run that catches it
    * - default
      - lane 1 FIR active-tap clock gate inverted (``u_trib1.u_fir.u_taps_gate``)
      - The active taps load half a cycle later, but the FIR first uses them at the same edge. Only a tap write that lands on the edge where a block start enters the FIR could tell, and the specification fixes no cycle for that.
@@ -300,8 +317,8 @@ and 14 of 20. The survivors of that draw and of the draws of ``--seed 2`` and
      - lane 3 LMS clock gate stuck open (``u_trib3.u_lms.u_engine_gate``)
      - It costs only power.
    * - 3
-     - one bit of one LMS partial product (lane 1, ``trib_dot_product``)
-     - The error in ``y`` is at most 8, which ``y >>> 14`` drops unless ``y`` lies within 8 of a multiple of 16384. No short test reaches such a value.
+     - ``negative[0]`` stuck at 1 in bit 3 of the digit-0 partial product of term 4 (lane 1, ``trib_dot_product`` in ``trib_lms``)
+     - Caught by ``+test=lms_level``. Wherever sample ``x[n-4]`` has bit 1 clear, bit 3 of that partial product is inverted, so the product sum is off by 8 and ``y`` by 32. In the pass over the first block of 1 every sample is 1 and tap 4 is 0, so ``y`` is 32 too high in every word and ``LMS_LEVEL`` of lane 1 reads 4 instead of 3 (``signoff run signoff/rxfe.toml --only mutants --seed 3``, 28 of 30).
    * - 3
      - a constant in the square-root stage of ``rxfe_isqrt_div`` (``ROOT_G``)
      - A stress over ``GS_SCALE`` 1 to 1023 and gains 40 to 65535 did not reach it. It is probably redundant, but this is not proved.
@@ -327,7 +344,7 @@ four bytes of an access in order, each after the response to the one before.
        is not read.
 
 ``signoff run signoff/rxfe.toml --only bench,coverage`` runs the 11 runs of
-the bench, which reach 98.4% of the lines and 93.7% of the branches of the
+the bench, which reach 98.4% of the lines and 93.8% of the branches of the
 RTL of ``rxfe``, against the bar of 90%.
 
 FIR length

@@ -445,17 +445,62 @@ def case_lms_level(case):
     run_stream(case, samples, [BLOCK_WORDS] * blocks + [1], pauses)
     case.pause()
     look(case)
+    final_taps = model_taps(case.model, 0)
+    levels = rounding_passes(case)
 
     worst = max(errors)
     final = max(errors[-4:])
     assert worst < LMS_TOLERANCE, f"lms_level: side taps {worst:.4f} from zero forcing"
     return {
         "zero-forcing side taps": " ".join(f"{reference[k]:+.4f}" for k in SIDE),
-        "lane 0 final side taps": " ".join(f"{model_taps(case.model, 0)[k] / UNITY:+.4f}" for k in SIDE),
+        "lane 0 final side taps": " ".join(f"{final_taps[k] / UNITY:+.4f}" for k in SIDE),
         "largest side-tap error at the end": f"{final:.4f}",
         "largest side-tap error at any read (blocks 24 to 78)": f"{worst:.4f}",
         "tolerance": LMS_TOLERANCE,
+        "LMS_LEVEL after the rounding passes": " ".join(str(level) for level in levels),
     }
+
+
+# A block of 1 after a block of 0 gives y = 4 * centre tap in every word of its pass.
+# A centre tap of 16383 puts y 4 below a multiple of 2^14 and 16384 puts it on one,
+# so a product sum one LSB high in the first or low in the second moves every ys.
+ROUNDING_BLOCKS = (0, 1, 0, 1)
+ROUNDING_CENTRES = (UNITY - 1, UNITY)
+ROUNDING_LEVELS = (3, 4)
+
+
+def rounding_passes(case):
+    """Frozen passes over blocks of constant samples, with LMS_LEVEL and SUM read after them."""
+    def set_centre(case, value):
+        for t in range(4):
+            for k in range(TAPS):
+                case.write(lane(t, tap(k)), value if k == CENTRE else 0)
+
+    levels = []
+
+    def look(case):
+        for t in range(4):
+            levels.append(case.read(lane(t, LMS_LEVEL)))
+            case.read(lane(t, LMS_MEAN))
+            for k in range(TAPS):
+                case.read(lane(t, tap_sum(k)))
+
+    def after_first(case):
+        look(case)
+        set_centre(case, ROUNDING_CENTRES[1])
+
+    control_all(case, ADAPT_EN | FREEZE)
+    set_centre(case, ROUNDING_CENTRES[0])
+    lengths = [BLOCK_WORDS] * len(ROUNDING_BLOCKS) + [1]
+    samples = np.repeat(np.array(ROUNDING_BLOCKS + (0,)), 4 * np.array(lengths))
+    pauses = {2 * BLOCK_WORDS + 10: after_first, 3 * BLOCK_WORDS + 10: look}
+    run_stream(case, np.tile(samples, (4, 1)), lengths, pauses)
+    case.pause()
+    look(case)
+
+    first, last = levels[:4], levels[-4:]
+    assert first == [ROUNDING_LEVELS[0]] * 4 and last == [ROUNDING_LEVELS[1]] * 4, f"lms_level: rounding passes {levels}"
+    return first + last
 
 
 DC_OFFSET = 10.0
