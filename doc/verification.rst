@@ -320,8 +320,23 @@ them since.
      - ``negative[0]`` stuck at 1 in bit 3 of the digit-0 partial product of term 4 (lane 1, ``trib_dot_product`` in ``trib_lms``)
      - Caught by ``+test=lms_level``. Wherever sample ``x[n-4]`` has bit 1 clear, bit 3 of that partial product is inverted, so the product sum is off by 8 and ``y`` by 32. In the pass over the first block of 1 every sample is 1 and tap 4 is 0, so ``y`` is 32 too high in every word and ``LMS_LEVEL`` of lane 1 reads 4 instead of 3 (``signoff run signoff/rxfe.toml --only mutants --seed 3``, 28 of 30).
    * - 3
-     - a constant in the square-root stage of ``rxfe_isqrt_div`` (``ROOT_G``)
-     - A stress over ``GS_SCALE`` 1 to 1023 and gains 40 to 65535 did not reach it. It is probably redundant, but this is not proved.
+     - bit 2 of the nibble that ``ROOT_G`` shifts into ``shift`` inverted (``rxfe_isqrt_div``)
+     - Equivalent. ``ROOT_G`` runs for eight cycles and takes its digits from the top nibble, so the nibble shifted in at the bottom is never read before ``SETUP_G`` or ``PRODUCT_H`` loads ``shift`` again. ``tests/proofs/root_shift.sh`` proves it.
+
+``tests/proofs/root_shift.sh`` runs SymbiYosys on ``rxfe_isqrt_div`` and a copy
+whose ``ROOT_G`` load has bit 2 set, on the same inputs, with the clock gate's
+latch modelled (``multiclock on``). The proven invariant is that every register
+of the two copies matches except ``shift``, and that ``count`` is at most 7 in
+``ROOT_G``. ``shift`` may differ anywhere in ``IDLE`` and ``SETUP_G``, which
+load it again before it is read, and in ``ROOT_G`` only in its low ``4 * (7 -
+count)`` bits. All outputs match wherever the invariant holds. The start state
+is any state that meets the invariant, the start of zeros among them.
+k-induction at depth 3 proves it in about 30 s. The script then runs the same
+proof on a copy with bit 2 of the ``SETUP_G`` load inverted, which the divider
+reads, and that proof must fail. The script exits with 1 unless the first proof
+passes and the second fails, so a missing tool, a changed RTL line or an
+undecided proof is a failure. It writes to ``build/proofs/root_shift`` and is
+not part of CI.
 
 The partition's own draw (``signoff run signoff/rxfe_trib.toml --only
 mutants``, default seed) catches 29 of 30 and 19 of 20. Its two survivors
