@@ -315,7 +315,7 @@ them since.
      - It moves the moment ``GS_SCALE`` is taken by about one cycle, which the specification gives only as about 10 cycles after the statistics latch.
    * - 3
      - lane 3 LMS clock gate stuck open (``u_trib3.u_lms.u_engine_gate``)
-     - It costs only power.
+     - It changes no port. While the engine is idle, the open gate lets the registers of the error, mean-correction and tap-update pipelines follow their inputs (``correction``, ``output_now``, ``target_product`` and ``delta``, for example). A pass loads each of them again before the valid bit that reads it is set, and ``tap_value``, which follows ``delta``, is used by ``trib_regs`` only with ``tap_write``, which stays low. Only the gated clock shows the change, and the bench must not reach inside the design, so no run can catch it.
    * - 3
      - ``negative[0]`` stuck at 1 in bit 3 of the digit-0 partial product of term 4 (lane 1, ``trib_dot_product`` in ``trib_lms``)
      - Caught by ``+test=lms_level``. Wherever sample ``x[n-4]`` has bit 1 clear, bit 3 of that partial product is inverted, so the product sum is off by 8 and ``y`` by 32. In the pass over the first block of 1 every sample is 1 and tap 4 is 0, so ``y`` is 32 too high in every word and ``LMS_LEVEL`` of lane 1 reads 4 instead of 3 (``signoff run signoff/rxfe.toml --only mutants --seed 3``, 28 of 30).
