@@ -1,29 +1,29 @@
 {
   "top": "rxfe",
   "files": [
-    "build/eco/src/rtl/rxfe_pkg.sv",
-    "build/eco/src/rtl/rxfe_clock_gate.sv",
-    "build/eco/src/rtl/rxfe_sync.sv",
-    "build/eco/src/rtl/rxfe_reset_sync.sv",
-    "build/eco/src/rtl/rxfe_snap_ram.sv",
-    "build/eco/src/rtl/rxfe_preset_ram.sv",
-    "build/eco/src/rtl/trib_dot_product.sv",
-    "build/eco/src/rtl/trib_fir.sv",
-    "build/eco/src/rtl/trib_dc.sv",
-    "build/eco/src/rtl/trib_agc.sv",
-    "build/eco/src/rtl/trib_capture.sv",
-    "build/eco/src/rtl/trib_lms.sv",
-    "build/eco/src/rtl/trib_regs.sv",
-    "build/eco/src/rtl/rxfe_trib.sv",
-    "build/eco/src/rtl/rxfe_hist_ram.sv",
-    "build/eco/src/rtl/rxfe_gs.sv",
-    "build/eco/src/rtl/rxfe_stats.sv",
-    "build/eco/src/rtl/rxfe_isqrt_div.sv",
-    "build/eco/src/rtl/rxfe_hist.sv",
+    "rtl/rxfe_pkg.sv",
+    "rtl/rxfe_clock_gate.sv",
+    "rtl/rxfe_sync.sv",
+    "rtl/rxfe_reset_sync.sv",
+    "rtl/rxfe_snap_ram.sv",
+    "rtl/rxfe_preset_ram.sv",
+    "rtl/trib_dot_product.sv",
+    "rtl/trib_fir.sv",
+    "rtl/trib_dc.sv",
+    "rtl/trib_agc.sv",
+    "rtl/trib_capture.sv",
+    "rtl/trib_lms.sv",
+    "rtl/trib_regs.sv",
+    "rtl/rxfe_trib.sv",
+    "rtl/rxfe_hist_ram.sv",
+    "rtl/rxfe_gs.sv",
+    "rtl/rxfe_stats.sv",
+    "rtl/rxfe_isqrt_div.sv",
+    "rtl/rxfe_hist.sv",
     "build/eco/src/rtl/rxfe_apb.sv",
-    "build/eco/src/rtl/rxfe_bridge.sv",
-    "build/eco/src/rtl/rxfe_regs.sv",
-    "build/eco/src/rtl/rxfe.sv"
+    "rtl/rxfe_bridge.sv",
+    "rtl/rxfe_regs.sv",
+    "rtl/rxfe.sv"
   ],
   "inc": [],
   "clocks": [
@@ -53,9 +53,9 @@
   "bench": {
     "top": "rxfe_tb",
     "files": [
-      "build/eco/src/rtl/macro/fakeram7_256x32.sv",
-      "build/eco/src/rtl/macro/fakeram7_64x28.sv",
-      "build/eco/src/rtl/macro/fakeram_256x64.sv",
+      "rtl/macro/fakeram7_256x32.sv",
+      "rtl/macro/fakeram7_64x28.sv",
+      "rtl/macro/fakeram_256x64.sv",
       "build/eco/src/tb/rxfe_tb.sv"
     ],
     "inc": [],

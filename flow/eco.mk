@@ -77,8 +77,23 @@ eco-rxfe: eco-cone final-rxfe
 	  && $(ECO_ORFS) do-6_report do-gds \
 	  && rm $(ECO_RESULTS)/6_0_start.odb \
 	  && openroad -python -no_splash -exit $(ECO_ROOT)/flow/rxfe/picture.py $(ECO_RESULTS)/6_final.odb \
-	    $(ECO_ROOT)/runs/rxfe_eco_route.png)
+	    $(ECO_ROOT)/runs/rxfe_eco_route.png \
+	  && $(MAKE) --no-print-directory eco-paths)
 	@grep -E '^eco: ' $(ECO_WORK)/logs/asap7/rxfe/eco/6_0_eco.log
+
+# Paths to the changed ports before and after, on each database's own extraction
+ECO_PATHS_PORTS ?= prdata*
+.PHONY: eco-paths
+eco-paths:
+	@for side in before:$(TOP_RESULTS) after:$(ECO_RESULTS); do \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(ECO_ROOT)/flow/eco/paths.tcl RUN_LOG_NAME_STEM=paths_$${side%%:*} \
+	    PATHS_ODB=$${side#*:}/6_final.odb PATHS_PORTS='$(ECO_PATHS_PORTS)' > /dev/null 2>&1 \
+	    || { echo "eco-paths: $${side%%:*} failed"; exit 1; }; \
+	  lines=$$(sed -n 's/^paths: \(.*slack.*\)/eco-paths: '$${side%%:*}' \1/p' \
+	    $(ECO_WORK)/logs/asap7/rxfe/eco/paths_$${side%%:*}.log); \
+	  test -n "$$lines" || { echo "eco-paths: no slack in the $${side%%:*} log"; exit 1; }; \
+	  echo "$$lines"; \
+	done
 
 # The hand-off views of the ECO'd top, beside the partition's. They replace the released top's
 # views that make signoff's own checks read before.

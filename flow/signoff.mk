@@ -1,7 +1,8 @@
 # SIGN-OFF AND HAND-OFF
-# 'make' builds both levels to GDS and writes the hand-off views. 'make signoff' does that,
-# then runs the sign-off command on each level and the project's own checks of what it does
-# not measure. Each step runs even when one before it fails, so that every miss is known;
+# 'make' builds both levels to GDS, applies the ECO to the released top and writes the
+# hand-off views of the ECO'd top. 'make signoff' does that, then runs the sign-off command on
+# the partition, the released top and the ECO'd top, and the project's own checks of what it
+# does not measure on both tops. Each step runs even when one before it fails, so that every miss is known;
 # the target fails if any step failed, and prints which.
 SIGNOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 SIGNOFF_THREADS ?= 8
@@ -35,12 +36,13 @@ signoff-rxfe:
 	signoff run signoff/rxfe.toml -j $(SIGNOFF_THREADS) --out $(TOP_SIGNOFF_RUN) $(SIGNOFF_OPTIONS)
 
 # Flat timing in each mode at both corners, one sta session each
+FLAT_ALL_OUT ?= $(SIGNOFF_ROOT)/build/flat_timing
 flat-timing-all:
 	@status=0; \
 	for mode in func shift; do for corner in SS FF; do \
 	  $(MAKE) --no-print-directory flat-timing FLAT_MODE=$$mode FLAT_CORNER=$$corner \
-	    FLAT_PARTITION_RUN=$(TRIB_SIGNOFF_RUN) > /dev/null 2>&1 || status=1; \
-	  log=$(SIGNOFF_ROOT)/build/flat_timing/$${mode}_$${corner}/sta.log; \
+	    FLAT_PARTITION_RUN=$(TRIB_SIGNOFF_RUN) FLAT_OUT=$(FLAT_ALL_OUT)/$${mode}_$${corner} > /dev/null 2>&1 || status=1; \
+	  log=$(FLAT_ALL_OUT)/$${mode}_$${corner}/sta.log; \
 	  grep -E "^flat-timing: $$mode $$corner " $$log || tail -1 $$log; \
 	done; done; \
 	exit $$status
@@ -78,6 +80,10 @@ signoff:
 	$(MAKE) --no-print-directory handoff-sdc-check || failed="$$failed handoff-sdc-check"; \
 	$(MAKE) --no-print-directory pin-order || failed="$$failed pin-order"; \
 	$(MAKE) --no-print-directory integration-figures || failed="$$failed integration-figures"; \
+	if $(MAKE) --no-print-directory eco-views; then \
+	  $(MAKE) --no-print-directory signoff-eco || failed="$$failed signoff-eco"; \
+	  $(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
+	else failed="$$failed eco"; fi; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
@@ -92,8 +98,9 @@ HANDOFF_TRIB_VIEWS = $(SIGNOFF_ROOT)/build/rxfe_trib/views
 HANDOFF_PRINT = $(MAKE) -s --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(SIGNOFF_ROOT)/flow/rxfe/config.mk \
   WORK_HOME=$(SIGNOFF_ROOT)/build/rxfe TRIB_VIEWS=$(HANDOFF_TRIB_VIEWS)
 
+# The hand-off is of the ECO'd top (flow/eco.mk).
 handoff: layout
-	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory eco-views
 
 handoff-views:
 	@for file in $(HANDOFF_TOP)/6_final.odb $(HANDOFF_TOP)/6_final.gds $(HANDOFF_TOP)/6_final.v \
