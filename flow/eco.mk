@@ -61,7 +61,7 @@ eco-cone: eco-synth
 	      || { tail -5 $(ECO_WORK)/flatten_$${side%%:*}.log; exit 1; }; \
 	  done && \
 	  python3 $(ECO_ROOT)/flow/eco/cone.py --old $(ECO_WORK)/released.json --new $(ECO_WORK)/patched.json \
-	    --top rxfe --out $(ECO_WORK)/cone.json | tee $(ECO_WORK)/cone.log)
+	    --top rxfe --out $(ECO_WORK)/cone.json --liberty $$libs | tee $(ECO_WORK)/cone.log)
 
 # The ECO on a copy of the released top's routed database, then the flow's final report and
 # GDS merge on the result

@@ -1,13 +1,40 @@
 """Compares two flattened netlists point by point and writes the new netlist's changed cones."""
 import argparse
+import gzip
 import hashlib
 import json
+import re
 import sys
 
 sys.setrecursionlimit(100000)
 
 # Cells that hold state or are hardened: their outputs start a cone and their inputs end one.
 SEQUENTIAL = ("DFF", "SDF", "DHL", "DLL", "ICG", "fakeram", "rxfe_trib")
+
+
+def function(kind):
+    """A cell's function, without its drive strength and threshold voltage"""
+    return re.sub(r"x[0-9a-z]+_ASAP7_75t_[A-Z]+$", "", kind)
+
+
+def liberty_functions(paths):
+    """Each cell's output functions from Liberty, as Python expressions over its pins"""
+    functions = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as stream:
+            text = stream.read()
+        for match in re.finditer(r"\bcell\s*\(\s*\"?([\w$]+)\"?\s*\)", text):
+            start = match.end()
+            end = text.find("\n  cell", start)
+            body = text[start:end if end > 0 else len(text)]
+            for chunk in re.split(r"\bpin\s*\(", body)[1:]:
+                name = re.match(r"\s*\"?(\w+)", chunk)
+                found = re.search(r"\bfunction\s*:\s*\"([^\"]+)\"", chunk)
+                if name and found:
+                    expression = found.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
+                    functions.setdefault(match.group(1), {})[name.group(1)] = expression
+    return functions
 
 
 class Netlist:
@@ -57,7 +84,8 @@ class Netlist:
 
     def signature(self, bit):
         """A hash of the logic that drives a net bit, back to ports, constants and cell outputs
-        that hold state. Gate names do not enter it, register and port names do."""
+        that hold state. Gate names, drives and threshold voltages do not enter it, register
+        and port names do."""
         if bit in ("0", "1", "x", "z"):
             return f"const {bit}"
         if bit in self.memo:
@@ -73,7 +101,7 @@ class Netlist:
             self.memo[bit] = "loop"
             cell = self.cells[source[1]]
             parts = [f"{pin}={self.signature(net)}" for pin, net in self.inputs(source[1])]
-            text = f"{cell['type']}.{source[2]}(" + ",".join(parts) + ")"
+            text = f"{function(cell['type'])}.{source[2]}(" + ",".join(parts) + ")"
             text = hashlib.sha256(text.encode()).hexdigest()
         self.memo[bit] = text
         return text
@@ -91,6 +119,41 @@ class Netlist:
                 for pin, bit in self.inputs(name):
                     found[("pin", name, pin)] = bit
         return found
+
+    def evaluate(self, bit, leaves, functions, mask, values):
+        """The net bit's value over all patterns of its leaves, bit-parallel in one integer"""
+        if bit in ("0", "1"):
+            return mask if bit == "1" else 0
+        if bit in values:
+            return values[bit]
+        source = self.driver.get(bit)
+        if source is None or source[0] == "port" or self.sequential(source[1]):
+            key = ("port", source[1], source[2]) if source and source[0] == "port" else \
+                ("state", source[1], source[2]) if source else ("undriven", bit)
+            value = leaves[key]
+        else:
+            cell = self.cells[source[1]]
+            expression = functions.get(cell["type"], {}).get(source[2])
+            if expression is None:
+                raise KeyError(f"no Liberty function for {cell['type']} {source[2]}")
+            pins = {pin: self.evaluate(net, leaves, functions, mask, values) for pin, net in self.inputs(source[1])}
+            value = eval(expression, {"__builtins__": {}}, pins) & mask
+        values[bit] = value
+        return value
+
+    def leaves(self, bit, found):
+        if bit in ("0", "1"):
+            return
+        source = self.driver.get(bit)
+        if source is None:
+            found.add(("undriven", bit))
+        elif source[0] == "port":
+            found.add(("port", source[1], source[2]))
+        elif self.sequential(source[1]):
+            found.add(("state", source[1], source[2]))
+        else:
+            for _, net in self.inputs(source[1]):
+                self.leaves(net, found)
 
     def cone(self, bit, cells):
         """The combinational cells behind a net bit."""
@@ -119,6 +182,7 @@ def main():
     parser.add_argument("--new", required=True, help="flattened JSON of the patched RTL's synthesis")
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True, help="for the cells' functions")
     args = parser.parse_args()
 
     old = Netlist(args.old, args.top)
@@ -133,8 +197,38 @@ def main():
 
     old_points = old.points()
     new_points = new.points()
-    changed = sorted((key for key, bit in new_points.items()
-                      if old.signature(old_points[key]) != new.signature(bit)), key=str)
+    different = sorted((key for key, bit in new_points.items()
+                        if old.signature(old_points[key]) != new.signature(bit)), key=str)
+
+    # A point whose logic differs only in structure keeps the database's cells. Both sides are
+    # evaluated over every pattern of their leaves where there are at most 20 of them; a point
+    # with more leaves counts as changed.
+    functions = liberty_functions(args.liberty)
+    changed = []
+    for key in different:
+        found = set()
+        old.leaves(old_points[key], found)
+        new.leaves(new_points[key], found)
+        found = sorted(found, key=str)
+        if len(found) > 20:
+            changed.append(key)
+            print(f"cone: {key} has {len(found)} leaves, taken as changed")
+            continue
+        width = 1 << len(found)
+        mask = (1 << width) - 1
+        patterns = {}
+        for index, name in enumerate(found):
+            block = (1 << (1 << index)) - 1
+            pattern = 0
+            for start in range(1 << index, width, 2 << index):
+                pattern |= block << start
+            patterns[name] = pattern
+        same = old.evaluate(old_points[key], patterns, functions, mask, {}) == \
+            new.evaluate(new_points[key], patterns, functions, mask, {})
+        if same:
+            print(f"cone: {key} differs in structure only, kept")
+        else:
+            changed.append(key)
     print(f"cone: {len(changed)} of {len(new_points)} points changed")
 
     # The changed points' cones in the new netlist, with their leaves and internal nets
