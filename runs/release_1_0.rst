@@ -1,11 +1,12 @@
 Release 1.0
 ===========
 
-Release 1.0 is the commit tagged ``v1.0``. Its flow, RTL, constraints and
-sign-off configurations equal those of ``41d3b74``; the commits after that
-changed ``signoff/pending`` (emptied at ``8986215``), the documents and the
-records only. The second clone below was pulled to ``8986215`` during its run,
-before its sign-off steps, so that they read the emptied pending list.
+Release 1.0 is commit ``e796d05`` (the repository keeps no tags). Its flow,
+RTL, constraints and sign-off configurations equal those of ``41d3b74``; the
+commits after that changed ``signoff/pending`` (emptied at ``8986215``), the
+documents and the records only. The second clone below was pulled to
+``8986215`` during its run, before its sign-off steps, so that they read the
+emptied pending list.
 
 The build
 ---------

@@ -342,7 +342,7 @@ puts "eco: [llength $removed] dead cells and $empty_nets empty nets removed"
 # PLACEMENT
 # Each new cell starts at the mean of the pins that it connects to, then is legalised with
 # every other cell locked. The fillers where the new cells go are taken out and put back.
-proc eco_pin_mean { inst } {
+proc eco_pin_mean { inst all_nets } {
   set x 0.0
   set y 0.0
   set count 0
@@ -352,7 +352,7 @@ proc eco_pin_mean { inst } {
       continue
     }
     # A net with many loads says little about where this cell belongs.
-    if { [llength [$net getITerms]] > 8 && ![$iterm isOutputSignal] } {
+    if { !$all_nets && [llength [$net getITerms]] > 8 && ![$iterm isOutputSignal] } {
       continue
     }
     set boxes {}
@@ -376,17 +376,34 @@ proc eco_pin_mean { inst } {
   return [list [expr { round($x / $count) }] [expr { round($y / $count) }]]
 }
 
+# Cells beside placed ones go first, so that a buffer between new cells follows them. A cell
+# with no placed neighbour on its smaller nets goes to the mean of all its nets.
 proc eco_place_new { insts } {
+  set waiting {}
   foreach inst $insts {
-    if { [$inst isPlaced] } {
-      continue
+    if { ![$inst isPlaced] } {
+      lappend waiting $inst
     }
-    set place [eco_pin_mean $inst]
-    if { $place == "" } {
-      eco_fail "[$inst getName] has no placed neighbour"
+  }
+  set all_nets 0
+  while { [llength $waiting] > 0 } {
+    set left {}
+    foreach inst $waiting {
+      set place [eco_pin_mean $inst $all_nets]
+      if { $place == "" } {
+        lappend left $inst
+        continue
+      }
+      $inst setLocation {*}$place
+      $inst setPlacementStatus PLACED
     }
-    $inst setLocation {*}$place
-    $inst setPlacementStatus PLACED
+    if { [llength $left] == [llength $waiting] } {
+      if { $all_nets } {
+        eco_fail "[$inst getName] has no placed neighbour"
+      }
+      set all_nets 1
+    }
+    set waiting $left
   }
 }
 
@@ -586,10 +603,46 @@ proc eco_hold { net } {
   $net setSpecial
   # The router reads a special net's guides as unconnected, and writes its own wire over
   # each net's, so the wire itself is detached until the route is done.
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested]]
+  }
+  dict set ::held_guides [$net getName] $guides
   $net clearGuides
   $wire detach
   dict set ::held_wires [$net getName] $wire
   return 1
+}
+
+# A held net that the router names in a violation is routed again too, on its own guides.
+proc eco_release { net } {
+  $net destroySWires
+  $net clearSpecial
+  odb::dbWire_destroy [dict get $::held_wires [$net getName]]
+  dict unset ::held_wires [$net getName]
+  foreach guide [dict get $::held_guides [$net getName]] {
+    lassign $guide layer via x0 y0 x1 y1 congested
+    odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+  }
+}
+
+# The nets that the router's report names, and the number of violations in it
+proc eco_violations { report } {
+  set stream [open $report]
+  set count 0
+  set nets {}
+  while { [gets $stream line] >= 0 } {
+    if { [string match "violation type:*" $line] } {
+      incr count
+    }
+    foreach word [regexp -all -inline {net:\S+} $line] {
+      lappend nets [string range $word 4 end]
+    }
+  }
+  close $stream
+  return [list $count [lsort -unique $nets]]
 }
 
 # The router stopped with signal 11 while writing access points back over those of the
@@ -600,6 +653,7 @@ foreach point [$block getAccessPoints] {
 
 set held {}
 set held_wires [dict create]
+set held_guides [dict create]
 foreach net [$block getNets] {
   if { [$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [lsearch -exact $rerouted [$net getName]] < 0 } {
     if { [eco_hold $net] } {
@@ -609,14 +663,37 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $held] nets held as they are for the detailed route"
 
-proc eco_detailed_route { } {
-  detailed_route -output_drc $::report_dir/route_drc.rpt -verbose 1
+# The first route stops early: a violation against a held net does not go away until that
+# net is routed again too.
+proc eco_detailed_route { iterations } {
+  detailed_route -output_drc $::report_dir/route_drc.rpt -droute_end_iter $iterations -verbose 1
 }
-eco_detailed_route
+eco_detailed_route 16
+for { set round 1 } { 1 } { incr round } {
+  lassign [eco_violations $report_dir/route_drc.rpt] violations named
+  if { $violations == 0 } {
+    break
+  }
+  set released {}
+  foreach name $named {
+    set net [$block findNet $name]
+    if { $net != "NULL" && [dict exists $held_wires $name] } {
+      eco_release $net
+      lappend released $name
+      lappend rerouted $name
+      set held [lsearch -all -inline -not -exact $held $net]
+    }
+  }
+  puts "eco: $violations violations after detailed route $round, held nets routed again: $released"
+  if { [llength $released] == 0 || $round == 3 } {
+    eco_fail "$violations routing violations left (build/eco reports, route_drc.rpt)"
+  }
+  eco_detailed_route 64
+}
 set antenna_nets [check_antennas -report_file $report_dir/antennas.log]
 if { $antenna_nets > 0 } {
   repair_antennas
-  eco_detailed_route
+  eco_detailed_route 64
   set antenna_nets [check_antennas -report_file $report_dir/antennas.log]
 }
 

@@ -1,0 +1,133 @@
+Functional ECO: refused reads return 0
+######################################
+
+Release 1.0 returned the previous read's data with ``PSLVERR`` when the top
+refused a read because the core was in reset. The interface specification
+("Transfers") says that a read that ends with ``PSLVERR`` returns 0. The fix
+comes as a functional ECO on the released top's routed database. The
+partition, the released RTL and the frozen flow are not touched, so ``make``
+still rebuilds the released top byte for byte before it applies the ECO.
+
+The change
+==========
+
+``rxfe_apb`` takes ``PRDATA`` from the bridge's response register
+``response_rdata``. That register is cleared when a request starts, so a read
+refused in flight already returned 0. A read refused without a request (the
+core in reset when the access starts, or within 32 core cycles after
+``rst_n`` rises) left the register holding the previous response.
+
+Two fixes were considered:
+
+* gate the output, ``PRDATA = 0`` while ``refused`` or ``response_error`` is
+  set, which adds one gate a bit behind registers that exist and moves none;
+* clear ``response_rdata`` when a transfer is refused, which changes the next
+  state of 32 registers in ``rxfe_bridge`` and needs ``refused`` across the
+  module boundary.
+
+We chose the first. Its cone is 32 two-input gates and the OR of the two
+flags, all on the ``pclk`` side, where the ``prdata`` budget leaves about
+6 ns of the 10 ns period. Hold is not at risk, because the paths start at
+registers and end at output ports with a minimum output delay of 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - purpose
+   * - ``eco/prdata_zero.patch``
+     - the RTL change in ``rxfe_apb``
+   * - ``eco/bench_pslverr_data.patch``
+     - the bench checks ``PRDATA`` on every read that ends with ``PSLVERR``
+       and adds reads within the 32 core cycles after ``rst_n`` rises
+   * - ``flow/eco/sources.py``
+     - applies the patches to a copy of ``rtl/`` and ``tb/`` under
+       ``build/eco/src``
+   * - ``flow/eco/cone.py``
+     - compares the released and the patched synthesis point by point and
+       writes the changed cones
+   * - ``flow/eco/eco.tcl``
+     - brings the cones into the released routed database
+   * - ``signoff/rxfe_eco.toml``
+     - the ECO'd top's sign-off configuration
+
+The bench check
+===============
+
+The bench (patched copy) checks in its APB transfer task that a read that
+ends with ``PSLVERR`` returns 0, so every run sees it. The directed cases
+are the read in ``rst_core`` that starts while the core is in reset, the
+reads with ``rst_n`` falling in flight, eight reads at 0 to 7 ``pclk`` cycles
+after ``rst_n`` rises (the first four are refused), and the refused snapshot
+reads of ``memories``. On the released RTL the ``rst_core`` run fails (the
+first line is ``APB 54f8: read ended with PSLVERR and returned 0a5c3e71``),
+and ``make eco-bench-release`` requires that failure in CI. The other runs
+pass there, because the core already returns 0 with its own errors.
+
+The ECO stage
+=============
+
+``make eco-rxfe`` runs these steps, each again only when the content of its
+inputs changed:
+
+#. ``eco-sources`` applies the patches to the copy.
+#. ``eco-synth`` synthesizes the copy with the top's own synthesis settings
+   and the partition's views as black boxes.
+#. ``eco-cone`` flattens both syntheses in Yosys and hashes the logic behind
+   every output port and register input back to ports and registers. Gate
+   names, drives and threshold voltages do not enter the hash, register and
+   port names do. Where the hashes differ, both sides are evaluated from the
+   cells' Liberty functions over every pattern of their leaves, and a point
+   whose function is unchanged keeps the database's cells. Synthesis of the
+   patched ``rxfe_apb`` restructured ``pslverr`` without changing it, and
+   that point is kept. The patched netlist's gates behind the changed points
+   are the patch.
+#. ``eco-rxfe`` runs ``flow/eco/eco.tcl`` on a copy of the released
+   ``6_final.odb``, then the flow's final report and GDS merge on the result,
+   the layout picture and the paths to the changed ports before and after.
+
+``flow/eco/eco.tcl`` works under incremental global routing:
+
+* Each gate of the patch is first matched against the database. A gate whose
+  inputs carry signals of the database, through the buffers that repair
+  added, and which has a cell of the same function on those signals, uses
+  that cell. The others are created as ``eco_N``.
+* Each changed output port keeps the chain of buffers in front of it, and the
+  first buffer of the chain moves to the new source. Cells that lose their
+  last load are removed, back towards the registers.
+* Each new cell takes the run of filler cells nearest to the mean position of
+  its pins that is wide enough for it, and only those fillers are removed.
+  The detailed placer then runs with every other cell locked as a check.
+* Slew, load and fanout are repaired with every other net and cell held
+  don't-touch.
+* Nets whose pins changed lose their wires and are routed again. For the
+  detailed route every other net is held: its wire is copied into special
+  wires, which the router keeps as obstacles, and the wire itself is detached
+  until the route is done. A plain detailed route on the whole database
+  ripped up every region. On the partition, with a synthetic 8-bit patch, it
+  had not converged after 30 minutes, and the held route took about
+  3 minutes and changed the wires of the 18 touched nets only. The held
+  nets' global-route guides are dropped, and the access points of the
+  released route are written afresh, because the router stopped with
+  signal 11 while writing them over the old ones.
+* Antennas are checked, the gaps are filled again and the supplies are
+  connected.
+
+Sign-off
+========
+
+``signoff/rxfe_eco.toml`` includes the same locked limits and the top's
+shared settings. Its design is ``designs/rxfe_eco.json``, which names the
+patched ``rxfe_apb`` and bench. ``files.synth`` is the patched synthesis, so
+that equivalence proves the change on the ECO'd layout. Its ``[frozen]``
+table starts from the released ``6_final.odb`` and keeps ports, pins, pin
+order, outline, clock tree and placement, with the cells that the change adds
+or replaces listed as exceptions. ``[[goal]]`` rows bound the cells added,
+removed and moved and the nets routed again.
+
+``make signoff`` runs the ECO after the released top's own checks, then
+``signoff run signoff/rxfe_eco.toml`` and the project's checks on the ECO'd
+top (``make eco-checks``): flat timing in both modes at SS and FF,
+``check-targets``, ``scan-shift``, ``xcheck`` on the patched synthesis, the
+hand-off SDC check, the pin order against :doc:`pin_order` and the IR maps.
+``make handoff`` hands off the ECO'd top.

@@ -10,8 +10,12 @@ It hands four 10-bit I and Q samples per polarization per cycle to the
 dispersion equalizer. The tributary partition `rxfe_trib` is hardened once and
 placed four times in the top `rxfe`, with 14 SRAMs in all.
 
-Release 1.0 is the commit tagged `v1.0`: both levels signed off at the
-specification's targets, with nothing open in `signoff/pending`.
+Release 1.0 is commit `e796d05`: both levels signed off at the
+specification's targets, with nothing open in `signoff/pending`. The
+repository keeps no tags, so releases are named by their commits. Release
+1.1 adds a functional ECO on the released top, so that a read that ends with
+`PSLVERR` returns 0 ([doc/eco.rst](doc/eco.rst)); it is not released yet (see
+Status).
 
 ![Routed top, fifth build (54% outline, clean checkout's build at 8986215): four partitions along the north edge, centre column with the history SRAMs, south band](runs/rxfe_route.png)
 
