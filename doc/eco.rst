@@ -25,8 +25,9 @@ Two fixes were considered:
   state of 32 registers in ``rxfe_bridge`` and needs ``refused`` across the
   module boundary.
 
-We chose the first. Its cone is 32 two-input gates and the OR of the two
-flags, all on the ``pclk`` side, where the ``prdata`` budget leaves about
+We chose the first. Synthesis gives one three-input AND a bit (the response,
+``refused`` inverted and ``response_error`` inverted), with six buffers and
+an inverter for the two flags, all on the ``pclk`` side, where the ``prdata`` budget leaves about
 6 ns of the 10 ns period. Hold is not at risk, because the paths start at
 registers and end at output ports with a minimum output delay of 0.
 
@@ -100,13 +101,18 @@ inputs changed:
   The detailed placer then runs with every other cell locked as a check.
 * Slew, load and fanout are repaired with every other net and cell held
   don't-touch.
-* Nets whose pins changed lose their wires and are routed again. For the
-  detailed route every other net is held: its wire is copied into special
-  wires, which the router keeps as obstacles, and the wire itself is detached
-  until the route is done. A plain detailed route on the whole database
+* Nets whose pins changed lose their wires and are routed again. Nets whose
+  pins lie within 2 um of a new cell keep their wires but are left free, so
+  that the router can move them out of a new pin's way. For the detailed
+  route every other net is held: its wire is copied into special wires,
+  which the router keeps as obstacles, and the wire itself is detached until
+  the route is done. A plain detailed route on the whole database
   ripped up every region. On the partition, with a synthetic 8-bit patch, it
   had not converged after 30 minutes, and the held route took about
-  3 minutes and changed the wires of the 18 touched nets only. The held
+  3 minutes and changed the wires of the 18 touched nets only. On the top,
+  with every other net held, one short on M2 against a held net stayed
+  through 64 iterations, and releasing that net afterwards left it without
+  usable guides (DRT-0218), hence the free nets near the new cells. The held
   nets' global-route guides are dropped, and the access points of the
   released route are written afresh, because the router stopped with
   signal 11 while writing them over the old ones.

@@ -50,3 +50,6 @@ rxfe_signoff_5_record,rxfe,signoff,6.76,0.00,3.77,,0,5723.5,45822,8986215
 rxfe_trib_release_1_0,rxfe_trib,signoff,10.86,0.00,11.38,,0,5342.8,42625,fa1e027
 rxfe_release_1_0,rxfe,signoff,6.76,0.00,3.77,,0,5723.5,45822,fa1e027
 rxfe_signoff_make_41d3b74_fresh,rxfe,signoff,6.76,0.00,3.77,,0,5723.5,45822,41d3b74
+rxfe_trib_signoff_make_e796d05,rxfe_trib,signoff,10.86,0.00,11.38,,0,5342.8,42625,e796d05
+rxfe_final_make_e796d05,rxfe,final,6.76,0.00,,,0,5784.7,47923,e796d05
+rxfe_eco_1_route,rxfe,eco,,,,,0,,45861,aa22b11

@@ -13,8 +13,7 @@ gds = "build/eco/results/asap7/rxfe/eco/6_final.gds"
 [frozen]
 start = "build/rxfe/results/asap7/rxfe/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = []
-reason = "to be written"
+reason = "a functional ECO: new cells on filler sites, no start cell moved or removed (sign-off does not count fillers)"
 
 # The patch (build/eco/cone.json) has 72 cells behind prdata[31:0]. Of those, 33 inverters from
 # the response and error registers' QN are in the released netlist, so the change needs 39

@@ -603,29 +603,10 @@ proc eco_hold { net } {
   $net setSpecial
   # The router reads a special net's guides as unconnected, and writes its own wire over
   # each net's, so the wire itself is detached until the route is done.
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-      [$guide isCongested]]
-  }
-  dict set ::held_guides [$net getName] $guides
   $net clearGuides
   $wire detach
   dict set ::held_wires [$net getName] $wire
   return 1
-}
-
-# A held net that the router names in a violation is routed again too, on its own guides.
-proc eco_release { net } {
-  $net destroySWires
-  $net clearSpecial
-  odb::dbWire_destroy [dict get $::held_wires [$net getName]]
-  dict unset ::held_wires [$net getName]
-  foreach guide [dict get $::held_guides [$net getName]] {
-    lassign $guide layer via x0 y0 x1 y1 congested
-    odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] $congested
-  }
 }
 
 # The nets that the router's report names, and the number of violations in it
@@ -651,44 +632,59 @@ foreach point [$block getAccessPoints] {
   odb::dbAccessPoint_destroy $point
 }
 
+# Nets with wires near a new cell are not held, so that the router may move them out of the
+# new pins' way. They keep their wires and guides. Held, one of them had left a short on M2
+# that no later round removed.
+set margin [expr { 2 * [$block getDbUnitsPerMicron] }]
+set near_boxes {}
+foreach inst [eco_added] {
+  set box [$inst getBBox]
+  lappend near_boxes [list [expr { [$box xMin] - $margin }] [expr { [$box yMin] - $margin }] \
+    [expr { [$box xMax] + $margin }] [expr { [$box yMax] + $margin }]]
+}
+# The box of a net's pins stands for that of its wire.
+proc eco_near { net } {
+  if { [$net getWire] == "NULL" } {
+    return 0
+  }
+  set box [$net getTermBBox]
+  foreach near $::near_boxes {
+    lassign $near x0 y0 x1 y1
+    if { [$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1 } {
+      return 1
+    }
+  }
+  return 0
+}
+
 set held {}
 set held_wires [dict create]
-set held_guides [dict create]
+set near_nets 0
 foreach net [$block getNets] {
   if { [$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [lsearch -exact $rerouted [$net getName]] < 0 } {
-    if { [eco_hold $net] } {
+    if { [eco_near $net] } {
+      incr near_nets
+    } elseif { [eco_hold $net] } {
       lappend held $net
     }
   }
 }
+puts "eco: $near_nets nets near the new cells left free"
 puts "eco: [llength $held] nets held as they are for the detailed route"
 
-# The first route stops early: a violation against a held net does not go away until that
-# net is routed again too.
+# A violation that 16 iterations leave has not gone away in 64 either.
 proc eco_detailed_route { iterations } {
   detailed_route -output_drc $::report_dir/route_drc.rpt -droute_end_iter $iterations -verbose 1
 }
 eco_detailed_route 16
-for { set round 1 } { 1 } { incr round } {
-  lassign [eco_violations $report_dir/route_drc.rpt] violations named
-  if { $violations == 0 } {
-    break
-  }
-  set released {}
-  foreach name $named {
-    set net [$block findNet $name]
-    if { $net != "NULL" && [dict exists $held_wires $name] } {
-      eco_release $net
-      lappend released $name
-      lappend rerouted $name
-      set held [lsearch -all -inline -not -exact $held $net]
-    }
-  }
-  puts "eco: $violations violations after detailed route $round, held nets routed again: $released"
-  if { [llength $released] == 0 || $round == 3 } {
-    eco_fail "$violations routing violations left (build/eco reports, route_drc.rpt)"
-  }
+lassign [eco_violations $report_dir/route_drc.rpt] violations named
+if { $violations > 0 } {
+  puts "eco: $violations violations after 16 iterations, on: $named"
   eco_detailed_route 64
+  lassign [eco_violations $report_dir/route_drc.rpt] violations named
+  if { $violations > 0 } {
+    eco_fail "$violations routing violations left, on: $named (route_drc.rpt)"
+  }
 }
 set antenna_nets [check_antennas -report_file $report_dir/antennas.log]
 if { $antenna_nets > 0 } {

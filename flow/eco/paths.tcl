@@ -4,8 +4,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set ::env(RESULTS_DIR) [file dirname $::env(PATHS_ODB)]
 load_design [file tail $::env(PATHS_ODB)] 6_final.sdc
 set_propagated_clock [all_clocks]
-foreach corner [sta::corners] {
-  read_spef -corner [$corner name] $::env(RESULTS_DIR)/6_final.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 
 set ports [get_ports $::env(PATHS_PORTS)]

@@ -61,13 +61,34 @@ only.
 
 ## Status
 
-Both levels are signed off at the specification's targets: SIGNOFF PASS
-rxfe_trib (28 passed) and SIGNOFF PASS rxfe (28 passed, the top's recording
-run), with `signoff/pending` empty. `signoff run --release` passed on both levels
-(SIGNOFF PASS rxfe_trib, 29 passed; SIGNOFF PASS rxfe, 30 passed, `lock` and
-`record` included), and the commit tagged `v1.0` is release 1.0
+Release 1.0 (`e796d05`) is signed off at the specification's targets:
+SIGNOFF PASS rxfe_trib (28 passed) and SIGNOFF PASS rxfe (28 passed, the
+top's recording run), with `signoff/pending` empty. `signoff run --release`
+passed on both levels (SIGNOFF PASS rxfe_trib, 29 passed; SIGNOFF PASS rxfe,
+30 passed, `lock` and `record` included)
 ([runs/release_1_0.rst](runs/release_1_0.rst), which says how the released
 layouts were built).
+
+Release 1.1, the ECO, is not finished ([runs/rxfe_eco_1.rst](runs/rxfe_eco_1.rst)).
+What stands:
+
+- The patched bench fails on release 1.0's RTL (run `rst_core`, "APB 54f8:
+  read ended with PSLVERR and returned 0a5c3e71") and passes on the patched
+  RTL; CI checks both (`make ci-eco`).
+- `make signoff` of `e796d05` from an empty build folder rebuilt the
+  released top's routed database byte for byte (SHA-256 `90b65ae4`) and
+  signed the partition off again (SIGNOFF PASS rxfe_trib, 29 passed, the
+  release's figures). The released top's own sign-off in that run was stopped
+  to give its cores to the ECO.
+- The ECO stage (`make eco-rxfe`) on that database: 39 cells added (32 AND3,
+  6 buffers, 1 inverter), 33 gates of the patch found in the database, no
+  cell removed or moved, the changed nets routed with 0 violations and no
+  antenna violation. `signoff run --only frozen` passes ports, pins, pin
+  order, outline, clock tree and placement and counts 123 nets rerouted,
+  above the goal of 83 that was fixed from the patch before the run.
+- Not run yet: the ECO'd top's whole sign-off, the project's checks on it,
+  its hand-off and the release 1.1 run. The goal on rerouted nets will fail
+  until the route frees fewer nets.
 
 The fourth build of the top, at the 54% outline, had missed three sign-off
 items (port-register skew 78.7 ps, clock slew 66.3 ps at TT, one data slew
@@ -95,16 +116,22 @@ with every step passed ([runs/release_1_0.rst](runs/release_1_0.rst)).
 
 Open, besides those:
 
-- A read refused because the core is in reset returns the previous read's data
-  with `PSLVERR`, where [doc/interface.rst](doc/interface.rst) says 0. A
-  directed simulation of the RTL showed it; the bench does not check it.
+- In release 1.0 a read refused because the core is in reset returns the
+  previous read's data with `PSLVERR`, where
+  [doc/interface.rst](doc/interface.rst) says 0. The ECO fixes it (see above);
+  the bench shows it only in its patched copy (`eco/`).
+- The lane 3 LMS clock gate stuck open, a survivor of the seed-3 mutant draw,
+  changes no output and is listed with its reason in
+  [doc/verification.rst](doc/verification.rst), not proved. The `ROOT_G`
+  survivor is proved equivalent by `tests/proofs/root_shift.sh`, which the
+  mutants check does not read, so it still counts there as a survivor.
 - DRC runs on the windows that sign-off draws, not the whole die.
 - `post_cts.tcl` still balances the port registers against their own mean;
   the global-route step corrects it. Margins are thin: setup +6.8 ps, hold
   +3.8 ps, worst data slew 0.307 ns against 0.32 ns.
 
-CI (`.ci/run`, which calls `make ci`) passed on a clean clone of `2780e68`
-with an empty HOME in about 45 minutes, beside a whole `make signoff`. The
+CI (`.ci/run`, which calls `make ci`) passed on a clean clone of `aa22b11`
+with an empty HOME in 61 minutes, beside the ECO's runs. The
 RTL is frozen at `ce28fe7` but for the statistics' input register of
 `1c4242b` (see the specification, "RTL freeze"). Every run is in
 [runs/runs.csv](runs/runs.csv), with a record of each run that decided
@@ -149,7 +176,8 @@ The project needs these tools, as installed on the build machine:
 - OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), and the
   ASAP7 platform it ships.
 - Verilator 5 for the bench, Icarus Verilog for the four-state check, Python 3
-  with NumPy for the model and the pictures.
+  with NumPy for the model and the pictures, SymbiYosys with Yices for the
+  `ROOT_G` proof, and GNU patch for the ECO's copy.
 
 ## Building and testing
 
@@ -158,8 +186,11 @@ The test command is
     make ci
 
 It runs the model's self-tests, the check that the committed cases match the
-model, the elaboration of the partition at every FIR length, the bench,
-coverage and mutation checks at both levels, the partition through placement,
+model, the elaboration of the partition at every FIR length, the proof that
+the square-root stage's `ROOT_G` nibble is never read
+(`tests/proofs/root_shift.sh`), the bench, coverage and mutation checks at
+both levels, the ECO's patched copy (lock, design, bench and mutants, and the
+patched bench on the released RTL, where it must fail), the partition through placement,
 the partition's views, the top's synthesis and floorplan, the early sign-off
 of both levels, and the floorplan checks of both levels. The physical stages
 of the partition are `make synth-rxfe_trib`, `floorplan-rxfe_trib`,
@@ -177,7 +208,11 @@ of both levels in both modes at SS and FF, `make check-targets` (SLVT share,
 utilization, channels, port-register skew, IR drop of both levels), `make
 scan-shift` (every chain of both levels), `make xcheck` (four-state simulation
 in Icarus), the hand-off views with their SDC check, and the pin order. It
-runs every step even after one fails and ends by naming the steps that failed.
+then applies the ECO to the released top (`make eco-rxfe`, from `eco/` and
+`flow/eco/`), signs the ECO'd top off (`signoff/rxfe_eco.toml`,
+`build/signoff/rxfe_eco`) and runs the same checks on it (`make eco-checks`).
+It runs every step even after one fails and ends by naming the steps that failed.
+`make handoff` hands off the ECO'd top.
 `SIGNOFF_OPTIONS=--record` records the figures in `runs/signoff.csv`.
 
 ## Repository
@@ -185,11 +220,13 @@ runs every step even after one fails and ends by naming the steps that failed.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/macro/` holds the SRAM simulation models |
+| `eco/` | the ECO's patches to the RTL and the bench, applied to a copy under `build/eco/src` |
 | `tb/` | the self-checking bench |
 | `model/` | the bit-exact reference model and the case generator |
-| `tests/cases/` | cases generated by `model/make_cases.py` |
-| `flow/` | constraints by mode, ORFS configuration and hook scripts of each level |
+| `tests/cases/` | cases generated by `model/make_cases.py`; `tests/proofs/` the `ROOT_G` proof |
+| `flow/` | constraints by mode, ORFS configuration and hook scripts of each level; `flow/eco/` the ECO stage |
 | `scripts/` | the project's own checks and generators |
-| `signoff/` | sign-off configurations; `*.limits.toml` are the specification's |
+| `signoff/` | sign-off configurations (`rxfe_eco.toml` for the ECO'd top); `*.limits.toml` are the specification's |
+| `designs/` | the design descriptions of the partition and of the ECO'd top |
 | `doc/` | specification, integration notes and the generated pin order |
 | `runs/` | runs table, run records and pictures |
