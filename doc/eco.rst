@@ -102,20 +102,54 @@ inputs changed:
 * Slew, load and fanout are repaired with every other net and cell held
   don't-touch.
 * Nets whose pins changed lose their wires and are routed again. Nets whose
-  pins lie within 2 um of a new cell keep their wires but are left free, so
-  that the router can move them out of a new pin's way. For the detailed
-  route every other net is held: its wire is copied into special wires,
-  which the router keeps as obstacles, and the wire itself is detached until
-  the route is done. A plain detailed route on the whole database
-  ripped up every region. On the partition, with a synthetic 8-bit patch, it
-  had not converged after 30 minutes, and the held route took about
-  3 minutes and changed the wires of the 18 touched nets only. On the top,
-  with every other net held, one short on M2 against a held net stayed
-  through 64 iterations, and releasing that net afterwards left it without
-  usable guides (DRT-0218), hence the free nets near the new cells. The held
-  nets' global-route guides are dropped, and the access points of the
-  released route are written afresh, because the router stopped with
-  signal 11 while writing them over the old ones.
+  wire or via shapes on M1, V1, M2 or V2 touch a new cell's signal pin keep
+  their wires but are left free, so that the router can move them out of
+  the pin's way; clock nets are never left free. For the detailed route
+  every other net is held: its wire is copied into special wires, which the
+  router keeps as obstacles, and the wire itself is detached until the
+  route is done. The held nets' global-route guides are dropped, and the
+  access points of the released route are written afresh, because the
+  router stopped with signal 11 while writing them over the old ones.
+
+  How the free nets were chosen, on this top (``runs/rxfe_eco_1.rst``):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - nets left free
+       - free
+       - changed by the router
+       - result
+     * - none
+       - 0
+       - 0
+       - one M2 short against a held net through 64 iterations; releasing
+         that net afterwards left it without usable guides (DRT-0218)
+     * - pins within 2 um of a new cell
+       - 819
+       - 50
+       - 0 violations, 123 nets rerouted against the goal of 83
+     * - shapes up to M3 within 0.1 um of a new cell
+       - 109
+       - not counted (the run stopped on an edit of its script)
+       -
+     * - the same, clock nets held
+       - 104
+       - 14
+       - 0 violations, 87 nets rerouted
+     * - shapes up to M2 on a new cell's pins, clock nets held
+       - 37
+       - 7
+       - 0 violations, chosen
+     * - shapes up to M2 on a new cell's box, clock nets held
+       - 43
+       - 6
+       - 0 violations (own wire comparison only, not signed off)
+
+  A plain detailed route on the whole database ripped up every region. On
+  the partition, with a synthetic 8-bit patch, it had not converged after
+  30 minutes, and the held route took about 3 minutes and changed the wires
+  of the 18 touched nets only.
 * Antennas are checked, the gaps are filled again and the supplies are
   connected.
 

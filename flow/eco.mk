@@ -64,7 +64,8 @@ eco-cone: eco-synth
 	    --top rxfe --out $(ECO_WORK)/cone.json --liberty $$libs | tee $(ECO_WORK)/cone.log)
 
 # The ECO on a copy of the released top's routed database, then the flow's final report and
-# GDS merge on the result
+# GDS merge on the result. openroad reads its script as it goes, so the script runs from a
+# copy that an edit during the run cannot change.
 eco-rxfe: eco-cone final-rxfe
 	$(call eco_step,eco,--sections ROUTING FINAL --variables PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL \
 	  ADDITIONAL_GDS --files $(TOP_WORK)/stamps/final.sha256 $(ECO_WORK)/cone.json $(ECO_ROOT)/flow/eco/eco.tcl \
@@ -72,9 +73,11 @@ eco-rxfe: eco-cone final-rxfe
 	  rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_WORK)/logs && mkdir -p $(ECO_RESULTS) \
 	  && cp $(TOP_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb \
 	  && cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc \
-	  && $(ECO_ORFS) run RUN_SCRIPT=$(ECO_ROOT)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  && cp $(ECO_ROOT)/flow/eco/eco.tcl $(ECO_RESULTS)/eco.tcl \
+	  && $(ECO_ORFS) run RUN_SCRIPT=$(ECO_RESULTS)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	    ECO_PATCH=$(ECO_WORK)/cone.json ECO_REPORT_DIR=$(ECO_REPORTS)/eco \
 	  && $(ECO_ORFS) do-6_report do-gds \
+	  && cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc \
 	  && rm $(ECO_RESULTS)/6_0_start.odb \
 	  && openroad -python -no_splash -exit $(ECO_ROOT)/flow/rxfe/picture.py $(ECO_RESULTS)/6_final.odb \
 	    $(ECO_ROOT)/runs/rxfe_eco_route.png \

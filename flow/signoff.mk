@@ -11,7 +11,7 @@ TOP_SIGNOFF_RUN ?= $(SIGNOFF_ROOT)/build/signoff/rxfe_full
 HANDOFF_DIR ?= $(SIGNOFF_ROOT)/build/handoff
 
 .DEFAULT_GOAL := all
-.PHONY: all layout signoff signoff-rxfe_trib signoff-rxfe flat-timing-all handoff handoff-views worst-paths
+.PHONY: all layout signoff signoff-eco-steps signoff-rxfe_trib signoff-rxfe flat-timing-all handoff handoff-views worst-paths
 
 all: handoff
 
@@ -22,14 +22,17 @@ layout:
 	$(MAKE) views-rxfe_trib
 	$(MAKE) final-rxfe RXFE_CORES=$(SIGNOFF_THREADS)
 
-# SIGNOFF_OPTIONS passes --record or --release to both runs. A run with --record deletes
-# its parasitics, which flat timing reads, so the partition records in a folder of its
-# own and a plain run follows.
+# SIGNOFF_OPTIONS passes --record or --release to every sign-off run. A run with --record
+# deletes its parasitics, which flat timing reads, and --release records too, so the
+# partition records in a folder of its own ($(TRIB_SIGNOFF_RUN)_record or _release) and a
+# plain run follows. The tops' parasitics are not read after their runs.
+SIGNOFF_RECORDING = $(filter --record --release,$(SIGNOFF_OPTIONS))
 signoff-rxfe_trib:
-	$(if $(filter --record,$(SIGNOFF_OPTIONS)),signoff run signoff/rxfe_trib.toml -j $(SIGNOFF_THREADS) \
-	  --out $(TRIB_SIGNOFF_RUN)_record $(SIGNOFF_OPTIONS) &&) \
+	status=0; \
+	$(if $(SIGNOFF_RECORDING),signoff run signoff/rxfe_trib.toml -j $(SIGNOFF_THREADS) \
+	  --out $(TRIB_SIGNOFF_RUN)_$(subst --,,$(firstword $(SIGNOFF_RECORDING))) $(SIGNOFF_OPTIONS) || status=1;) \
 	signoff run signoff/rxfe_trib.toml -j $(SIGNOFF_THREADS) --out $(TRIB_SIGNOFF_RUN) \
-	  $(filter-out --record,$(SIGNOFF_OPTIONS))
+	  $(filter-out --record --release,$(SIGNOFF_OPTIONS)) && exit $$status
 
 # The top's [[macro]] rxfe_trib reads the partition's report from $(TRIB_SIGNOFF_RUN).
 signoff-rxfe:
@@ -53,21 +56,31 @@ worst-paths:
 	  --count 1 --out runs/worst_paths.rst
 
 # The partition's sign-off runs while the top is built, on fewer threads, so that the two
-# together stay within the machine's cores.
+# together stay within the machine's cores. Once the released top is routed, the ECO and its
+# sign-off (signoff-eco-steps) run beside the released top's sign-off and checks, each top's
+# sign-off on TOP_SIGNOFF_THREADS, so that the ECO adds little more than its own route to the
+# whole run. ECO_THREADS stays 8, the count that the ECO's figures come from.
 TRIB_SIGNOFF_THREADS ?= 6
+TOP_SIGNOFF_THREADS ?= 7
 SIGNOFF_LOGS = $(SIGNOFF_ROOT)/build/signoff
+# The released top's hand-off views, which its own checks read, stand apart from the ECO'd
+# top's in $(HANDOFF_DIR).
+RELEASED_HANDOFF_DIR ?= $(SIGNOFF_ROOT)/build/handoff_released
 
 signoff:
 	$(MAKE) --no-print-directory final-rxfe_trib
 	$(MAKE) --no-print-directory views-rxfe_trib
-	@mkdir -p $(SIGNOFF_LOGS); failed=""; \
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/rxfe_trib.status $(SIGNOFF_LOGS)/eco.status; failed=""; \
 	( $(MAKE) --no-print-directory signoff-rxfe_trib SIGNOFF_THREADS=$(TRIB_SIGNOFF_THREADS) \
-	    > $(SIGNOFF_LOGS)/rxfe_trib.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/rxfe_trib.status ) & \
-	$(MAKE) --no-print-directory final-rxfe RXFE_CORES=$(SIGNOFF_THREADS) || failed="$$failed final-rxfe"; \
-	wait; tail -40 $(SIGNOFF_LOGS)/rxfe_trib.log; \
+	    > $(SIGNOFF_LOGS)/rxfe_trib.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/rxfe_trib.status ) & trib=$$!; \
+	if ! $(MAKE) --no-print-directory final-rxfe RXFE_CORES=$(SIGNOFF_THREADS); then \
+	  wait $$trib; echo "signoff: failed: final-rxfe"; exit 1; fi; \
+	echo "signoff: the ECO and its sign-off run beside the released top's, log in $(SIGNOFF_LOGS)/eco.log"; \
+	( $(MAKE) --no-print-directory signoff-eco-steps SIGNOFF_THREADS=$(TOP_SIGNOFF_THREADS) \
+	    > $(SIGNOFF_LOGS)/eco.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/eco.status ) & eco=$$!; \
+	wait $$trib; tail -40 $(SIGNOFF_LOGS)/rxfe_trib.log; \
 	test "$$(cat $(SIGNOFF_LOGS)/rxfe_trib.status)" = 0 || failed="$$failed signoff-rxfe_trib"; \
-	if [ -n "$$(echo $$failed | grep -w final-rxfe)" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	$(MAKE) --no-print-directory signoff-rxfe || failed="$$failed signoff-rxfe"; \
+	$(MAKE) --no-print-directory signoff-rxfe SIGNOFF_THREADS=$(TOP_SIGNOFF_THREADS) || failed="$$failed signoff-rxfe"; \
 	$(MAKE) --no-print-directory worst-paths || failed="$$failed worst-paths"; \
 	$(MAKE) --no-print-directory ir-maps || failed="$$failed ir-maps"; \
 	$(MAKE) --no-print-directory flat-timing-all || failed="$$failed flat-timing"; \
@@ -76,16 +89,27 @@ signoff:
 	  || failed="$$failed check-targets"; \
 	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
-	$(MAKE) --no-print-directory handoff-views || failed="$$failed handoff"; \
-	$(MAKE) --no-print-directory handoff-sdc-check || failed="$$failed handoff-sdc-check"; \
-	$(MAKE) --no-print-directory pin-order || failed="$$failed pin-order"; \
-	$(MAKE) --no-print-directory integration-figures || failed="$$failed integration-figures"; \
-	if $(MAKE) --no-print-directory eco-views; then \
-	  $(MAKE) --no-print-directory signoff-eco || failed="$$failed signoff-eco"; \
-	  $(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
-	else failed="$$failed eco"; fi; \
+	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(RELEASED_HANDOFF_DIR) || failed="$$failed handoff"; \
+	$(MAKE) --no-print-directory handoff-sdc-check HANDOFF_DIR=$(RELEASED_HANDOFF_DIR) || failed="$$failed handoff-sdc-check"; \
+	$(MAKE) --no-print-directory pin-order PIN_ORDER_TOP_LEF=$(RELEASED_HANDOFF_DIR)/rxfe/rxfe.lef \
+	  PIN_ORDER_PARTITION_LEF=$(RELEASED_HANDOFF_DIR)/rxfe_trib/rxfe_trib.lef || failed="$$failed pin-order"; \
+	$(MAKE) --no-print-directory integration-figures FIGURES_LEF=$(RELEASED_HANDOFF_DIR)/rxfe/rxfe.lef \
+	  || failed="$$failed integration-figures"; \
+	wait $$eco; tail -60 $(SIGNOFF_LOGS)/eco.log; \
+	test "$$(cat $(SIGNOFF_LOGS)/eco.status)" = 0 \
+	  || failed="$$failed $$(sed -n 's/^signoff-eco-steps: failed: *//p' $(SIGNOFF_LOGS)/eco.log)"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
+
+# The ECO's steps in make signoff: the ECO and its hand-off views, then, once the partition's
+# sign-off has written its status, the ECO'd top's sign-off and the project's checks on it
+signoff-eco-steps:
+	@if ! $(MAKE) --no-print-directory eco-views; then echo "signoff-eco-steps: failed: eco"; exit 1; fi; \
+	while [ ! -f $(SIGNOFF_LOGS)/rxfe_trib.status ]; do sleep 20; done; failed=""; \
+	$(MAKE) --no-print-directory signoff-eco || failed="$$failed signoff-eco"; \
+	$(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff-eco-steps: failed:$$failed"; exit 1; fi; \
+	echo "signoff-eco-steps: every step passed"
 
 # HAND-OFF VIEWS
 # In $(HANDOFF_DIR), for each level: GDS (the top's with the partitions merged), abstract
