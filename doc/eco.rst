@@ -49,6 +49,9 @@ registers and end at output ports with a minimum output delay of 0.
        writes the changed cones
    * - ``flow/eco/eco.tcl``
      - brings the cones into the released routed database
+   * - ``flow/eco/route.tcl``, ``check.tcl``, ``repair.tcl``
+     - the held route's procedures, the router's check over the ECO's area
+       and a repair round for what it finds
    * - ``signoff/rxfe_eco.toml``
      - the ECO'd top's sign-off configuration
 
@@ -152,6 +155,24 @@ inputs changed:
   of the 18 touched nets only.
 * Antennas are checked, the gaps are filled again and the supplies are
   connected.
+* The router does not hold its wires to every rule against the held nets'
+  special wires: on this top its clean first route left 12 corner-spacing
+  violations on M2 and M3 between new or free nets and held ones, most at
+  its own min-area patches, which sign-off's routing check found once every
+  net was ordinary again. So the router's own check (``drt::check_drc``,
+  ``flow/eco/check.tcl``) runs over the area of the routed nets' pins, in a
+  session of its own with every net ordinary, first on the released
+  database and then on the ECO's. A marker between two nets, one of them
+  routed by the ECO, that the released database's check does not give, is
+  repaired (``flow/eco/repair.tcl``, a session of its own): the routed net
+  loses its wire (between two routed nets, the one that the last round
+  routed), the other net gets a keep-out box over the marker, 0.003 um
+  wider each way, as a special wire of its own for every later round, every
+  other net is held with its guides kept aside, and the route runs again.
+  At most eight rounds; the last check must leave nothing to repair. The check gives markers where
+  sign-off's check passes, 95 on the released database over the same area,
+  80 of them within one net; markers of one net and those of the released
+  database are counted, not repaired.
 
 Sign-off
 ========

@@ -63,26 +63,49 @@ eco-cone: eco-synth
 	  python3 $(ECO_ROOT)/flow/eco/cone.py --old $(ECO_WORK)/released.json --new $(ECO_WORK)/patched.json \
 	    --top rxfe --out $(ECO_WORK)/cone.json --liberty $$libs | tee $(ECO_WORK)/cone.log)
 
+ECO_SCRIPTS = $(addprefix $(ECO_ROOT)/flow/eco/,eco.tcl route.tcl check.tcl repair.tcl)
+ECO_LOGS = $(ECO_WORK)/logs/asap7/rxfe/eco
+# The router's check over the ECO's area in a session of its own, first on the released
+# database (the baseline), then on the ECO's, and a repair round for what the ECO's adds
+# (flow/eco/repair.tcl), at most eight rounds; the last check must leave nothing to repair.
+ECO_REPAIR = ECO_CHECK_ODB=$(TOP_RESULTS)/6_final.odb ECO_CHECK_BOX=$(ECO_REPORTS)/eco/check_box.txt \
+	    ECO_CHECK_REPORT=$(ECO_REPORTS)/eco/check_released.rpt ECO_REPORT_DIR=$(ECO_REPORTS)/eco openroad -no_init \
+	    -no_splash -exit -threads $(ECO_THREADS) $(ECO_RESULTS)/check.tcl > $(ECO_LOGS)/6_0_check_released.log 2>&1 \
+	    || { tail -5 $(ECO_LOGS)/6_0_check_released.log; exit 1; }; \
+	  export ECO_CHECK_BASELINE=$(ECO_REPORTS)/eco/check_released.rpt; \
+	  for round in 1 2 3 4 5 6 7 8 9; do \
+	    ECO_CHECK_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_CHECK_BOX=$(ECO_REPORTS)/eco/check_box.txt \
+	      ECO_CHECK_REPORT=$(ECO_REPORTS)/eco/check_$$round.rpt ECO_REPORT_DIR=$(ECO_REPORTS)/eco openroad -no_init -no_splash -exit \
+	      -threads $(ECO_THREADS) $(ECO_RESULTS)/check.tcl > $(ECO_LOGS)/6_0_check_$$round.log 2>&1 \
+	      || { tail -5 $(ECO_LOGS)/6_0_check_$$round.log; exit 1; }; \
+	    grep '^eco-check: [0-9]' $(ECO_LOGS)/6_0_check_$$round.log || { tail -5 $(ECO_LOGS)/6_0_check_$$round.log; exit 1; }; \
+	    if grep -q '^eco-check: .* 0 to repair$$' $(ECO_LOGS)/6_0_check_$$round.log; then break; fi; \
+	    if [ $$round = 9 ]; then echo 'eco: markers left after eight repair rounds'; exit 1; fi; \
+	    $(ECO_ORFS) run RUN_SCRIPT=$(ECO_RESULTS)/repair.tcl RUN_LOG_NAME_STEM=6_0_repair_$$round \
+	      ECO_REPORT_DIR=$(ECO_REPORTS)/eco ECO_CHECK_REPORT=$(ECO_REPORTS)/eco/check_$$round.rpt || exit 1; \
+	  done
+
 # The ECO on a copy of the released top's routed database, then the flow's final report and
 # GDS merge on the result. openroad reads its script as it goes, so the script runs from a
 # copy that an edit during the run cannot change.
 eco-rxfe: eco-cone final-rxfe
 	$(call eco_step,eco,--sections ROUTING FINAL --variables PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL \
-	  ADDITIONAL_GDS --files $(TOP_WORK)/stamps/final.sha256 $(ECO_WORK)/cone.json $(ECO_ROOT)/flow/eco/eco.tcl \
+	  ADDITIONAL_GDS --files $(TOP_WORK)/stamps/final.sha256 $(ECO_WORK)/cone.json $(ECO_SCRIPTS) \
 	  --results $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds, \
 	  rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_WORK)/logs && mkdir -p $(ECO_RESULTS) \
 	  && cp $(TOP_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb \
 	  && cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc \
-	  && cp $(ECO_ROOT)/flow/eco/eco.tcl $(ECO_RESULTS)/eco.tcl \
+	  && cp $(ECO_SCRIPTS) $(ECO_RESULTS)/ \
 	  && $(ECO_ORFS) run RUN_SCRIPT=$(ECO_RESULTS)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	    ECO_PATCH=$(ECO_WORK)/cone.json ECO_REPORT_DIR=$(ECO_REPORTS)/eco \
+	  && $(ECO_REPAIR) \
 	  && $(ECO_ORFS) do-6_report do-gds \
 	  && cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc \
 	  && rm $(ECO_RESULTS)/6_0_start.odb \
 	  && openroad -python -no_splash -exit $(ECO_ROOT)/flow/rxfe/picture.py $(ECO_RESULTS)/6_final.odb \
 	    $(ECO_ROOT)/runs/rxfe_eco_route.png \
 	  && $(MAKE) --no-print-directory eco-paths)
-	@grep -E '^eco: ' $(ECO_WORK)/logs/asap7/rxfe/eco/6_0_eco.log
+	@grep -hE '^eco(-check|-repair)?: ' $(ECO_LOGS)/6_0_eco.log $(ECO_LOGS)/6_0_check_*.log $(wildcard $(ECO_LOGS)/6_0_repair_*.log)
 
 # Paths to the changed ports before and after, on each database's own extraction
 ECO_PATHS_PORTS ?= prdata*

@@ -65,7 +65,7 @@ TOP_SIGNOFF_THREADS ?= 7
 SIGNOFF_LOGS = $(SIGNOFF_ROOT)/build/signoff
 # The released top's hand-off views, which its own checks read, stand apart from the ECO'd
 # top's in $(HANDOFF_DIR).
-RELEASED_HANDOFF_DIR ?= $(SIGNOFF_ROOT)/build/handoff_released
+RELEASED_HANDOFF_DIR ?= build/handoff_released
 
 signoff:
 	$(MAKE) --no-print-directory final-rxfe_trib

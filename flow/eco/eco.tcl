@@ -12,19 +12,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set report_dir $::env(ECO_REPORT_DIR)
 file mkdir $report_dir
-
-proc eco_fail { message } {
-  puts "eco: error: $message"
-  exit 1
-}
-
-proc eco_write_list { name items } {
-  set stream [open [file join $::report_dir $name] w]
-  foreach item [lsort $items] {
-    puts $stream $item
-  }
-  close $stream
-}
+source [file join [file dirname [info script]] route.tcl]
 
 # BEFORE
 # The start's cells and each net's pins, so that what changed can be counted
@@ -575,63 +563,6 @@ foreach net [$block getNets] {
 puts "eco: [llength $rerouted] nets to route again"
 global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
 
-proc eco_hold { net } {
-  set wire [$net getWire]
-  if { $wire == "NULL" } {
-    return 0
-  }
-  set swire [odb::dbSWire_create $net ROUTED]
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $paths begin $wire
-  while { [$paths getNextPath $path] } {
-    while { [$paths getNextShape $path_shape] } {
-      set shape [$path_shape cget -shape]
-      if { [$shape isVia] } {
-        set point [$path_shape cget -point]
-        set via [$shape getTechVia]
-        if { $via == "NULL" } {
-          set via [$shape getVia]
-        }
-        odb::dbSBox_create $swire $via [$point x] [$point y] NONE
-      } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-      }
-    }
-  }
-  $net setSpecial
-  # The router reads a special net's guides as unconnected, and writes its own wire over
-  # each net's, so the wire itself is detached until the route is done.
-  $net clearGuides
-  $wire detach
-  dict set ::held_wires [$net getName] $wire
-  return 1
-}
-
-# The nets that the router's report names, and the number of violations in it
-proc eco_violations { report } {
-  set stream [open $report]
-  set count 0
-  set nets {}
-  while { [gets $stream line] >= 0 } {
-    if { [string match "violation type:*" $line] } {
-      incr count
-    }
-    foreach word [regexp -all -inline {net:\S+} $line] {
-      lappend nets [string range $word 4 end]
-    }
-  }
-  close $stream
-  return [list $count [lsort -unique $nets]]
-}
-
-# The router stopped with signal 11 while writing access points back over those of the
-# released route, so they are removed first and written afresh.
-foreach point [$block getAccessPoints] {
-  odb::dbAccessPoint_destroy $point
-}
-
 # Nets whose wires lie on a new cell's pins are not held, so that the router may move them
 # out of the pins' way. They keep their wires and guides. Held, one of them had left a short
 # on M2 that no later round removed. A new cell's pins are on M1 and are reached over V1 and
@@ -721,6 +652,7 @@ proc eco_near { net } {
 
 set held {}
 set held_wires [dict create]
+set held_guides [dict create]
 set near_nets {}
 foreach net [$block getNets] {
   if { [$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [lsearch -exact $rerouted [$net getName]] < 0 } {
@@ -735,35 +667,30 @@ eco_write_list nets_free.txt $near_nets
 puts "eco: [llength $near_nets] nets on the new cells left free (nets_free.txt)"
 puts "eco: [llength $held] nets held as they are for the detailed route"
 
-# A violation that 16 iterations leave has not gone away in 64 either.
-proc eco_detailed_route { iterations } {
-  detailed_route -output_drc $::report_dir/route_drc.rpt -droute_end_iter $iterations -verbose 1
-}
-eco_detailed_route 16
-lassign [eco_violations $report_dir/route_drc.rpt] violations named
-if { $violations > 0 } {
-  puts "eco: $violations violations after 16 iterations, on: $named"
-  eco_detailed_route 64
-  lassign [eco_violations $report_dir/route_drc.rpt] violations named
-  if { $violations > 0 } {
-    eco_fail "$violations routing violations left, on: $named (route_drc.rpt)"
-  }
-}
+# The first detailed route, with every net held but the changed and the free ones. What the
+# router leaves against the held nets is found and mended afterwards, each in a session of
+# its own (flow/eco/repair.tcl).
+eco_route
+eco_release_held
 set antenna_nets [check_antennas -report_file $report_dir/antennas.log]
 if { $antenna_nets > 0 } {
-  repair_antennas
-  eco_detailed_route 64
-  set antenna_nets [check_antennas -report_file $report_dir/antennas.log]
+  eco_fail "$antenna_nets nets break the antenna rules ($report_dir/antennas.log)"
 }
-
-foreach net $held {
-  $net destroySWires
-  $net clearSpecial
-  if { [$net getWire] != "NULL" } {
-    eco_fail "the router wrote a wire on the held net [$net getName]"
+# The area that the repair step checks: the pins of every net routed here, 2 um wider
+set check_margin [expr { 2 * $dbu }]
+set check_box {}
+foreach name [concat $rerouted $near_nets] {
+  set box [[$block findNet $name] getTermBBox]
+  if { $check_box == {} } {
+    set check_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
-  [dict get $held_wires [$net getName]] attach $net
+  lassign $check_box x0 y0 x1 y1
+  set check_box [list [expr { min($x0, [$box xMin]) }] [expr { min($y0, [$box yMin]) }] \
+    [expr { max($x1, [$box xMax]) }] [expr { max($y1, [$box yMax]) }]]
 }
+lassign $check_box x0 y0 x1 y1
+eco_write_list check_box.txt [list "[expr { $x0 - $check_margin }] [expr { $y0 - $check_margin }]\
+ [expr { $x1 + $check_margin }] [expr { $y1 + $check_margin }]"]
 
 # FILL
 filler_placement $::env(FILL_CELLS)
