@@ -186,9 +186,10 @@ order, outline, clock tree and placement, with the cells that the change adds
 or replaces listed as exceptions. ``[[goal]]`` rows bound the cells added,
 removed and moved and the nets routed again.
 
-``make signoff`` runs the ECO after the released top's own checks, then
-``signoff run signoff/rxfe_eco.toml`` and the project's checks on the ECO'd
-top (``make eco-checks``): flat timing in both modes at SS and FF,
+``make signoff`` runs the ECO once the released top is routed, beside the
+released top's sign-off and checks, then ``signoff run
+signoff/rxfe_eco.toml`` and the project's checks on the ECO'd top (``make
+eco-checks``): flat timing in both modes at SS and FF,
 ``check-targets``, ``scan-shift``, ``xcheck`` on the patched synthesis, the
 hand-off SDC check, the pin order against :doc:`pin_order` and the IR maps.
 ``make handoff`` hands off the ECO'd top.

@@ -172,6 +172,7 @@ eco-checks:
 	    || { echo "eco-checks: the pin order differs from doc/pin_order.rst"; false; }; } \
 	  || failed="$$failed pin-order"; \
 	$(MAKE) --no-print-directory ir-maps TOP_SIGNOFF_RUN=$(ECO_SIGNOFF_RUN) IR_MAPS_OUT=runs/rxfe_eco_ir_full \
+	  IR_MAPS_OPTIONS="--top-odb $(ECO_RESULTS)/6_final.odb" \
 	  || failed="$$failed ir-maps"; \
 	if [ -n "$$failed" ]; then echo "eco-checks: failed:$$failed"; exit 1; fi; \
 	echo "eco-checks: every step passed"

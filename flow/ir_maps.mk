@@ -5,8 +5,9 @@ IR_MAPS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 TRIB_SIGNOFF_RUN ?= build/signoff/rxfe_trib
 TOP_SIGNOFF_RUN ?= build/signoff/rxfe_full
 IR_MAPS_OUT ?= runs/rxfe_ir_full
+IR_MAPS_OPTIONS ?=
 
 .PHONY: ir-maps
 ir-maps:
 	cd $(IR_MAPS_ROOT) && python3 scripts/ir_map_top.py --top-run $(TOP_SIGNOFF_RUN) \
-	  --partition-run $(TRIB_SIGNOFF_RUN) --out $(IR_MAPS_OUT) --summary $(IR_MAPS_OUT).txt
+	  --partition-run $(TRIB_SIGNOFF_RUN) --out $(IR_MAPS_OUT) --summary $(IR_MAPS_OUT).txt $(IR_MAPS_OPTIONS)

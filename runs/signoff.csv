@@ -14,6 +14,21 @@ rxfe,setup_slack_ns,0.006763
 rxfe,synth_cells,42098
 rxfe,timed_endpoints,15082
 rxfe,wire_length_um,332588
+rxfe_eco,bench_latency_cycles,14
+rxfe_eco,bench_samples_per_cycle,16
+rxfe_eco,cell_area_um2,5726.76
+rxfe_eco,core_area_um2,62434.2
+rxfe_eco,die_area_um2,63548.8
+rxfe_eco,excepted_endpoints,400
+rxfe_eco,exceptions,17
+rxfe_eco,hold_slack_ns,0.003754
+rxfe_eco,max_delays_ns,0.941176
+rxfe_eco,period_ns,0.941176
+rxfe_eco,power_mw,145.795
+rxfe_eco,setup_slack_ns,0.006763
+rxfe_eco,synth_cells,42104
+rxfe_eco,timed_endpoints,15082
+rxfe_eco,wire_length_um,332751
 rxfe_trib,bench_latency_cycles,14
 rxfe_trib,bench_samples_per_cycle,16
 rxfe_trib,cell_area_um2,5342.77

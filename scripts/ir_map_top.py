@@ -337,9 +337,14 @@ def read_supply(path):
 
 
 def database_of(report, given):
-    if given:
-        return Path(given)
+    """The run's database: the one given, checked against the run's inputs when it is one of
+    them (a frozen run names its start as well), or the only one that the run read."""
     databases = [name for name in report.get("inputs", {}) if name.endswith(".odb")]
+    if given:
+        named = [name for name in databases if (ROOT / name).resolve() == Path(given).resolve()]
+        if not named:
+            return Path(given)
+        databases = named
     if len(databases) != 1:
         raise InputError(f"the report of {report.get('name')} names {len(databases)} databases in its inputs")
     path = ROOT / databases[0]

@@ -14,8 +14,9 @@ Release 1.0 is commit `e796d05`: both levels signed off at the
 specification's targets, with nothing open in `signoff/pending`. The
 repository keeps no tags, so releases are named by their commits. Release
 1.1 adds a functional ECO on the released top, so that a read that ends with
-`PSLVERR` returns 0 ([doc/eco.rst](doc/eco.rst)); it is not released yet (see
-Status).
+`PSLVERR` returns 0 ([doc/eco.rst](doc/eco.rst)); the ECO'd top is signed
+off step by step, and the release run from a clean checkout has not been
+made (see Status).
 
 ![Routed top, fifth build (54% outline, clean checkout's build at 8986215): four partitions along the north edge, centre column with the history SRAMs, south band](runs/rxfe_route.png)
 
@@ -69,26 +70,47 @@ passed on both levels (SIGNOFF PASS rxfe_trib, 29 passed; SIGNOFF PASS rxfe,
 ([runs/release_1_0.rst](runs/release_1_0.rst), which says how the released
 layouts were built).
 
-Release 1.1, the ECO, is not finished ([runs/rxfe_eco_1.rst](runs/rxfe_eco_1.rst)).
-What stands:
+Release 1.1, the ECO, is signed off step by step but not released
+([runs/rxfe_eco_1.rst](runs/rxfe_eco_1.rst)). What stands:
 
 - The patched bench fails on release 1.0's RTL (run `rst_core`, "APB 54f8:
   read ended with PSLVERR and returned 0a5c3e71") and passes on the patched
-  RTL; CI checks both (`make ci-eco`).
+  RTL; CI checks both (`make ci-eco`). Sign-off's gate-level run of the
+  bench passes on the ECO's netlist.
 - `make signoff` of `e796d05` from an empty build folder rebuilt the
   released top's routed database byte for byte (SHA-256 `90b65ae4`) and
   signed the partition off again (SIGNOFF PASS rxfe_trib, 29 passed, the
-  release's figures). The released top's own sign-off in that run was stopped
-  to give its cores to the ECO.
-- The ECO stage (`make eco-rxfe`) on that database: 39 cells added (32 AND3,
-  6 buffers, 1 inverter), 33 gates of the patch found in the database, no
-  cell removed or moved, the changed nets routed with 0 violations and no
-  antenna violation. `signoff run --only frozen` passes ports, pins, pin
-  order, outline, clock tree and placement and counts 123 nets rerouted,
-  above the goal of 83 that was fixed from the patch before the run.
-- Not run yet: the ECO'd top's whole sign-off, the project's checks on it,
-  its hand-off and the release 1.1 run. The goal on rerouted nets will fail
-  until the route frees fewer nets.
+  release's figures). The released top's sign-off and checks, run again at
+  `b0d2134` with the steps of the new `make signoff`, passed (SIGNOFF PASS
+  rxfe, 30 passed, and every check).
+- The ECO stage (`make eco-rxfe`, at `67d9f3a`) on that database: 39 cells
+  added (32 AND3, 6 buffers, 1 inverter), 33 gates of the patch found in
+  the database, no cell removed or moved; the 73 changed nets routed with
+  the 37 nets on the new pins left free and every other net held, then
+  three rounds of repair for the 12 corner-spacing violations that the
+  router had left against held nets; 83 nets rerouted against the goal of
+  83 fixed before the runs. Paths to `prdata`: setup +5,751 ps before and
+  +5,678 ps after at SS, hold +67.3 ps before and +75.2 ps after at FF.
+- `signoff run signoff/rxfe_eco.toml --record` at `67d9f3a`: SIGNOFF PASS
+  rxfe_eco (30 passed), equivalence of the ECO'd layout against the patched
+  RTL's synthesis included; setup +6.763 ps at SS and hold +3.754 ps at FF
+  (released top +6.763 and +3.773 ps), 145.8 mW on the workload, IR drop
+  1.474% VDD and 1.477% VSS (as released), DRC on 128 of 640 windows and
+  LVS clean. Its figures are in `runs/signoff.csv` (`rxfe_eco` rows).
+- `make eco-checks` on the ECO'd top: flat timing in both modes at SS and
+  FF (setup +6.8 ps, hold +3.8 ps), `check-targets`, `scan-shift` (10
+  chains), `xcheck`, the hand-off SDC check, the pin order (equal to the
+  released table) and the IR maps (2.18% for both levels at 1.25 times the
+  workload, as released) pass. The first whole run failed only in the IR
+  maps, whose script refused a report that names two databases (the
+  frozen start beside the ECO's); it now takes the ECO's database by name
+  and checks its SHA-256, and the IR maps then passed. A second whole run
+  was running when this was written.
+- Not run yet: the release 1.1 run, one whole `make
+  signoff SIGNOFF_OPTIONS=--release` from a clean checkout with an empty
+  build folder, and the README's table from it. `make signoff` now runs the
+  ECO and its sign-off beside the released top's sign-off and checks; that
+  whole run has not been made.
 
 The fourth build of the top, at the 54% outline, had missed three sign-off
 items (port-register skew 78.7 ps, clock slew 66.3 ps at TT, one data slew
@@ -130,8 +152,9 @@ Open, besides those:
   the global-route step corrects it. Margins are thin: setup +6.8 ps, hold
   +3.8 ps, worst data slew 0.307 ns against 0.32 ns.
 
-CI (`.ci/run`, which calls `make ci`) passed on a clean clone of `aa22b11`
-with an empty HOME in 61 minutes, beside the ECO's runs. The
+CI (`.ci/run`, which calls `make ci`) passed on a clean checkout of
+`7280ef8` in 57 minutes (3,444 s); the commits since change the ECO's route
+and `make signoff`, which CI does not run, and the documents. The
 RTL is frozen at `ce28fe7` but for the statistics' input register of
 `1c4242b` (see the specification, "RTL freeze"). Every run is in
 [runs/runs.csv](runs/runs.csv), with a record of each run that decided
@@ -207,13 +230,17 @@ does not measure: the worst paths, the IR maps of the whole top, flat timing
 of both levels in both modes at SS and FF, `make check-targets` (SLVT share,
 utilization, channels, port-register skew, IR drop of both levels), `make
 scan-shift` (every chain of both levels), `make xcheck` (four-state simulation
-in Icarus), the hand-off views with their SDC check, and the pin order. It
-then applies the ECO to the released top (`make eco-rxfe`, from `eco/` and
-`flow/eco/`), signs the ECO'd top off (`signoff/rxfe_eco.toml`,
-`build/signoff/rxfe_eco`) and runs the same checks on it (`make eco-checks`).
-It runs every step even after one fails and ends by naming the steps that failed.
-`make handoff` hands off the ECO'd top.
-`SIGNOFF_OPTIONS=--record` records the figures in `runs/signoff.csv`.
+in Icarus), the hand-off views (`build/handoff_released/`) with their SDC
+check, and the pin order. Beside those, once the released top is routed, it
+applies the ECO to the released top (`make eco-rxfe`, from `eco/` and
+`flow/eco/`), writes the ECO'd top's hand-off views (`build/handoff/`), signs
+the ECO'd top off (`signoff/rxfe_eco.toml`, `build/signoff/rxfe_eco`) and runs
+the same checks on it (`make eco-checks`). It runs every step even after one
+fails and ends by naming the steps that failed. `make handoff` hands off the
+ECO'd top. `SIGNOFF_OPTIONS=--record` records the figures in
+`runs/signoff.csv`, and `SIGNOFF_OPTIONS=--release` makes every sign-off run
+a release run (the partition's in `build/signoff/rxfe_trib_release`, followed
+by a plain one that flat timing reads).
 
 ## Repository
 
