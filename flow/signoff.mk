@@ -96,8 +96,9 @@ signoff:
 	$(MAKE) --no-print-directory integration-figures FIGURES_LEF=$(RELEASED_HANDOFF_DIR)/rxfe/rxfe.lef \
 	  || failed="$$failed integration-figures"; \
 	wait $$eco; tail -60 $(SIGNOFF_LOGS)/eco.log; \
-	test "$$(cat $(SIGNOFF_LOGS)/eco.status)" = 0 \
-	  || failed="$$failed $$(sed -n 's/^signoff-eco-steps: failed: *//p' $(SIGNOFF_LOGS)/eco.log)"; \
+	if [ "$$(cat $(SIGNOFF_LOGS)/eco.status)" != 0 ]; then \
+	  eco_failed="$$(sed -n 's/^signoff-eco-steps: failed: *//p' $(SIGNOFF_LOGS)/eco.log)"; \
+	  failed="$$failed $${eco_failed:-signoff-eco-steps}"; fi; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 

@@ -357,7 +357,7 @@ tap clock gate inverted).
 The project's checks on the ECO'd top
 -------------------------------------
 
-``make eco-checks`` at ``67d9f3a`` plus the fix below (the ECO's hand-off
+``make eco-checks`` at ``1ed1903``, with the fix below (the ECO's hand-off
 views from ``make eco-views`` in ``build/handoff``):
 
 .. code-block:: text
@@ -387,12 +387,22 @@ whole run failed only in ``ir-maps``: ``scripts/ir_map_top.py`` refused the
 ECO's sign-off report, which names the released database (the frozen start)
 beside the ECO's. It now takes the database given with ``--top-odb`` and
 still checks its SHA-256 against the run's inputs; ``eco-checks`` gives the
-ECO's. With that fix ``make ir-maps`` on the ECO's run passed alone; a
-second whole ``make eco-checks`` was running when this record was written.
+ECO's. With that fix the second whole ``make eco-checks`` ended "eco-checks:
+every step passed" (the lines above are from it, 30 minutes).
 
 What is not done
 ----------------
 
 The release 1.1 run, one whole ``make signoff`` from a clean checkout with
 an empty build folder (``SIGNOFF_OPTIONS=--release``), which now runs the
-ECO and its sign-off beside the released top's, has not been made.
+ECO and its sign-off beside the released top's, has not been made. Its
+steps ran one by one above, the released top's in the order that ``make
+signoff`` gives them (SIGNOFF PASS rxfe, 30 passed, and every check, at
+``b0d2134``). The new target's own control flow (the partition's sign-off in
+the background, the ECO's branch beside the released top's steps, the
+status files and the list of failed steps) was run in a scratch clone with
+a stand-in for ``make`` that only prints its arguments: with every step
+passing it ended "signoff: every step passed"; with the ECO's branch, its
+``eco-views`` or its ``eco-checks`` failing, it named them and failed. A
+failing ECO branch that printed no list of its own had lost its name; it is
+now named ``signoff-eco-steps``.

@@ -104,8 +104,8 @@ Release 1.1, the ECO, is signed off step by step but not released
   workload, as released) pass. The first whole run failed only in the IR
   maps, whose script refused a report that names two databases (the
   frozen start beside the ECO's); it now takes the ECO's database by name
-  and checks its SHA-256, and the IR maps then passed. A second whole run
-  was running when this was written.
+  and checks its SHA-256, and the second whole run (`1ed1903`) ended with
+  every step passed.
 - Not run yet: the release 1.1 run, one whole `make
   signoff SIGNOFF_OPTIONS=--release` from a clean checkout with an empty
   build folder, and the README's table from it. `make signoff` now runs the
