@@ -126,7 +126,7 @@ threads):
   Clock nets are now never left free. Again with the clock nets held, 104
   nets were free, 0 violations, and the frozen check counted 87 nets
   rerouted. The router had changed 14 free nets; a comparison of their old
-  wires with the new cells (a script of this session, not kept) showed 13
+  wires with the new cells (a one-off script, not kept) showed 13
   of them lying on a new cell on M2 or M3.
 * Nets whose shapes on M1, V1, M2 or V2 touch a new cell's signal pin (the
   default now): 37 free. Beside it, the same rule on the cells' whole boxes
