@@ -153,8 +153,8 @@ Open, besides those:
   +3.8 ps, worst data slew 0.307 ns against 0.32 ns.
 
 CI (`.ci/run`, which calls `make ci`) passed on a clean checkout of
-`7280ef8` in 57 minutes (3,444 s); the commits since change the ECO's route
-and `make signoff`, which CI does not run, and the documents. The
+`7280ef8` in 57 minutes (3,444 s), and on a clean clone of `ee7bc68` with an
+empty HOME in 49 minutes; the commits since change the documents only. The
 RTL is frozen at `ce28fe7` but for the statistics' input register of
 `1c4242b` (see the specification, "RTL freeze"). Every run is in
 [runs/runs.csv](runs/runs.csv), with a record of each run that decided
