@@ -335,8 +335,8 @@ k-induction at depth 3 proves it in about 30 s. The script then runs the same
 proof on a copy with bit 2 of the ``SETUP_G`` load inverted, which the divider
 reads, and that proof must fail. The script exits with 1 unless the first proof
 passes and the second fails, so a missing tool, a changed RTL line or an
-undecided proof is a failure. It writes to ``build/proofs/root_shift`` and is
-not part of CI.
+undecided proof is a failure. It writes to ``build/proofs/root_shift``; ``make
+ci`` runs it (``ci-model`` in ``flow/ci.mk``).
 
 The partition's own draw (``signoff run signoff/rxfe_trib.toml --only
 mutants``, default seed) catches 29 of 30 and 19 of 20. Its two survivors
