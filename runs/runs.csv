@@ -58,3 +58,8 @@ rxfe_eco_signoff_b0d2134,rxfe,signoff,6.76,0.00,3.75,,7,5726.8,45861,b0d2134
 rxfe_signoff_b0d2134,rxfe,signoff,6.76,0.00,3.77,,0,5723.5,45822,b0d2134
 rxfe_eco_3_route,rxfe,eco,,,,,0,,45861,67d9f3a
 rxfe_eco_signoff_record_67d9f3a,rxfe,signoff,6.76,0.00,3.75,,0,5726.8,45861,67d9f3a
+rxfe_trib_signoff_release_ed54a6d,rxfe_trib,signoff,10.86,0.00,11.38,,0,5342.8,42625,ed54a6d
+rxfe_final_release_ed54a6d,rxfe,final,6.76,0.00,,,0,5784.7,47923,ed54a6d
+rxfe_signoff_release_ed54a6d,rxfe,signoff,6.76,0.00,3.77,,0,5723.5,45822,ed54a6d
+rxfe_eco_release_ed54a6d,rxfe,eco,,,,,0,,45861,ed54a6d
+rxfe_eco_signoff_release_ed54a6d,rxfe,signoff,6.76,0.00,3.75,,0,5726.8,45861,ed54a6d

@@ -393,9 +393,10 @@ every step passed" (the lines above are from it, 30 minutes).
 What is not done
 ----------------
 
-The release 1.1 run, one whole ``make signoff`` from a clean checkout with
-an empty build folder (``SIGNOFF_OPTIONS=--release``), which now runs the
-ECO and its sign-off beside the released top's, has not been made. Its
+When this record was written, the release 1.1 run, one whole ``make
+signoff`` from a clean checkout with an empty build folder
+(``SIGNOFF_OPTIONS=--release``), had not been made; it was made later, at
+``ed54a6d``, and passed every step (``runs/release_1_1.rst``). Before it, its
 steps ran one by one above, the released top's in the order that ``make
 signoff`` gives them (SIGNOFF PASS rxfe, 30 passed, and every check, at
 ``b0d2134``). The new target's own control flow (the partition's sign-off in

@@ -10,48 +10,53 @@ It hands four 10-bit I and Q samples per polarization per cycle to the
 dispersion equalizer. The tributary partition `rxfe_trib` is hardened once and
 placed four times in the top `rxfe`, with 14 SRAMs in all.
 
-Release 1.0 is commit `e796d05`: both levels signed off at the
-specification's targets, with nothing open in `signoff/pending`. The
-repository keeps no tags, so releases are named by their commits. Release
-1.1 adds a functional ECO on the released top, so that a read that ends with
-`PSLVERR` returns 0 ([doc/eco.rst](doc/eco.rst)); the ECO'd top is signed
-off step by step, and the release run from a clean checkout has not been
-made (see Status).
+Release 1.1 is commit `ed54a6d`. It is release 1.0 (commit `e796d05`) with
+a functional ECO on the released top's routed database, so that a read that
+ends with `PSLVERR` returns 0 ([doc/eco.rst](doc/eco.rst)); the partition,
+the RTL and the flow that builds the released top are release 1.0's. One
+whole `make signoff SIGNOFF_OPTIONS=--release` of `ed54a6d`, from a clean
+clone with `build` linked to an empty folder, rebuilt both levels, applied
+the ECO and ended with SIGNOFF PASS on the partition, the released top and
+the ECO'd top, `signoff run --release` included, and every one of the
+project's own checks passed ([runs/release_1_1.rst](runs/release_1_1.rst)).
+The repository keeps no tags, so releases are named by their commits.
 
-![Routed top, fifth build (54% outline, clean checkout's build at 8986215): four partitions along the north edge, centre column with the history SRAMs, south band](runs/rxfe_route.png)
+![Routed top, the released layout (54% outline): four partitions along the north edge, centre column with the history SRAMs, south band](runs/rxfe_route.png)
 
 ## Targets
 
-The table gives the figures of the fifth build of the top and the third
-build of the partition, both signed off (SIGNOFF PASS). The partition was
-rebuilt from a clean checkout of `bd06574` equal to the third build stage by
-stage, and is unchanged since. The top was built in that checkout's build
-folder brought to `41d3b74` (its stages up to the clock tree were up to date
-by their content stamps, and global route, detailed route and the final
-stage ran again), and signed off at `8986215`, whose flow equals `41d3b74`'s
-([runs/rxfe_build_5.rst](runs/rxfe_build_5.rst)).
+The table gives the figures of the release 1.1 run (`make signoff
+SIGNOFF_OPTIONS=--release` of `ed54a6d` from a clean clone,
+[runs/release_1_1.rst](runs/release_1_1.rst)): the partition's sign-off,
+the ECO'd top's sign-off (`signoff/rxfe_eco.toml`) and `make eco-checks` on
+the ECO'd top. Each figure equals the one that the step-by-step runs gave
+(the partition's third build, the released top's fifth build at `8986215`
+and the ECO's sign-off at `67d9f3a`), and the routed databases are the same
+to the byte (SHA-256 `be262872` for the partition, `90b65ae4` for the
+released top, `f63d8270` for the ECO'd top).
 
-| target | specification | measured | run, commit |
+| target | specification | measured | check in the release 1.1 run |
 |---|---|---|---|
-| throughput | 16 samples per cycle | 16 | bench `+test=workload`, in both sign-off runs |
-| latency | at most 20 cycles | 14 | bench, in both sign-off runs |
-| partition setup at SS, 1.0625 GHz, 5% OCV | slack at least 0 | +10.9 ps | `rxfe_trib` sign-off, bd06574 |
-| partition hold at FF | slack at least 0 | +11.4 ps | `rxfe_trib` sign-off, bd06574 |
-| top setup at SS | slack at least 0 | +6.8 ps (sign-off and flat) | `rxfe` sign-off and `flat-timing`, 8986215 |
-| top hold | slack at least 0 | +3.8 ps at FF (sign-off and flat) | `rxfe` sign-off and `flat-timing`, 8986215 |
-| partition IR drop | 0.5% (partition's share) | 0.27% VDD, 0.27% VSS | `rxfe_trib` sign-off, bd06574 |
-| top IR drop | 1.9% (top's share) | 1.47% VDD, 1.48% VSS | `rxfe` sign-off, 8986215 |
-| IR drop of both levels at 1.25 times the workload | at most 3% per rail | 2.18% VDD, 2.18% VSS (sum of both levels' worst); 1.84% and 1.85% on the map of the whole top | `check-targets` and `ir-maps`, 8986215 |
-| DRC and LVS | no error beyond a stock block's | clean at both levels (DRC on the windows that sign-off draws) | both sign-off runs |
-| power on the workload | | 29.8 mW a partition, 145.8 mW the top with its partitions | both sign-off runs |
-| cells | about 116,000 placed | 42,625 per partition and 45,822 in the top, 216,322 in all (taps and fill left out) | `check-targets`, 8986215 |
-| SLVT share | at most 35% of cells | 2.5% partition, 30.0% top, 8.3% all levels | `check-targets`, 8986215 |
-| partition utilization | 52% | 51.99% at the floorplan | `check-targets`, 8986215 |
-| top utilization | 54% of the placeable area | 53.44% at the floorplan, outline 318.924 x 199.260 um (63,549 um2, goal at most 63,560) | `check-targets` and the `goals` check, 8986215 |
-| plain channels | at most 10 um | 4.03 um | `check-targets`, 8986215 |
-| port-register skew | 5% of the period (47.1 ps) | 8.7 ps partition, 28.7 ps top | `check-targets` and the `clocks` check, 8986215 |
-| scan chains | every chain shifts | 2 partition chains and 10 top chains pass | `scan-shift`, 8986215 |
-| control outputs after reset | never unknown | none unknown, ID read 0x52580005 | `xcheck`, 8986215 |
+| throughput | 16 samples per cycle | 16 | bench `+test=workload`, in each sign-off |
+| latency | at most 20 cycles | 14 | bench, in each sign-off |
+| partition setup at SS, 1.0625 GHz, 5% OCV | slack at least 0 | +10.9 ps | `rxfe_trib` sign-off |
+| partition hold at FF | slack at least 0 | +11.4 ps | `rxfe_trib` sign-off |
+| top setup at SS | slack at least 0 | +6.8 ps (sign-off and flat) | `rxfe_eco` sign-off, `flat-timing` in `eco-checks` |
+| top hold | slack at least 0 | +3.8 ps at FF (sign-off and flat) | `rxfe_eco` sign-off, `flat-timing` in `eco-checks` |
+| partition IR drop | 0.5% (partition's share) | 0.27% VDD, 0.27% VSS | `rxfe_trib` sign-off |
+| top IR drop | 1.9% (top's share) | 1.47% VDD, 1.48% VSS | `rxfe_eco` sign-off |
+| IR drop of both levels at 1.25 times the workload | at most 3% per rail | 2.18% VDD, 2.18% VSS (sum of both levels' worst); 1.84% VDD and 1.85% VSS on the map of the whole top | `check-targets` and `ir-maps` in `eco-checks` |
+| DRC and LVS | no error beyond a stock block's | clean at both levels (DRC on the windows that sign-off draws) | each sign-off |
+| power on the workload | | 29.8 mW a partition, 145.8 mW the top with its partitions | each sign-off |
+| cells | about 116,000 placed | 42,625 per partition and 45,861 in the top, 216,361 in all (taps and fill left out) | `check-targets` in `eco-checks` |
+| SLVT share | at most 35% of cells | 2.52% partition, 30.04% top, 8.35% all levels | `check-targets` in `eco-checks` |
+| partition utilization | 52% | 51.99% at the floorplan | `check-targets` |
+| top utilization | 54% of the placeable area | 53.44% at the floorplan, outline 318.924 x 199.260 um (63,549 um2, goal at most 63,560) | `check-targets` and the `goals` check |
+| plain channels | at most 10 um | 4.03 um | `check-targets` |
+| port-register skew | 5% of the period (47.1 ps) | 8.7 ps partition, 28.7 ps top | `check-targets` and the `clocks` check |
+| scan chains | every chain shifts | 2 partition chains and 10 top chains pass | `scan-shift` |
+| control outputs after reset | never unknown | none unknown, ID read 0x52580005 | `xcheck` |
+| ECO size | goals fixed before the runs | 39 cells added (at most 47), 0 removed, 0 moved, 83 nets rerouted (at most 83) | the `goals` and `frozen` checks of `rxfe_eco` |
 
 The design is about 1.9 times the planned cell count: the FIR length was set
 to 5 taps, the accepted length nearest the plan, and the adders of the
@@ -62,95 +67,79 @@ only.
 
 ## Status
 
-Release 1.0 (`e796d05`) is signed off at the specification's targets:
-SIGNOFF PASS rxfe_trib (28 passed) and SIGNOFF PASS rxfe (28 passed, the
-top's recording run), with `signoff/pending` empty. `signoff run --release`
-passed on both levels (SIGNOFF PASS rxfe_trib, 29 passed; SIGNOFF PASS rxfe,
-30 passed, `lock` and `record` included)
-([runs/release_1_0.rst](runs/release_1_0.rst), which says how the released
-layouts were built).
+Release 1.1 (`ed54a6d`) is signed off. Its run, one whole `make signoff
+SIGNOFF_OPTIONS=--release` from a clean clone with an empty build folder,
+took 22,123 s, 6 h 9 min on 8 threads, 9 minutes over the six hours aimed at ([runs/release_1_1.rst](runs/release_1_1.rst)):
 
-Release 1.1, the ECO, is signed off step by step but not released
-([runs/rxfe_eco_1.rst](runs/rxfe_eco_1.rst)). What stands:
+- `rxfe_trib`: SIGNOFF PASS, 29 passed, with `--release` (`lock` and
+  `record` included), and again in the plain run that flat timing reads.
+- The released top (`signoff/rxfe.toml`): SIGNOFF PASS, 30 passed, with
+  `--release`, and every one of the project's checks on it.
+- The ECO'd top (`signoff/rxfe_eco.toml`): SIGNOFF PASS, 31 passed, with
+  `--release` (equivalence against the patched RTL's synthesis, the patched
+  bench at gate level, `frozen` and the ECO's `goals` included), and `make
+  eco-checks` passed every step.
+- Every figure of the three sign-offs equals that of the step-by-step runs,
+  and each routed database has the SHA-256 of the one signed off step by
+  step. The tables and pictures that the run writes into the repository
+  came out equal to the committed ones, but for the first line of
+  `doc/integration_figures.rst`, which names the commit.
 
-- The patched bench fails on release 1.0's RTL (run `rst_core`, "APB 54f8:
-  read ended with PSLVERR and returned 0a5c3e71") and passes on the patched
-  RTL; CI checks both (`make ci-eco`). Sign-off's gate-level run of the
-  bench passes on the ECO's netlist.
-- `make signoff` of `e796d05` from an empty build folder rebuilt the
-  released top's routed database byte for byte (SHA-256 `90b65ae4`) and
-  signed the partition off again (SIGNOFF PASS rxfe_trib, 29 passed, the
-  release's figures). The released top's sign-off and checks, run again at
-  `b0d2134` with the steps of the new `make signoff`, passed (SIGNOFF PASS
-  rxfe, 30 passed, and every check).
-- The ECO stage (`make eco-rxfe`, at `67d9f3a`) on that database: 39 cells
-  added (32 AND3, 6 buffers, 1 inverter), 33 gates of the patch found in
-  the database, no cell removed or moved; the 73 changed nets routed with
-  the 37 nets on the new pins left free and every other net held, then
-  three rounds of repair for the 12 corner-spacing violations that the
-  router had left against held nets; 83 nets rerouted against the goal of
-  83 fixed before the runs. Paths to `prdata`: setup +5,751 ps before and
-  +5,678 ps after at SS, hold +67.3 ps before and +75.2 ps after at FF.
-- `signoff run signoff/rxfe_eco.toml --record` at `67d9f3a`: SIGNOFF PASS
-  rxfe_eco (30 passed), equivalence of the ECO'd layout against the patched
-  RTL's synthesis included; setup +6.763 ps at SS and hold +3.754 ps at FF
-  (released top +6.763 and +3.773 ps), 145.8 mW on the workload, IR drop
-  1.474% VDD and 1.477% VSS (as released), DRC on 128 of 640 windows and
-  LVS clean. Its figures are in `runs/signoff.csv` (`rxfe_eco` rows).
-- `make eco-checks` on the ECO'd top: flat timing in both modes at SS and
-  FF (setup +6.8 ps, hold +3.8 ps), `check-targets`, `scan-shift` (10
-  chains), `xcheck`, the hand-off SDC check, the pin order (equal to the
-  released table) and the IR maps (2.18% for both levels at 1.25 times the
-  workload, as released) pass. The first whole run failed only in the IR
-  maps, whose script refused a report that names two databases (the
-  frozen start beside the ECO's); it now takes the ECO's database by name
-  and checks its SHA-256, and the second whole run (`1ed1903`) ended with
-  every step passed.
-- Not run yet: the release 1.1 run, one whole `make
-  signoff SIGNOFF_OPTIONS=--release` from a clean checkout with an empty
-  build folder, and the README's table from it. `make signoff` now runs the
-  ECO and its sign-off beside the released top's sign-off and checks; that
-  whole run has not been made.
+What changed since release 1.0
+------------------------------
 
-The fourth build of the top, at the 54% outline, had missed three sign-off
-items (port-register skew 78.7 ps, clock slew 66.3 ps at TT, one data slew
-0.343 ns). Their causes and the fix are in
-[runs/rxfe_build_5.rst](runs/rxfe_build_5.rst): the tree was balanced against
-the port registers' own mean on placement estimates, where sign-off and the
-budgets use the mean of all registers and one long clock net at the band's
-west end came 30 ps later routed than estimated; an SRAM's 25 fF clock pin
-sat on a leaf of 30 flops; and a pin's slew rose after the flow's last slew
-repair. The flow now balances the tree again at global route, on global-route
-estimates and against the registers' mean
-(`flow/rxfe/post_global_route.tcl`), gives each SRAM clock pin a buffer of its
-own and repairs timing, slew and load once more. The fifth build's routed top
-reads 28.7 ps of port-register skew, 50.5 ps of clock slew at TT and
-0.307 ns of worst data slew.
+- A read that ends with `PSLVERR` returns 0, as
+  [doc/interface.rst](doc/interface.rst) says; in 1.0 a read refused while
+  the core is in reset returned the previous read's data. The change is an
+  ECO on the released top's routed database (`eco/prdata_zero.patch`, 39
+  cells added next to the APB side, 83 nets rerouted), not a rebuild:
+  `rtl/` and the flow that builds the released top are unchanged, and
+  `make` still rebuilds release 1.0's top byte for byte before it applies
+  the ECO ([doc/eco.rst](doc/eco.rst),
+  [runs/rxfe_eco_1.rst](runs/rxfe_eco_1.rst)).
+- The bench's patched copy (`eco/bench_pslverr_data.patch`) checks the
+  read data on every read that ends with `PSLVERR`; it fails on release
+  1.0's RTL (run `rst_core`, "APB 54f8: read ended with PSLVERR and
+  returned 0a5c3e71") and passes on the patched RTL and, in sign-off's
+  gate-level run, on the ECO's netlist. CI checks both (`make ci-eco`).
+- `make signoff` also runs the ECO, its hand-off views, its sign-off and
+  `make eco-checks`, beside the released top's sign-off and checks; the
+  released top's views go to `build/handoff_released/`, and `make handoff`
+  hands off the ECO'd top.
+- Tests: the lane 1 LMS partial-product mutant is caught by the `lms_level`
+  case; the `ROOT_G` survivor is proved equivalent
+  (`tests/proofs/root_shift.sh`, in `make ci`).
+- [doc/floorplan.rst](doc/floorplan.rst) gives one utilization figure for
+  the top (53.44% of its 12,611 um2 placeable area).
 
-A second `make signoff` of `41d3b74`, from a fresh clone with an empty build
-folder, was running beside it: its partition came out equal to the signed-off
-one (the same SHA-256 after floorplan, placement, tree and final stage) and
-signed off with the same figures (SIGNOFF PASS rxfe_trib), and its top's
-routed database (`6_final.odb`) equals the signed-off fifth build's byte for
-byte (SHA-256 `90b65ae4`); the merged GDS differs in its bytes. Its own
-sign-off of the top passed with the same figures, and `make signoff` ended
-with every step passed ([runs/release_1_0.rst](runs/release_1_0.rst)).
+Open
+----
 
-Open, besides those:
-
-- In release 1.0 a read refused because the core is in reset returns the
-  previous read's data with `PSLVERR`, where
-  [doc/interface.rst](doc/interface.rst) says 0. The ECO fixes it (see above);
-  the bench shows it only in its patched copy (`eco/`).
-- The lane 3 LMS clock gate stuck open, a survivor of the seed-3 mutant draw,
-  changes no output and is listed with its reason in
-  [doc/verification.rst](doc/verification.rst), not proved. The `ROOT_G`
-  survivor is proved equivalent by `tests/proofs/root_shift.sh`, which the
-  mutants check does not read, so it still counts there as a survivor.
-- DRC runs on the windows that sign-off draws, not the whole die.
+- The lane 3 LMS clock gate stuck open, a survivor of the seed-3 mutant
+  draw, changes no port and is listed with its reason in
+  [doc/verification.rst](doc/verification.rst): only the gated clock shows
+  it, the bench may not reach inside the design, and no proof was made. The
+  `ROOT_G` survivor is proved equivalent, but the mutants check does not
+  read the proof and still counts it as a survivor.
+- DRC runs on the windows that sign-off draws (128 of the top's 640), not
+  the whole die.
+- Margins are thin: setup +6.8 ps at SS, hold +3.8 ps at FF, worst data
+  slew 0.307 ns against 0.32 ns.
 - `post_cts.tcl` still balances the port registers against their own mean;
-  the global-route step corrects it. Margins are thin: setup +6.8 ps, hold
-  +3.8 ps, worst data slew 0.307 ns against 0.32 ns.
+  the global-route step corrects it.
+- The ECO's route check (`drt::check_drc` over the routed nets' area)
+  repairs only markers between two nets; markers within one net (80 of the
+  95 that it gives on the released database over that area, where sign-off
+  passes) are left as they are.
+- Figures that rest on the fakeram models (SRAM timing, power, IR drop) are
+  estimates.
+
+How the released layouts were reached: the fourth build of the top, at the
+54% outline, had missed three sign-off items (port-register skew 78.7 ps,
+clock slew 66.3 ps at TT, one data slew 0.343 ns); their causes and the fix
+(the tree balanced again at global route, against the registers' mean) are
+in [runs/rxfe_build_5.rst](runs/rxfe_build_5.rst), and release 1.0's runs in
+[runs/release_1_0.rst](runs/release_1_0.rst).
 
 CI (`.ci/run`, which calls `make ci`) passed on a clean checkout of
 `7280ef8` in 57 minutes (3,444 s), and on a clean clone of `ee7bc68` with an
