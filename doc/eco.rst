@@ -1,12 +1,25 @@
 Functional ECO: refused reads return 0
 ######################################
 
+This page is the procedure for a functional ECO on a released top's routed
+database. It last ran at release 1.1 (commit ``ed54a6d``), for the change
+described below; its record is ``runs/rxfe_eco_1.rst`` and
+``runs/release_1_1.rst``. Release 2.0 is a new base: the change is now in
+``rtl/rxfe_apb.sv`` and ``tb/rxfe_tb.sv`` (the specification, "RTL freeze"),
+there is no ECO to apply, and neither ``make signoff`` nor ``make ci`` runs
+the ECO's stage, configuration or checks. The make rules (``flow/eco.mk``)
+and the scripts (``flow/eco/``) stay for the next ECO, which puts its
+patches in ``eco/`` and writes its own sign-off configuration, as release 1.1
+did (``signoff/rxfe_eco.toml`` and ``designs/rxfe_eco.json`` at
+``ed54a6d``).
+
 Release 1.0 returned the previous read's data with ``PSLVERR`` when the top
 refused a read because the core was in reset. The interface specification
-("Transfers") says that a read that ends with ``PSLVERR`` returns 0. The fix
-comes as a functional ECO on the released top's routed database. The
-partition, the released RTL and the frozen flow are not touched, so ``make``
-still rebuilds the released top byte for byte before it applies the ECO.
+("Transfers") says that a read that ends with ``PSLVERR`` returns 0. Release
+1.1 brought the fix as a functional ECO on the released top's routed
+database. The partition, the released RTL and the frozen flow were not
+touched, so ``make`` at ``ed54a6d`` still rebuilds release 1.0's top byte for
+byte before it applies the ECO.
 
 The change
 ==========
@@ -36,9 +49,9 @@ registers and end at output ports with a minimum output delay of 0.
 
    * - file
      - purpose
-   * - ``eco/prdata_zero.patch``
+   * - ``eco/prdata_zero.patch`` (at ``ed54a6d``)
      - the RTL change in ``rxfe_apb``
-   * - ``eco/bench_pslverr_data.patch``
+   * - ``eco/bench_pslverr_data.patch`` (at ``ed54a6d``)
      - the bench checks ``PRDATA`` on every read that ends with ``PSLVERR``
        and adds reads within the 32 core cycles after ``rst_n`` rises
    * - ``flow/eco/sources.py``
@@ -52,7 +65,7 @@ registers and end at output ports with a minimum output delay of 0.
    * - ``flow/eco/route.tcl``, ``check.tcl``, ``repair.tcl``
      - the held route's procedures, the router's check over the ECO's area
        and a repair round for what it finds
-   * - ``signoff/rxfe_eco.toml``
+   * - ``signoff/rxfe_eco.toml`` (at ``ed54a6d``)
      - the ECO'd top's sign-off configuration
 
 The bench check
@@ -177,19 +190,29 @@ inputs changed:
 Sign-off
 ========
 
-``signoff/rxfe_eco.toml`` includes the same locked limits and the top's
-shared settings. Its design is ``designs/rxfe_eco.json``, which names the
-patched ``rxfe_apb`` and bench. ``files.synth`` is the patched synthesis, so
-that equivalence proves the change on the ECO'd layout. Its ``[frozen]``
-table starts from the released ``6_final.odb`` and keeps ports, pins, pin
-order, outline, clock tree and placement, with the cells that the change adds
-or replaces listed as exceptions. ``[[goal]]`` rows bound the cells added,
-removed and moved and the nets routed again.
+At release 1.1, ``signoff/rxfe_eco.toml`` included the same locked limits and
+the top's shared settings. Its design was ``designs/rxfe_eco.json``, which
+named the patched ``rxfe_apb`` and bench. ``files.synth`` was the patched
+synthesis, so that equivalence proved the change on the ECO'd layout. Its
+``[frozen]`` table started from the released ``6_final.odb`` and kept ports,
+pins, pin order, outline, clock tree and placement, with the cells that the
+change adds or replaces listed as exceptions. ``[[goal]]`` rows bounded the
+cells added, removed and moved and the nets routed again.
 
-``make signoff`` runs the ECO once the released top is routed, beside the
-released top's sign-off and checks, then ``signoff run
+In this procedure a goal is the count that the change needs, read from the
+patch before the run, plus a stated allowance, each written beside the row.
+Release 1.1's goals were 47 cells added (39 needed, 8 for repair buffers)
+and 83 nets rerouted (73 needed, 10 for repair); those held. Its ceiling of
+94 removed cells was two fillers for each new cell, but sign-off does not
+count fillers, and the change removed no logic cell, so the need was 0 and
+the row should have read 0 with its allowance stated. A next ECO counts
+only what sign-off counts.
+
+At release 1.1, ``make signoff`` ran the ECO once the released top was
+routed, beside the released top's sign-off and checks, then ``signoff run
 signoff/rxfe_eco.toml`` and the project's checks on the ECO'd top (``make
-eco-checks``): flat timing in both modes at SS and FF,
-``check-targets``, ``scan-shift``, ``xcheck`` on the patched synthesis, the
-hand-off SDC check, the pin order against :doc:`pin_order` and the IR maps.
-``make handoff`` hands off the ECO'd top.
+eco-checks``): flat timing in both modes at SS and FF, ``check-targets``,
+``scan-shift``, ``xcheck`` on the patched synthesis, the hand-off SDC check,
+the pin order against :doc:`pin_order` and the IR maps, and ``make
+handoff`` handed off the ECO'd top. A next ECO puts those steps back into
+``make signoff`` (``git show ed54a6d:flow/signoff.mk``).

@@ -35,7 +35,14 @@ change to the RTL needs a reason from a report, a review or a failing test,
 named in its commit message and in ``runs/``. One such change followed: at the
 top's outline of 54%, the statistics register their inputs once more, because
 the wire from the band's far lanes missed setup at global route
-(``runs/rxfe_build_4.rst``).
+(``runs/rxfe_build_4.rst``). A second followed with release 2.0: a read that
+ends with ``PSLVERR`` returns 0 (``rxfe_apb.sv`` gates ``PRDATA`` while the
+transfer is refused or ends in error), as the APB section of
+``doc/interface.rst`` says. Release 1.0 returned the previous read's data when
+the core refused a read in reset. Release 1.1 made this change as a functional
+ECO on the routed top (``doc/eco.rst``, ``runs/rxfe_eco_1.rst``); release 2.0
+is a new base, so the change is in ``rtl/`` and the bench checks the read data
+of every read that ends with ``PSLVERR``.
 
 Notation
 --------

@@ -1,12 +1,12 @@
 # CONTINUOUS INTEGRATION
-# RTL checks at both levels and on the ECO's patched copy, the partition through placement,
+# RTL checks at both levels, the partition through placement,
 # the top's synthesis on the partition's placed views and its floorplan, the early sign-off of
 # both levels and the floorplan checks of both levels.
 SIGNOFF_CORES ?= 6
 
-.PHONY: ci ci-rtl ci-model ci-flow ci-early ci-eco
+.PHONY: ci ci-rtl ci-model ci-flow ci-early
 
-ci: ci-model ci-rtl ci-eco ci-flow ci-early check-floorplan-rxfe_trib check-floorplan-rxfe
+ci: ci-model ci-rtl ci-flow ci-early check-floorplan-rxfe_trib check-floorplan-rxfe
 	@echo "ci: every step passed"
 
 ci-model:
@@ -18,10 +18,6 @@ ci-model:
 ci-rtl:
 	signoff run signoff/rxfe.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_rxfe_rtl
 	signoff run signoff/rxfe_trib.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_rxfe_trib_rtl
-
-# The ECO's patched RTL and bench, and the patched bench on the released RTL, where it must fail
-ci-eco: eco-sources eco-bench-release
-	signoff run signoff/rxfe_eco.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_rxfe_eco_rtl
 
 ci-flow: place-rxfe_trib
 	$(MAKE) views-rxfe_trib synth-rxfe floorplan-rxfe

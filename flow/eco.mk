@@ -1,4 +1,4 @@
-# FUNCTIONAL ECO ON THE RELEASED TOP
+# FUNCTIONAL ECO ON THE RELEASED TOP (procedure; not part of make signoff or make ci, doc/eco.rst)
 # The released RTL, flow and routed top stay as they are. The patches in eco/ are applied to a
 # copy of rtl/ and tb/, the copy is synthesized, and its changed cones are brought into the
 # released top's routed database by flow/eco/eco.tcl. Each step runs again only when the

@@ -1,9 +1,9 @@
 # SIGN-OFF AND HAND-OFF
-# 'make' builds both levels to GDS, applies the ECO to the released top and writes the
-# hand-off views of the ECO'd top. 'make signoff' does that, then runs the sign-off command on
-# the partition, the released top and the ECO'd top, and the project's own checks of what it
-# does not measure on both tops. Each step runs even when one before it fails, so that every miss is known;
-# the target fails if any step failed, and prints which.
+# 'make' builds both levels to GDS and writes the hand-off views. 'make signoff' does that,
+# then runs the sign-off command on each level and the project's own checks of what it does
+# not measure. Each step runs even when one before it fails, so that every miss is known;
+# the target fails if any step failed, and prints which. The ECO procedure (flow/eco.mk,
+# doc/eco.rst) is not part of either: a new base has no ECO to apply.
 SIGNOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 SIGNOFF_THREADS ?= 8
 TRIB_SIGNOFF_RUN ?= $(SIGNOFF_ROOT)/build/signoff/rxfe_trib
@@ -11,7 +11,7 @@ TOP_SIGNOFF_RUN ?= $(SIGNOFF_ROOT)/build/signoff/rxfe_full
 HANDOFF_DIR ?= $(SIGNOFF_ROOT)/build/handoff
 
 .DEFAULT_GOAL := all
-.PHONY: all layout signoff signoff-eco-steps signoff-rxfe_trib signoff-rxfe flat-timing-all handoff handoff-views worst-paths
+.PHONY: all layout signoff signoff-rxfe_trib signoff-rxfe flat-timing-all handoff handoff-views worst-paths
 
 all: handoff
 
@@ -56,31 +56,21 @@ worst-paths:
 	  --count 1 --out runs/worst_paths.rst
 
 # The partition's sign-off runs while the top is built, on fewer threads, so that the two
-# together stay within the machine's cores. Once the released top is routed, the ECO and its
-# sign-off (signoff-eco-steps) run beside the released top's sign-off and checks, each top's
-# sign-off on TOP_SIGNOFF_THREADS, so that the ECO adds little more than its own route to the
-# whole run. ECO_THREADS stays 8, the count that the ECO's figures come from.
+# together stay within the machine's cores.
 TRIB_SIGNOFF_THREADS ?= 6
-TOP_SIGNOFF_THREADS ?= 7
 SIGNOFF_LOGS = $(SIGNOFF_ROOT)/build/signoff
-# The released top's hand-off views, which its own checks read, stand apart from the ECO'd
-# top's in $(HANDOFF_DIR).
-RELEASED_HANDOFF_DIR ?= build/handoff_released
 
 signoff:
 	$(MAKE) --no-print-directory final-rxfe_trib
 	$(MAKE) --no-print-directory views-rxfe_trib
-	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/rxfe_trib.status $(SIGNOFF_LOGS)/eco.status; failed=""; \
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/rxfe_trib.status; failed=""; \
 	( $(MAKE) --no-print-directory signoff-rxfe_trib SIGNOFF_THREADS=$(TRIB_SIGNOFF_THREADS) \
 	    > $(SIGNOFF_LOGS)/rxfe_trib.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/rxfe_trib.status ) & trib=$$!; \
 	if ! $(MAKE) --no-print-directory final-rxfe RXFE_CORES=$(SIGNOFF_THREADS); then \
 	  wait $$trib; echo "signoff: failed: final-rxfe"; exit 1; fi; \
-	echo "signoff: the ECO and its sign-off run beside the released top's, log in $(SIGNOFF_LOGS)/eco.log"; \
-	( $(MAKE) --no-print-directory signoff-eco-steps SIGNOFF_THREADS=$(TOP_SIGNOFF_THREADS) \
-	    > $(SIGNOFF_LOGS)/eco.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/eco.status ) & eco=$$!; \
 	wait $$trib; tail -40 $(SIGNOFF_LOGS)/rxfe_trib.log; \
 	test "$$(cat $(SIGNOFF_LOGS)/rxfe_trib.status)" = 0 || failed="$$failed signoff-rxfe_trib"; \
-	$(MAKE) --no-print-directory signoff-rxfe SIGNOFF_THREADS=$(TOP_SIGNOFF_THREADS) || failed="$$failed signoff-rxfe"; \
+	$(MAKE) --no-print-directory signoff-rxfe || failed="$$failed signoff-rxfe"; \
 	$(MAKE) --no-print-directory worst-paths || failed="$$failed worst-paths"; \
 	$(MAKE) --no-print-directory ir-maps || failed="$$failed ir-maps"; \
 	$(MAKE) --no-print-directory flat-timing-all || failed="$$failed flat-timing"; \
@@ -89,28 +79,12 @@ signoff:
 	  || failed="$$failed check-targets"; \
 	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
-	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(RELEASED_HANDOFF_DIR) || failed="$$failed handoff"; \
-	$(MAKE) --no-print-directory handoff-sdc-check HANDOFF_DIR=$(RELEASED_HANDOFF_DIR) || failed="$$failed handoff-sdc-check"; \
-	$(MAKE) --no-print-directory pin-order PIN_ORDER_TOP_LEF=$(RELEASED_HANDOFF_DIR)/rxfe/rxfe.lef \
-	  PIN_ORDER_PARTITION_LEF=$(RELEASED_HANDOFF_DIR)/rxfe_trib/rxfe_trib.lef || failed="$$failed pin-order"; \
-	$(MAKE) --no-print-directory integration-figures FIGURES_LEF=$(RELEASED_HANDOFF_DIR)/rxfe/rxfe.lef \
-	  || failed="$$failed integration-figures"; \
-	wait $$eco; tail -60 $(SIGNOFF_LOGS)/eco.log; \
-	if [ "$$(cat $(SIGNOFF_LOGS)/eco.status)" != 0 ]; then \
-	  eco_failed="$$(sed -n 's/^signoff-eco-steps: failed: *//p' $(SIGNOFF_LOGS)/eco.log)"; \
-	  failed="$$failed $${eco_failed:-signoff-eco-steps}"; fi; \
+	$(MAKE) --no-print-directory handoff-views || failed="$$failed handoff"; \
+	$(MAKE) --no-print-directory handoff-sdc-check || failed="$$failed handoff-sdc-check"; \
+	$(MAKE) --no-print-directory pin-order || failed="$$failed pin-order"; \
+	$(MAKE) --no-print-directory integration-figures || failed="$$failed integration-figures"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
-
-# The ECO's steps in make signoff: the ECO and its hand-off views, then, once the partition's
-# sign-off has written its status, the ECO'd top's sign-off and the project's checks on it
-signoff-eco-steps:
-	@if ! $(MAKE) --no-print-directory eco-views; then echo "signoff-eco-steps: failed: eco"; exit 1; fi; \
-	while [ ! -f $(SIGNOFF_LOGS)/rxfe_trib.status ]; do sleep 20; done; failed=""; \
-	$(MAKE) --no-print-directory signoff-eco || failed="$$failed signoff-eco"; \
-	$(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
-	if [ -n "$$failed" ]; then echo "signoff-eco-steps: failed:$$failed"; exit 1; fi; \
-	echo "signoff-eco-steps: every step passed"
 
 # HAND-OFF VIEWS
 # In $(HANDOFF_DIR), for each level: GDS (the top's with the partitions merged), abstract
@@ -123,9 +97,8 @@ HANDOFF_TRIB_VIEWS = $(SIGNOFF_ROOT)/build/rxfe_trib/views
 HANDOFF_PRINT = $(MAKE) -s --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(SIGNOFF_ROOT)/flow/rxfe/config.mk \
   WORK_HOME=$(SIGNOFF_ROOT)/build/rxfe TRIB_VIEWS=$(HANDOFF_TRIB_VIEWS)
 
-# The hand-off is of the ECO'd top (flow/eco.mk).
 handoff: layout
-	$(MAKE) --no-print-directory eco-views
+	$(MAKE) --no-print-directory handoff-views
 
 handoff-views:
 	@for file in $(HANDOFF_TOP)/6_final.odb $(HANDOFF_TOP)/6_final.gds $(HANDOFF_TOP)/6_final.v \

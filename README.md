@@ -21,6 +21,14 @@ the ECO'd top, `signoff run --release` included, and every one of the
 project's own checks passed ([runs/release_1_1.rst](runs/release_1_1.rst)).
 The repository keeps no tags, so releases are named by their commits.
 
+Work towards release 2.0, a new base that draws less power on the same
+workload, has begun on `main`: release 1.1's fix is now in `rtl/` and `tb/`
+(the specification, "RTL freeze"), the bench and cases equal the locked ones
+(`signoff lock` passes), and `make signoff`, `make handoff` and `make ci` no
+longer run the ECO's stage, configuration or checks; the ECO procedure stays
+in `flow/eco/` and [doc/eco.rst](doc/eco.rst). Until release 2.0 is made, the
+figures below are release 1.1's, built from `ed54a6d`.
+
 ![Routed top, the released layout (54% outline): four partitions along the north edge, centre column with the history SRAMs, south band](runs/rxfe_route.png)
 
 ## Targets
