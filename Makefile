@@ -60,3 +60,4 @@ include flow/ir_maps.mk
 include flow/pin_order.mk
 include flow/integration_figures.mk
 include flow/eco.mk
+include flow/power.mk

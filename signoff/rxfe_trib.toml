@@ -78,3 +78,11 @@ reason = "scan flops are swapped in and stitched by location in the placed datab
 
 [power]
 workload = "test=workload"
+
+# POWER (doc/power.rst)
+# Release 2.0 draws at least a tenth less logic power than release 1.1 on the workload at TT:
+# release 1.1's partition drew 17.902 mW of logic (power_mw 29.759 less macro_power_mw 11.857).
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 16.11

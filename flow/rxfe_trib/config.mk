@@ -62,14 +62,22 @@ export RXFE_SCAN_FREE = 1
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+# The timing-driven placement weights nets by timing but keeps none of its own repairs: kept,
+# they were 2,450 buffers by gain, 13% of the partition's logic power (doc/power.rst). The
+# placement's repair (3_4) and post_resize.tcl repair slew, load and setup afterwards.
+export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_detail_place.tcl
 
 # CLOCK TREE
-# BUFx12 throughout, over clock wires estimated on M5 (pre_cts.tcl)
+# Leaves of up to 24 sinks within 45 um on BUFx6f, BUFx12 above them, over clock wires
+# estimated on M5 (pre_cts.tcl). Release 1.1 had about 11 sinks a leaf, all on BUFx12, and
+# its tree drew 13% of the partition's logic power (doc/power.rst).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-  -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
+  -sink_clustering_size 24 -sink_clustering_max_diameter 45 \
+  -sink_clustering_buffer BUFx6f_ASAP7_75t_L \
+  -buf_list "BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L" -root_buf BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl

@@ -1,0 +1,249 @@
+Power recovery for release 2.0
+##############################
+
+Release 2.0 is a new base of both levels that draws at least a tenth less
+logic power than release 1.1 on the same workload, without giving back timing
+or any other target. This page holds the power tables of release 1.1, how the
+figures are made, the causes found in them, and the fixes with the saving
+expected of each, written before the runs. The runs and their results are in
+``runs/power_*.rst`` and ``runs/runs.csv``.
+
+How the figures are made
+========================
+
+Sign-off's ``power`` check runs the bench's workload (``+test=workload``,
+22 us, the power-virus case of the specification) on the final netlist in
+Verilator, without cell delays, sets the activity of that run on every pin of
+the final database, reads the extracted parasitics at TT (``func`` mode) and
+gives ``power_mw`` with its parts; ``power/instances.tsv`` in the run folder
+has each instance's internal, switching and leakage power. Glitches are not
+counted.
+
+The SRAM figure is made by sign-off as follows: the power that the fakeram
+Liberty gives each macro on the workload's activity (its internal power on the
+clock and pins, and its leakage; 8.96 mW for a partition's three macros at
+release 1.1), plus the specification's per-access figure from the limits files
+(``power.macro_mw``: 1.2 mW a ``fakeram7_256x32``, 0.5 mW a
+``fakeram7_64x28``, 2.0 mW a ``fakeram_256x64``), added to each instance. A
+partition's three macros thus count 8.96 + 2.9 = 11.86 mW, which is
+sign-off's ``macro_power_mw`` of the partition. The specification's figure
+alone (2.9 mW) is not the SRAM power. The SRAM figure stays as sign-off
+computes it; it is an estimate (the fakeram views are typical only) and it is
+left out of the goals below. At the top, ``macro_power_mw`` also holds each
+partition's own sign-off power.
+
+*Logic power* is ``power_mw - macro_power_mw``: for the partition its own
+cells; for the top its own cells outside the partitions. The slice's logic
+power is the top's plus four times the partition's.
+
+The tables below join sign-off's ``power/instances.tsv`` with the kind of
+each instance, read from the same final database (``make
+power-table-LEVEL POWER_RUN=...``, ``scripts/power_report.tcl`` and
+``scripts/power_table.py``). The kinds:
+
+* clock tree buffers and clock gates: cells that the clock ports reach through
+  buffers, inverters and clock gates before the registers, the tree builder's
+  dummy loads included;
+* registers: flip-flops, scan flops included;
+* hold buffers: the repair's buffers whose names start with ``hold``;
+* port buffers: the flow's input and output buffers;
+* repair buffers: other buffers and inverters that synthesis did not name
+  (placement's ``place`` buffers and the repair's ``rebuffer`` buffers);
+* other logic: everything else but macros and tap, filler and decap cells,
+  by unit where the table says so.
+
+Leakage at SS is read in a session of its own with the slow Liberty (0.63 V,
+100 C) on the same database; the fakeram views are typical only, so the SRAM
+leakage is the same at both corners.
+
+Estimates before the final database
+-----------------------------------
+
+Ideas are judged at global route (``make power-estimate-LEVEL``): the global
+route's netlist runs the same workload in Verilator with cells from Liberty
+(``scripts/power_sim.py``; for the partition, ``u_trib0`` takes the netlist
+and the rest of the top stays RTL), the activity is set on every pin, and
+OpenROAD reads parasitics estimated from the global route. On release 1.1's
+partition the estimate at global route gave 18.53 mW of logic power, 3.5%
+above sign-off's 17.90 mW on the routed database of the same build.
+
+Release 1.1: the partition
+==========================
+
+From the release 1.1 partition (``6_final.odb`` SHA-256 ``be262872``, built
+again from ``ed54a6d``) and its sign-off run (``signoff run
+signoff/rxfe_trib.toml``, ``power_mw`` 29.759, ``macro_power_mw`` 11.857,
+setup +10.9 ps at SS, hold +11.4 ps at FF). Logic power 17.902 mW.
+
+.. list-table:: rxfe_trib, release 1.1, by kind (mW)
+   :header-rows: 1
+
+   * - kind
+     - cells
+     - internal
+     - switching
+     - leakage TT
+     - leakage SS
+     - total
+     - share of logic
+   * - clock tree buffers
+     - 500
+     - 1.280
+     - 1.017
+     - 0.0022
+     - 0.0156
+     - 2.298
+     - 12.8%
+   * - clock gates
+     - 4
+     - 0.002
+     - 0.000
+     - 0.0000
+     - 0.0000
+     - 0.002
+     - 0.0%
+   * - registers
+     - 2,642
+     - 2.975
+     - 0.395
+     - 0.0071
+     - 0.0680
+     - 3.377
+     - 18.9%
+   * - hold buffers
+     - 1,307
+     - 0.169
+     - 0.141
+     - 0.0001
+     - 0.0013
+     - 0.310
+     - 1.7%
+   * - repair buffers
+     - 2,666
+     - 0.590
+     - 1.833
+     - 0.0052
+     - 0.0345
+     - 2.429
+     - 13.6%
+   * - port buffers
+     - 121
+     - 0.030
+     - 0.080
+     - 0.0001
+     - 0.0008
+     - 0.110
+     - 0.6%
+   * - other logic
+     - 35,385
+     - 4.489
+     - 4.864
+     - 0.0222
+     - 0.1688
+     - 9.376
+     - 52.4%
+   * - logic
+     - 42,625
+     - 9.535
+     - 8.330
+     - 0.0369
+     - 0.2890
+     - 17.902
+     - 100%
+   * - SRAM (Liberty only)
+     - 3
+     - 8.567
+     - 0.003
+     - 0.3867
+     - 0.3867
+     - 8.957
+     -
+   * - SRAM (sign-off: Liberty and 2.9 mW of the limits)
+     - 3
+     -
+     -
+     -
+     -
+     - 11.857
+     -
+
+Other logic by unit: ``u_fir`` 5.70 mW (14,265 cells), ``u_agc`` 2.18 mW
+(7,106), ``u_lms`` 0.92 mW (10,004), ``u_dc`` 0.42 mW (1,101), ``u_capture``
+0.09 mW, the rest 0.07 mW. The 54,923 tap, filler and decap cells draw
+nothing.
+
+What the table shows
+--------------------
+
+* Leakage is 0.037 mW at TT (0.2% of the logic power) and 0.29 mW at SS.
+  Threshold voltage by slack cannot reach a tenth of the power on this
+  workload at TT; it is not a lever here.
+* The clock tree (2.30 mW) is 292 BUFx12 and the tree builder's dummy loads.
+  The register tree's 1,290 sinks are clustered into 113 leaves and the LMS
+  engine's 1,062 into 91, about 11 sinks a leaf, each on a BUFx12. The
+  leaves' own internal power and their input pins make most of the tree's
+  power; the registers' clock pins (in the registers' row) stay whatever the
+  tree.
+* 2,450 of the 2,666 repair buffers (2.36 mW, 13.2% of the logic) are named
+  ``place``: the timing-driven global placement repairs the design at its
+  first timing iteration (overflow 0.63) and keeps the result, because the
+  flow leaves ``-keep_resize_below_overflow`` at 1. That repair found 387
+  slew, 24 capacitance and 2 wire-length violations and inserted 945 buffers
+  for them, and then 4,512 buffers by gain, of which 945 were later removed
+  (``3_3_place_gp.log``). The placement's own slew and capacitance repair
+  (``3_4``) runs afterwards anyway, on the final placement.
+* Hold buffers draw 0.31 mW (1.7%).
+* Registers draw 3.38 mW, mostly on their clock pins. At global route, 458
+  flops on ungated clocks changed their output in fewer than 1% of the
+  workload's cycles; they draw 0.61 mW (``u_regs`` 202 flops, ``u_agc`` 109,
+  ``u_fir`` 52, the rest 95).
+* Other logic (9.38 mW) is the datapath: ``u_fir``'s 20 products a cycle and
+  ``u_agc``'s gain products, switching with the workload's full-scale data.
+  Of its cells, 20,275 are of drive 1 and 14,852 of drive 2 (in this kit the
+  smallest size of most two-input functions), so downsizing has little to
+  take.
+
+Fixes for the partition, with the saving expected
+-------------------------------------------------
+
+Goal: logic power at most 16.11 mW (17.902 less 10%), that is 1.79 mW less.
+
+#. **Placement buffers.** ``GPL_KEEP_OVERFLOW = 0``: the timing-driven
+   placement keeps weighting nets by timing, but its repairs stay virtual, and
+   the placement's own repair (``3_4``) and timing repair
+   (``post_resize.tcl``) fix slew, capacitance and setup on the placed
+   design. Expected: the 945 buffers for real violations return in some form,
+   the gain buffers do not. About two thirds of the 2,450 buffers go; each
+   saves its internal power and input pin, about 60% of its row's share:
+   **about 1.0 mW**. Risk: setup at placement; the later repairs at the tree
+   and at global route, with 15 ps of margin, stay.
+#. **Clock tree.** Leaves of up to 24 sinks within 45 um on BUFx6f instead of
+   about 11 on BUFx12 (``-sink_clustering_size 24 -sink_clustering_max_diameter
+   45 -sink_clustering_buffer BUFx6f_ASAP7_75t_L``), BUFx12 above the leaves.
+   About half the leaves, each of half the input capacitance and internal
+   energy: the tree's internal power from 1.28 to about 0.5 mW and its
+   switching power somewhat lower: **about 0.9 mW**. Risk: clock slew (60 ps
+   at TT) and the port registers' skew; both are checked at global route.
+
+Together about 1.9 mW (10.6%), just over the goal, so a second attempt is
+prepared:
+
+3. **Clock gating of registers that change at block rate** (only if needed
+   after the first two). The 458 ungated flops that change in fewer than 1%
+   of cycles (0.61 mW) are registers loaded on a register-bus write or once
+   a block. Gating their clocks with the project's clock gate cell
+   (``rxfe_clock_gate``) on the existing load enable saves about 75% of their
+   clock-pin power: **about 0.45 mW**. This is an RTL change: no function,
+   port or register changes, it is proved by equivalence of the old and new
+   RTL and by the locked bench.
+
+Not taken: threshold voltage by slack (leakage is 0.2%), the hold buffers'
+causes (0.31 mW in all), downsizing the datapath (little to take), and any
+change to the released SDCs or the ``[power]`` settings.
+
+Goals
+=====
+
+``signoff/rxfe_trib.toml``: ``[[goal]]`` logic power, the formula
+``power_mw - macro_power_mw``, at most 16.11 mW. The top's goal (the slice) is
+set in ``signoff/rxfe.toml`` from its table below.

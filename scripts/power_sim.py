@@ -1,0 +1,165 @@
+"""Activity of the power workload on a gate-level netlist, as SAIF, for power estimates in OpenROAD.
+
+The bench (tb/rxfe_tb.sv) runs its workload ('+test=workload') in Verilator, as sign-off's
+power check does, with the level's netlist in place of its RTL: for the partition, u_trib0
+takes the partition netlist (renamed rxfe_trib_power in a copy) and the rest of the top stays
+RTL, so the activity is read under the scope rxfe_tb/dut/u_trib0; for the top, the top netlist
+with the partitions' RTL in each u_trib instance, which gives the same activity at their ports. Cells come from Liberty
+(no delay), the SRAMs from their models in rtl/macro, the clock gates from the model that
+scan_shift.py uses. A module bound into the bench starts the SAIF dump, so the bench itself is
+not changed. The run must end with BENCH PASS; anything else fails.
+
+Sign-off's own activity is its own; this one is an estimate that is read before the final
+netlist exists (at global route), and each record says how far it lay from sign-off's figure.
+"""
+import argparse
+import json
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from scan_shift import Unusable, build_models, run  # noqa: E402
+
+ROOT = Path(__file__).resolve().parent.parent
+
+DUMP_MODULE = """module power_dump;
+  initial begin
+    $dumpfile("{saif}");
+    $dumpvars;
+  end
+endmodule
+bind rxfe_tb power_dump u_power_dump();
+"""
+
+
+def module_names(path):
+    return re.findall(r"^module\s+(\w+)", Path(path).read_text(errors="replace"), re.M)
+
+
+NET_LINE = re.compile(r"^\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TZ \d+\) \(TX (\d+)\) \(TB \d+\) \(TC (\d+)\)")
+
+
+def pin_activity(saif, scope, period_ps, out):
+    """Writes the activity of every net of the cells directly under scope (a/b/c) as TSV lines
+    'instance, port, transitions per clock period, duty', with the scope's own nets under an
+    empty instance name. OpenSTA's SAIF reader refuses names with '/', which the flat
+    netlist's names hold, so scripts/power_report.tcl sets these on the pins itself."""
+    path = scope.split("/")
+    blocks, stack, duration, rows = [], [], None, []
+    for number, line in enumerate(saif.read_text().splitlines(), 1):
+        stripped = line.strip()
+        if not stripped or stripped.startswith("//"):
+            continue
+        if stripped.startswith("(DURATION "):
+            duration = int(stripped.split()[1].rstrip(")"))
+        elif stripped.startswith("(INSTANCE "):
+            blocks.append("INSTANCE")
+            stack.append(stripped.split(None, 1)[1])
+        elif stripped in ("(NET", "(SAIFILE", "(PORT"):
+            blocks.append(stripped[1:])
+        elif set(stripped) == {")"}:
+            for _ in stripped:
+                if not blocks:
+                    raise Unusable(f"{saif}:{number}: unbalanced ')'")
+                if blocks.pop() == "INSTANCE":
+                    stack.pop()
+        elif stripped.startswith("(") and stripped.count("(") == stripped.count(")") and not NET_LINE.match(stripped):
+            continue  # a header entry: SAIFVERSION, DIRECTION, PROGRAM_NAME, DIVIDER, TIMESCALE
+        else:
+            match = NET_LINE.match(stripped)
+            if not match or not blocks or blocks[-1] not in ("NET", "PORT"):
+                raise Unusable(f"{saif}:{number}: unparsed line '{stripped[:80]}'")
+            if stack[:len(path)] != path or len(stack) > len(path) + 1:
+                continue
+            name, (t0, t1, _, toggles) = match.group(1), map(int, match.group(2, 3, 4, 5))
+            instance = stack[len(path)] if len(stack) == len(path) + 1 else ""
+            if duration is None:
+                raise Unusable(f"{saif}: no DURATION before the first net")
+            duty = t1 / (t0 + t1) if t0 + t1 else 0.0
+            rows.append(f"{instance}\t{name.replace(chr(92), '')}\t{toggles * period_ps / duration:.6g}\t{duty:.4f}")
+    if blocks:
+        raise Unusable(f"{saif}: ends inside {blocks[-1]}")
+    if not rows:
+        raise Unusable(f"{saif}: no nets under {scope}")
+    out.write_text("instance\tport\tactivity\tduty\n" + "\n".join(rows) + "\n")
+    return len(rows)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", choices=["rxfe_trib", "rxfe"], required=True)
+    parser.add_argument("--netlist", required=True, help="the level's gate-level netlist")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--macro-liberty", nargs="*", default=[])
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--plusargs", default="+test=workload")
+    parser.add_argument("--scope", help="default: rxfe_tb/dut/u_trib0 for the partition, rxfe_tb/dut for the top")
+    args = parser.parse_args()
+
+    work = Path(args.work).resolve()
+    work.mkdir(parents=True, exist_ok=True)
+    saif = work / "activity.saif"
+    saif.unlink(missing_ok=True)
+    try:
+        design = json.loads((ROOT / "design.json").read_text())
+        period_ns = design["clocks"][0]["period_ns"]
+        models, _ = build_models(args.liberty, args.macro_liberty, work)
+        # The SRAMs take their models from rtl/macro, not Liberty's black boxes.
+        models = [model for model in models if model.name != "macros.v"]
+        macro_models = [ROOT / name for name in design["bench"]["files"] if name.startswith("rtl/macro/")]
+        bench = [ROOT / name for name in design["bench"]["files"] if name.startswith("tb/")]
+        if args.level == "rxfe_trib":
+            if module_names(args.netlist) != ["rxfe_trib"]:
+                raise Unusable(f"{args.netlist}: holds {module_names(args.netlist)}, not rxfe_trib alone")
+            netlist = work / "rxfe_trib_power.v"
+            netlist.write_text(re.sub(r"^module\s+rxfe_trib\b", "module rxfe_trib_power",
+                                      Path(args.netlist).read_text(), count=1, flags=re.M))
+            top_text = (ROOT / "rtl/rxfe.sv").read_text()
+            if top_text.count("rxfe_trib u_trib0 (") != 1:
+                raise Unusable("rtl/rxfe.sv: no single 'rxfe_trib u_trib0 (' to replace")
+            top = work / "rxfe_power.sv"
+            top.write_text(top_text.replace("rxfe_trib u_trib0 (", "rxfe_trib_power u_trib0 ("))
+            rtl = [top if name == "rtl/rxfe.sv" else ROOT / name for name in design["files"]]
+            netlists = [netlist]
+        else:
+            if module_names(args.netlist) != ["rxfe"]:
+                raise Unusable(f"{args.netlist}: holds {module_names(args.netlist)}, not rxfe alone")
+            rtl = [ROOT / name for name in design["files"] if name != "rtl/rxfe.sv"]
+            netlists = [Path(args.netlist)]
+        dump = work / "power_dump.sv"
+        dump.write_text(DUMP_MODULE.format(saif=saif))
+        sources = [*models, *macro_models, *rtl, *netlists, *bench, dump]
+        for source in sources:
+            if not Path(source).is_file():
+                raise Unusable(f"{source} is missing")
+        build = work / "obj"
+        command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
+                   "-Wno-style", "--trace-saif", "--trace-underscore", "--top-module", "rxfe_tb",
+                   "--Mdir", str(build), "-j", str(args.threads), "-o", "power_bench",
+                   *[str(source) for source in sources]]
+        run(command, "verilator", 5400, work / "verilator.log")
+        plusargs = args.plusargs.split() + [f"+period_ns={period_ns}"]
+        output = subprocess.run([str(build / "power_bench"), *plusargs], cwd=ROOT, stdout=subprocess.PIPE,
+                                stderr=subprocess.STDOUT, text=True, timeout=7200).stdout
+        (work / "simulation.log").write_text(output)
+        # Verilator's own report ('- ...' lines) follows the bench's last line.
+        lines = [line for line in output.splitlines() if line.strip() and not line.startswith("- ")]
+        if not lines or lines[-1].strip() != "BENCH PASS" or "BENCH FAIL" in output:
+            tail = "\n".join(lines[-10:])
+            raise Unusable(f"the workload did not end with BENCH PASS:\n{tail}")
+        if not saif.is_file() or saif.stat().st_size == 0:
+            raise Unusable(f"{saif} was not written")
+        scope = args.scope or ("rxfe_tb/dut/u_trib0" if args.level == "rxfe_trib" else "rxfe_tb/dut")
+        pins = pin_activity(saif, scope, period_ns * 1000, work / "pins.tsv")
+    except (Unusable, subprocess.TimeoutExpired, OSError, KeyError, ValueError) as error:
+        print(f"power-sim: {error}")
+        return 1
+    print(f"power-sim: {args.level}: workload passed, activity of {pins} nets under {scope} in {work / 'pins.tsv'}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
