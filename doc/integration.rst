@@ -284,11 +284,16 @@ derate on its arcs in both SDCs. Every figure that rests on it is an estimate:
 
 * the setup and hold slack of every path that starts or ends at an SRAM, at
   every corner (figures table);
-* the SRAM power, which is what their Liberty and the limits files give them
-  (1.2 mW a ``fakeram7_256x32``, 0.5 mW a ``fakeram7_64x28`` and 2.0 mW a
-  ``fakeram_256x64``, in ``signoff/*.limits.toml``). It is about a third of
-  the workload power (figures table), so the power, the supply currents and
-  the IR drop of both levels are estimates as well.
+* the SRAM power. Sign-off counts for each macro the power that its fakeram
+  Liberty gives on the workload's activity (its internal power and leakage)
+  plus the specification's per-access figure from the limits files (1.2 mW a
+  ``fakeram7_256x32``, 0.5 mW a ``fakeram7_64x28`` and 2.0 mW a
+  ``fakeram_256x64``, ``power.macro_mw`` in ``signoff/*.limits.toml``). For a
+  partition's three macros that is 8.96 mW from Liberty and 2.9 mW from the
+  limits, 11.86 mW in all at release 1.1, not the limits' 2.9 mW alone
+  (:doc:`power`). The SRAMs are about a third of the workload power (figures
+  table), so the power, the supply currents and the IR drop of both levels are
+  estimates as well.
 
 Figures of the current build
 ----------------------------

@@ -237,13 +237,174 @@ prepared:
    port or register changes, it is proved by equivalence of the old and new
    RTL and by the locked bench.
 
+After attempt 1 (``runs/power_trib_1.rst``, estimate at global route): the
+clock tree saved 1.13 mW, more than planned, but without the kept gain
+buffers the placement's slew repair put BUFx16f on the same nets and the
+setup repairs upsized the datapath, so the placement change gave 0.6 mW
+back and cost 4 ps of setup. It is taken back. Attempt 2 is the clock tree
+alone (expected -1.1 mW, 6%). Attempt 3 adds, on top of it:
+
+4. **Cells larger than their paths need.** ``RECOVER_POWER = 100``: after the
+   global route's repairs, ``repair_timing -recover_power`` downsizes and
+   raises the threshold voltage of cells on paths with slack, keeping the
+   setup margin. The setup repairs of release 1.1 upsized 216 cells and
+   lowered the threshold voltage of 1,088; attempt 1 showed that such repairs
+   cost about 0.4 mW on this datapath. Expected **0.2 to 0.4 mW**.
+#. **Shorter wires.** ``PLACE_DENSITY`` 0.62 to 0.70: the cells stay inside
+   the fixed outline but pack closer. The average net is 4.2 um (184,840 um
+   of wire over about 44,000 nets), which is about 35% of a net's
+   capacitance beside its pins; 10% less wire takes about **0.3 mW** of the
+   8.3 mW of switching power. Risk: routing congestion, checked at global
+   route.
+
+Expected for attempt 3: about 1.7 mW (9.5%), with the clock gating of item 3
+as the next step if it stays short.
+
 Not taken: threshold voltage by slack (leakage is 0.2%), the hold buffers'
 causes (0.31 mW in all), downsizing the datapath (little to take), and any
 change to the released SDCs or the ``[power]`` settings.
+
+Release 1.1: the top's own logic
+================================
+
+From the released top (``6_final.odb`` SHA-256 ``90b65ae4``, built again from
+``ed54a6d``) and sign-off's power check on it (``signoff run
+signoff/rxfe.toml --only power``, ``power_mw`` 145.794, ``macro_power_mw``
+123.335: the four partitions' own sign-off power, 4 x 29.759 mW, and the two
+history SRAMs, 0.30 mW from Liberty and 4.0 mW from the limits). The ECO'd top
+of release 1.1 adds 39 cells next to the APB side; its sign-off gave 145.795
+mW. The top's own logic power is 22.459 mW; with four partitions the slice's
+logic is 22.459 + 4 x 17.902 = 94.07 mW.
+
+.. list-table:: rxfe, release 1.1, the top's own cells by kind (mW)
+   :header-rows: 1
+
+   * - kind
+     - cells
+     - internal
+     - switching
+     - leakage TT
+     - leakage SS
+     - total
+     - share of logic
+   * - clock tree buffers
+     - 256
+     - 1.074
+     - 1.453
+     - 0.0013
+     - 0.0096
+     - 2.528
+     - 11.3%
+   * - clock gates
+     - 3
+     - 0.002
+     - 0.001
+     - 0.0000
+     - 0.0000
+     - 0.002
+     - 0.0%
+   * - registers
+     - 3,482
+     - 4.648
+     - 0.558
+     - 0.0092
+     - 0.0872
+     - 5.216
+     - 23.2%
+   * - hold buffers
+     - 2,299
+     - 0.575
+     - 0.307
+     - 0.0002
+     - 0.0031
+     - 0.883
+     - 3.9%
+   * - repair buffers
+     - 834
+     - 0.133
+     - 0.231
+     - 0.0022
+     - 0.0147
+     - 0.366
+     - 1.6%
+   * - port buffers
+     - 346
+     - 0.109
+     - 0.327
+     - 0.0003
+     - 0.0023
+     - 0.436
+     - 1.9%
+   * - other logic
+     - 38,602
+     - 5.454
+     - 7.427
+     - 0.1478
+     - 0.8272
+     - 13.028
+     - 58.0%
+   * - logic
+     - 45,822
+     - 11.995
+     - 10.304
+     - 0.1610
+     - 0.9443
+     - 22.459
+     - 100%
+   * - SRAM (Liberty only)
+     - 2
+     - 0.042
+     - 0.000
+     - 0.2578
+     - 0.2578
+     - 0.299
+     -
+
+Other logic by unit: ``u_gs_x`` 5.79 mW and ``u_gs_y`` 5.62 mW (11,959 and
+11,953 cells, the Gram-Schmidt products on every sample), ``u_stats`` 1.22
+mW, ``u_estimator`` 0.20 mW, the rest 0.2 mW. Registers by unit: ``u_stats``
+1.30 mW (852 flops), the port registers at the top level 1.24 mW (487),
+``u_gs_y`` and ``u_gs_x`` 1.10 mW each (about 550), ``u_estimator`` 0.32 mW.
+
+What the table shows:
+
+* The clock tree is 209 BUFx12 (2.43 mW) over leaves held to 20 um, which
+  placed the band's registers near their ports' mean arrival (release 1.0,
+  ``runs/rxfe_build_5.rst``). Each leaf drives about 17 sinks.
+* The 2,299 hold buffers (0.88 mW) start 1,139 chains: 384 end in logic
+  before a register, 319 at a register's data pin, 322 at a scan input (the
+  scan hops, whose buffers toggle with the data in ``func`` mode) and 92 at
+  an SRAM pin. The ``in_data`` budget's share stays.
+* The Gram-Schmidt datapath is half of the top's logic power and is the
+  function itself.
+
+Fixes for the top, with the saving expected
+-------------------------------------------
+
+Goal: the top's own logic at most 20.21 mW (22.459 less 10%), and the
+slice's logic at most 84.66 mW (94.07 less 10%).
+
+#. **Clock leaves.** The same 20 um clusters on BUFx6f instead of BUFx12
+   (``-sink_clustering_buffer``), BUFx12 above them: each leaf's internal
+   power and input capacitance about halves, with about 17 sinks a leaf well
+   within a BUFx6f's slew. Expected **0.5 to 0.7 mW**. Risk: the port
+   registers' skew (47.1 ps allowed, 28.7 ps at release 1.1), which the
+   global-route step balances again.
+#. **Scan hops.** The scan inputs' hold buffers come from skew between
+   neighbours of a chain on different leaves. Expected at most **0.2 mW**;
+   attempted only after item 1.
+
+Together about 0.7 to 0.9 mW (3 to 4%) of the top's own logic: the top's own
+goal is out of reach of the flow alone, and the slice's rests on the
+partition's four copies. Items that would reach further, each an RTL change
+with equivalence and the locked bench: clock gating of the Gram-Schmidt
+coefficient registers and the estimator, which change at block rate.
 
 Goals
 =====
 
 ``signoff/rxfe_trib.toml``: ``[[goal]]`` logic power, the formula
-``power_mw - macro_power_mw``, at most 16.11 mW. The top's goal (the slice) is
-set in ``signoff/rxfe.toml`` from its table below.
+``power_mw - macro_power_mw``, at most 16.11 mW. ``signoff/rxfe.toml``: the
+top's own logic power, the same formula, at most 20.21 mW; the slice's logic
+power is that plus four times the partition's, at most 84.66 mW, and is
+judged from both runs' figures (sign-off's goals see one run's figures).

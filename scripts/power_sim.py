@@ -3,11 +3,11 @@
 The bench (tb/rxfe_tb.sv) runs its workload ('+test=workload') in Verilator, as sign-off's
 power check does, with the level's netlist in place of its RTL: for the partition, u_trib0
 takes the partition netlist (renamed rxfe_trib_power in a copy) and the rest of the top stays
-RTL, so the activity is read under the scope rxfe_tb/dut/u_trib0; for the top, the top netlist
+RTL, so the activity is read under the scope power_top/rxfe_tb/dut/u_trib0; for the top, the top netlist
 with the partitions' RTL in each u_trib instance, which gives the same activity at their ports. Cells come from Liberty
 (no delay), the SRAMs from their models in rtl/macro, the clock gates from the model that
-scan_shift.py uses. A module bound into the bench starts the SAIF dump, so the bench itself is
-not changed. The run must end with BENCH PASS; anything else fails.
+scan_shift.py uses. A wrapper module above the bench starts the SAIF dump, so the bench itself
+is not changed. The run must end with BENCH PASS; anything else fails.
 
 Sign-off's own activity is its own; this one is an estimate that is read before the final
 netlist exists (at global route), and each record says how far it lay from sign-off's figure.
@@ -24,13 +24,14 @@ from scan_shift import Unusable, build_models, run  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 
-DUMP_MODULE = """module power_dump;
+# A wrapper above the bench starts the SAIF dump, so that the bench itself is not changed.
+DUMP_MODULE = """module power_top;
+  rxfe_tb rxfe_tb ();
   initial begin
     $dumpfile("{saif}");
     $dumpvars;
   end
 endmodule
-bind rxfe_tb power_dump u_power_dump();
 """
 
 
@@ -96,7 +97,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--plusargs", default="+test=workload")
-    parser.add_argument("--scope", help="default: rxfe_tb/dut/u_trib0 for the partition, rxfe_tb/dut for the top")
+    parser.add_argument("--scope", help="default: power_top/rxfe_tb/dut/u_trib0 for the partition, power_top/rxfe_tb/dut for the top")
     args = parser.parse_args()
 
     work = Path(args.work).resolve()
@@ -137,8 +138,12 @@ def main():
                 raise Unusable(f"{source} is missing")
         build = work / "obj"
         command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
-                   "-Wno-style", "--trace-saif", "--trace-underscore", "--top-module", "rxfe_tb",
+                   "-Wno-style", "--trace-saif", "--trace-underscore", "--top-module", "power_top",
                    "--Mdir", str(build), "-j", str(args.threads), "-o", "power_bench",
+                   # With SAIF tracing on the top's netlist, Verilator 5.046 stops with an internal
+                   # error in V3Localize ("AstVarRef not under function"); without its
+                   # optimizations (-O0) it builds.
+                   *(["-O0"] if args.level == "rxfe" else []),
                    *[str(source) for source in sources]]
         run(command, "verilator", 5400, work / "verilator.log")
         plusargs = args.plusargs.split() + [f"+period_ns={period_ns}"]
@@ -152,7 +157,7 @@ def main():
             raise Unusable(f"the workload did not end with BENCH PASS:\n{tail}")
         if not saif.is_file() or saif.stat().st_size == 0:
             raise Unusable(f"{saif} was not written")
-        scope = args.scope or ("rxfe_tb/dut/u_trib0" if args.level == "rxfe_trib" else "rxfe_tb/dut")
+        scope = args.scope or ("power_top/rxfe_tb/dut/u_trib0" if args.level == "rxfe_trib" else "power_top/rxfe_tb/dut")
         pins = pin_activity(saif, scope, period_ns * 1000, work / "pins.tsv")
     except (Unusable, subprocess.TimeoutExpired, OSError, KeyError, ValueError) as error:
         print(f"power-sim: {error}")

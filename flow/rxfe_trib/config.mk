@@ -62,10 +62,9 @@ export RXFE_SCAN_FREE = 1
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
-# The timing-driven placement weights nets by timing but keeps none of its own repairs: kept,
-# they were 2,450 buffers by gain, 13% of the partition's logic power (doc/power.rst). The
-# placement's repair (3_4) and post_resize.tcl repair slew, load and setup afterwards.
-export GPL_KEEP_OVERFLOW = 0
+# The timing-driven placement keeps its own repairs (2,450 buffers by gain). Without them
+# (GPL_KEEP_OVERFLOW = 0, runs/power_trib_1.rst) the placement's slew repair put BUFx16f on
+# the same nets, which drew more, and setup at global route fell by 4 ps.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_detail_place.tcl
