@@ -247,6 +247,26 @@ def check_ir(args):
                 f"IR drop {rail} {scaled:.3f}% ({args.ir_scale:g} x (top {top:.3f}% + partition {partition:.3f}%), at most {args.ir_max:g}%)")
 
 
+# SLICE LOGIC POWER
+# A sign-off goal sees one run's figures, so the slice's logic power (the top's own cells plus
+# four partitions' own cells, SRAMs left out as sign-off counts them) is judged here from both
+# runs (doc/power.rst).
+def check_slice_power(args):
+    reports = {}
+    for level, path in (("rxfe", args.top_report), ("rxfe_trib", args.partition_report)):
+        try:
+            report = load_report(path)
+            reports[level] = figure(report, "power_mw", path) - figure(report, "macro_power_mw", path)
+        except Unreadable as error:
+            unreadable(f"logic power {level}", error)
+    if len(reports) < 2:
+        return
+    slice_mw = reports["rxfe"] + args.partitions * reports["rxfe_trib"]
+    verdict(slice_mw <= args.slice_logic_max_mw,
+            f"slice logic power {slice_mw:.3f} mW (top {reports['rxfe']:.3f} + {args.partitions} x partition "
+            f"{reports['rxfe_trib']:.3f}, at most {args.slice_logic_max_mw:g} mW)")
+
+
 # MAIN
 def main():
     parser = argparse.ArgumentParser()
@@ -266,9 +286,12 @@ def main():
     parser.add_argument("--skew-max", type=float, default=0.05 * PERIOD_PS, help="ps")
     parser.add_argument("--ir-scale", type=float, default=1.25)
     parser.add_argument("--ir-max", type=float, default=3.0, help="percent of the supply")
+    parser.add_argument("--partitions", type=int, default=4)
+    parser.add_argument("--slice-logic-max-mw", type=float, default=84.66,
+                        help="release 1.1's 94.07 mW less 10%% (doc/power.rst)")
     args = parser.parse_args()
 
-    for check in (check_slvt, check_utilization, check_channels, check_skew, check_ir):
+    for check in (check_slvt, check_utilization, check_channels, check_skew, check_ir, check_slice_power):
         try:
             check(args)
         except Exception as error:
