@@ -260,6 +260,17 @@ alone (expected -1.1 mW, 6%). Attempt 3 adds, on top of it:
 Expected for attempt 3: about 1.7 mW (9.5%), with the clock gating of item 3
 as the next step if it stays short.
 
+Attempt 2 routed (``runs/power_trib_2.rst``) lost 11 ps of setup between
+global route and the routed database, where release 1.1 lost 2 ps, and ended
+at +3.3 ps setup and +11.1 ps hold, under release 1.1's +10.9 and +11.4 ps.
+The larger leaves hang on fewer, longer branches whose delay the global
+route's estimate understates. Attempt 3 therefore also raises the repair
+margins, setup from 15 to 25 ps and hold from 15 to 17 ps, which costs some
+of the saving in upsizing and hold buffers (estimated at 0.1 to 0.2 mW). The
+flow's own ``RECOVER_POWER`` step stops with two corners loaded (its
+``report_power`` needs ``-scene``), so the recovery runs in the partition's
+``post_global_route.tcl`` instead.
+
 Not taken: threshold voltage by slack (leakage is 0.2%), the hold buffers'
 causes (0.31 mW in all), downsizing the datapath (little to take), and any
 change to the released SDCs or the ``[power]`` settings.
