@@ -1,65 +1,72 @@
-run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
-rxfe_trib_place,rxfe_trib,place,-2.95,-24.52,-3.42,,,5169.2,40906,ecf55f1
-rxfe_trib_cts,rxfe_trib,cts,-1.32,-1.45,10.02,,,5325.0,42365,ecf55f1-dirty
-rxfe_trib_grt,rxfe_trib,grt,-1.62,-3.16,10.00,0,,5338.0,42504,ecf55f1-dirty
-rxfe_trib_final,rxfe_trib,final,-9.06,-12.25,5.86,0,0,5338.0,42504,ecf55f1-dirty
-rxfe_trib_signoff_full,rxfe_trib,signoff,-9.06,-12.25,5.86,,0,5338.0,42504,ecf55f1-dirty
-rxfe_trib_place_2,rxfe_trib,place,-4.33,-27.58,-4.02,,,5166.8,40865,ff6bd0c-dirty
-rxfe_trib_cts_2,rxfe_trib,cts,13.88,0.00,14.92,,,5361.1,42802,ff6bd0c-dirty
-rxfe_trib_grt_2,rxfe_trib,grt,12.30,0.00,15.00,0,,5375.1,42961,ff6bd0c-dirty
-rxfe_place,rxfe,place,-68.85,-2065.95,,,,5522.7,43441,ff6bd0c-dirty
-rxfe_cts,rxfe,cts,1.77,0.00,9.71,,,5790.3,46220,1aabfdd-dirty
-rxfe_grt,rxfe,grt,-2.75,-2.75,9.99,0,,5818.0,46566,1aabfdd-dirty
-rxfe_trib_final_2,rxfe_trib,final,11.26,0.00,10.00,0,0,5375.1,42961,ff6bd0c-dirty
-rxfe_trib_final_3,rxfe_trib,final,11.26,0.00,10.00,0,0,5375.1,42961,1aabfdd-dirty
-rxfe_trib_signoff,rxfe_trib,signoff,11.26,0.00,10.00,,0,5375.1,42961,1aabfdd-dirty
-rxfe_route,rxfe,final,-41.43,-191.53,6.04,0,0,5818.0,46566,1aabfdd-dirty
-rxfe_place_2,rxfe,place,-35.60,-82.19,,,,5555.0,43675,ce28fe7-dirty
-rxfe_cts_2,rxfe,cts,38.15,0.00,9.73,,,5828.9,46531,ce28fe7-dirty
-rxfe_grt_2,rxfe,grt,35.77,0.00,9.77,0,,5873.1,47040,ce28fe7-dirty
-rxfe_final_2,rxfe,final,4.87,0.00,4.16,0,0,5873.1,47040,ce28fe7-dirty
-rxfe_signoff,rxfe,signoff,4.87,0.00,4.16,,0,5873.1,47040,ce28fe7-dirty
-rxfe_trib_cts_3,rxfe_trib,cts,14.75,0.00,14.98,,,,,5b1781d
-rxfe_trib_final_3,rxfe_trib,final,10.86,0.00,11.38,0,0,5398.1,44523,5b1781d
-rxfe_trib_signoff_3,rxfe_trib,signoff,10.86,0.00,11.38,,0,5342.8,44523,5b1781d
-rxfe_place_3,rxfe,place,-57.14,-185.94,,,,5656.2,47158,020d2b9
-rxfe_cts_3,rxfe,cts,40.67,0.00,9.68,,,,,020d2b9
-rxfe_grt_3,rxfe,grt,40.01,0.00,10.01,0,,5943.1,50049,020d2b9
-rxfe_final_3,rxfe,final,14.37,0.00,0.68,0,0,5943.1,50049,020d2b9
-rxfe_signoff_3,rxfe,signoff,14.37,0.00,0.68,,0,5841.8,50049,020d2b9
-rxfe_signoff_3_record,rxfe,signoff,14.37,0.00,0.68,,0,5841.8,50049,0eee585
-rxfe_place_4a,rxfe,place,-209.10,-1383.50,,,,,,446f16a
-rxfe_place_4b,rxfe,place,,,,,,,,446f16a
-rxfe_place_4c,rxfe,place,-35.60,-104.80,,,,,,446f16a
-rxfe_cts_4c_stock,rxfe,cts,37.31,0.00,9.93,,,,,446f16a
-rxfe_grt_4c_stock,rxfe,grt,11.54,0.00,9.91,0,,,,446f16a
-rxfe_cts_4c_d30,rxfe,cts,36.60,0.00,10.00,,,,,446f16a
-rxfe_cts_4c_d20,rxfe,cts,34.76,0.00,9.89,,,,,b9b8eb0
-rxfe_grt_4c_d20,rxfe,grt,-44.61,-81.39,4.32,0,,,,b9b8eb0
-rxfe_grt_4d,rxfe,grt,37.35,0.00,9.69,0,,,,b9b8eb0 with rtl of 1c4242b
-rxfe_cts_4,rxfe,cts,40.45,0.00,9.12,,,,,bd06574
-rxfe_grt_4,rxfe,grt,37.85,0.00,10.04,0,,,,bd06574
-rxfe_final_4,rxfe,final,2.49,0.00,4.24,0,0,,45748,bd06574
-rxfe_signoff_4_partial,rxfe,signoff,2.49,0.00,3.78,,,,,bd06574
-rxfe_trib_signoff_4_record,rxfe_trib,signoff,10.86,0.00,11.38,,,5342.8,,bd06574
-rxfe_signoff_4_record,rxfe,signoff,2.49,0.00,3.78,,0,5716.5,,bd06574
-rxfe_grt_5,rxfe,grt,40.07,0.00,10.09,0,,,45822,41d3b74
-rxfe_final_5,rxfe,final,6.76,0.00,3.77,0,0,,45822,41d3b74
-rxfe_signoff_5_partial,rxfe,signoff,6.76,0.00,3.77,,,,,41d3b74
-rxfe_signoff_5_record,rxfe,signoff,6.76,0.00,3.77,,0,5723.5,45822,8986215
-rxfe_trib_release_1_0,rxfe_trib,signoff,10.86,0.00,11.38,,0,5342.8,42625,fa1e027
-rxfe_release_1_0,rxfe,signoff,6.76,0.00,3.77,,0,5723.5,45822,fa1e027
-rxfe_signoff_make_41d3b74_fresh,rxfe,signoff,6.76,0.00,3.77,,0,5723.5,45822,41d3b74
-rxfe_trib_signoff_make_e796d05,rxfe_trib,signoff,10.86,0.00,11.38,,0,5342.8,42625,e796d05
-rxfe_final_make_e796d05,rxfe,final,6.76,0.00,,,0,5784.7,47923,e796d05
-rxfe_eco_1_route,rxfe,eco,,,,,0,,45861,aa22b11
-rxfe_eco_2_route,rxfe,eco,,,,,0,,45861,b0d2134
-rxfe_eco_signoff_b0d2134,rxfe,signoff,6.76,0.00,3.75,,7,5726.8,45861,b0d2134
-rxfe_signoff_b0d2134,rxfe,signoff,6.76,0.00,3.77,,0,5723.5,45822,b0d2134
-rxfe_eco_3_route,rxfe,eco,,,,,0,,45861,67d9f3a
-rxfe_eco_signoff_record_67d9f3a,rxfe,signoff,6.76,0.00,3.75,,0,5726.8,45861,67d9f3a
-rxfe_trib_signoff_release_ed54a6d,rxfe_trib,signoff,10.86,0.00,11.38,,0,5342.8,42625,ed54a6d
-rxfe_final_release_ed54a6d,rxfe,final,6.76,0.00,,,0,5784.7,47923,ed54a6d
-rxfe_signoff_release_ed54a6d,rxfe,signoff,6.76,0.00,3.77,,0,5723.5,45822,ed54a6d
-rxfe_eco_release_ed54a6d,rxfe,eco,,,,,0,,45861,ed54a6d
-rxfe_eco_signoff_release_ed54a6d,rxfe,signoff,6.76,0.00,3.75,,0,5726.8,45861,ed54a6d
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,logic_mw
+rxfe_trib_place,rxfe_trib,place,-2.95,-24.52,-3.42,,,5169.2,40906,ecf55f1,
+rxfe_trib_cts,rxfe_trib,cts,-1.32,-1.45,10.02,,,5325.0,42365,ecf55f1-dirty,
+rxfe_trib_grt,rxfe_trib,grt,-1.62,-3.16,10.00,0,,5338.0,42504,ecf55f1-dirty,
+rxfe_trib_final,rxfe_trib,final,-9.06,-12.25,5.86,0,0,5338.0,42504,ecf55f1-dirty,
+rxfe_trib_signoff_full,rxfe_trib,signoff,-9.06,-12.25,5.86,,0,5338.0,42504,ecf55f1-dirty,
+rxfe_trib_place_2,rxfe_trib,place,-4.33,-27.58,-4.02,,,5166.8,40865,ff6bd0c-dirty,
+rxfe_trib_cts_2,rxfe_trib,cts,13.88,0.00,14.92,,,5361.1,42802,ff6bd0c-dirty,
+rxfe_trib_grt_2,rxfe_trib,grt,12.30,0.00,15.00,0,,5375.1,42961,ff6bd0c-dirty,
+rxfe_place,rxfe,place,-68.85,-2065.95,,,,5522.7,43441,ff6bd0c-dirty,
+rxfe_cts,rxfe,cts,1.77,0.00,9.71,,,5790.3,46220,1aabfdd-dirty,
+rxfe_grt,rxfe,grt,-2.75,-2.75,9.99,0,,5818.0,46566,1aabfdd-dirty,
+rxfe_trib_final_2,rxfe_trib,final,11.26,0.00,10.00,0,0,5375.1,42961,ff6bd0c-dirty,
+rxfe_trib_final_3,rxfe_trib,final,11.26,0.00,10.00,0,0,5375.1,42961,1aabfdd-dirty,
+rxfe_trib_signoff,rxfe_trib,signoff,11.26,0.00,10.00,,0,5375.1,42961,1aabfdd-dirty,
+rxfe_route,rxfe,final,-41.43,-191.53,6.04,0,0,5818.0,46566,1aabfdd-dirty,
+rxfe_place_2,rxfe,place,-35.60,-82.19,,,,5555.0,43675,ce28fe7-dirty,
+rxfe_cts_2,rxfe,cts,38.15,0.00,9.73,,,5828.9,46531,ce28fe7-dirty,
+rxfe_grt_2,rxfe,grt,35.77,0.00,9.77,0,,5873.1,47040,ce28fe7-dirty,
+rxfe_final_2,rxfe,final,4.87,0.00,4.16,0,0,5873.1,47040,ce28fe7-dirty,
+rxfe_signoff,rxfe,signoff,4.87,0.00,4.16,,0,5873.1,47040,ce28fe7-dirty,
+rxfe_trib_cts_3,rxfe_trib,cts,14.75,0.00,14.98,,,,,5b1781d,
+rxfe_trib_final_3,rxfe_trib,final,10.86,0.00,11.38,0,0,5398.1,44523,5b1781d,
+rxfe_trib_signoff_3,rxfe_trib,signoff,10.86,0.00,11.38,,0,5342.8,44523,5b1781d,
+rxfe_place_3,rxfe,place,-57.14,-185.94,,,,5656.2,47158,020d2b9,
+rxfe_cts_3,rxfe,cts,40.67,0.00,9.68,,,,,020d2b9,
+rxfe_grt_3,rxfe,grt,40.01,0.00,10.01,0,,5943.1,50049,020d2b9,
+rxfe_final_3,rxfe,final,14.37,0.00,0.68,0,0,5943.1,50049,020d2b9,
+rxfe_signoff_3,rxfe,signoff,14.37,0.00,0.68,,0,5841.8,50049,020d2b9,
+rxfe_signoff_3_record,rxfe,signoff,14.37,0.00,0.68,,0,5841.8,50049,0eee585,
+rxfe_place_4a,rxfe,place,-209.10,-1383.50,,,,,,446f16a,
+rxfe_place_4b,rxfe,place,,,,,,,,446f16a,
+rxfe_place_4c,rxfe,place,-35.60,-104.80,,,,,,446f16a,
+rxfe_cts_4c_stock,rxfe,cts,37.31,0.00,9.93,,,,,446f16a,
+rxfe_grt_4c_stock,rxfe,grt,11.54,0.00,9.91,0,,,,446f16a,
+rxfe_cts_4c_d30,rxfe,cts,36.60,0.00,10.00,,,,,446f16a,
+rxfe_cts_4c_d20,rxfe,cts,34.76,0.00,9.89,,,,,b9b8eb0,
+rxfe_grt_4c_d20,rxfe,grt,-44.61,-81.39,4.32,0,,,,b9b8eb0,
+rxfe_grt_4d,rxfe,grt,37.35,0.00,9.69,0,,,,b9b8eb0 with rtl of 1c4242b,
+rxfe_cts_4,rxfe,cts,40.45,0.00,9.12,,,,,bd06574,
+rxfe_grt_4,rxfe,grt,37.85,0.00,10.04,0,,,,bd06574,
+rxfe_final_4,rxfe,final,2.49,0.00,4.24,0,0,,45748,bd06574,
+rxfe_signoff_4_partial,rxfe,signoff,2.49,0.00,3.78,,,,,bd06574,
+rxfe_trib_signoff_4_record,rxfe_trib,signoff,10.86,0.00,11.38,,,5342.8,,bd06574,
+rxfe_signoff_4_record,rxfe,signoff,2.49,0.00,3.78,,0,5716.5,,bd06574,
+rxfe_grt_5,rxfe,grt,40.07,0.00,10.09,0,,,45822,41d3b74,
+rxfe_final_5,rxfe,final,6.76,0.00,3.77,0,0,,45822,41d3b74,
+rxfe_signoff_5_partial,rxfe,signoff,6.76,0.00,3.77,,,,,41d3b74,
+rxfe_signoff_5_record,rxfe,signoff,6.76,0.00,3.77,,0,5723.5,45822,8986215,
+rxfe_trib_release_1_0,rxfe_trib,signoff,10.86,0.00,11.38,,0,5342.8,42625,fa1e027,
+rxfe_release_1_0,rxfe,signoff,6.76,0.00,3.77,,0,5723.5,45822,fa1e027,
+rxfe_signoff_make_41d3b74_fresh,rxfe,signoff,6.76,0.00,3.77,,0,5723.5,45822,41d3b74,
+rxfe_trib_signoff_make_e796d05,rxfe_trib,signoff,10.86,0.00,11.38,,0,5342.8,42625,e796d05,
+rxfe_final_make_e796d05,rxfe,final,6.76,0.00,,,0,5784.7,47923,e796d05,
+rxfe_eco_1_route,rxfe,eco,,,,,0,,45861,aa22b11,
+rxfe_eco_2_route,rxfe,eco,,,,,0,,45861,b0d2134,
+rxfe_eco_signoff_b0d2134,rxfe,signoff,6.76,0.00,3.75,,7,5726.8,45861,b0d2134,
+rxfe_signoff_b0d2134,rxfe,signoff,6.76,0.00,3.77,,0,5723.5,45822,b0d2134,
+rxfe_eco_3_route,rxfe,eco,,,,,0,,45861,67d9f3a,
+rxfe_eco_signoff_record_67d9f3a,rxfe,signoff,6.76,0.00,3.75,,0,5726.8,45861,67d9f3a,
+rxfe_trib_signoff_release_ed54a6d,rxfe_trib,signoff,10.86,0.00,11.38,,0,5342.8,42625,ed54a6d,
+rxfe_final_release_ed54a6d,rxfe,final,6.76,0.00,,,0,5784.7,47923,ed54a6d,
+rxfe_signoff_release_ed54a6d,rxfe,signoff,6.76,0.00,3.77,,0,5723.5,45822,ed54a6d,
+rxfe_eco_release_ed54a6d,rxfe,eco,,,,,0,,45861,ed54a6d,
+rxfe_eco_signoff_release_ed54a6d,rxfe,signoff,6.76,0.00,3.75,,0,5726.8,45861,ed54a6d,
+rxfe_trib_power_base_grt,rxfe_trib,grt,12.93,0.00,15.00,,,,42625,ed54a6d,18.525
+rxfe_trib_power_base_signoff,rxfe_trib,signoff,10.86,0.00,11.38,,0,5342.8,42625,ed54a6d,17.902
+rxfe_power_base_signoff,rxfe,signoff,6.76,0.00,3.77,,,,45822,ed54a6d,22.459
+rxfe_trib_power_1_grt,rxfe_trib,grt,8.98,0.00,15.06,,,,41950,ff8723e,18.281
+rxfe_trib_power_2_grt,rxfe_trib,grt,14.33,0.00,15.01,,,,42344,84844ca,17.461
+rxfe_trib_power_2_final,rxfe_trib,final,3.32,0.00,11.12,,,5346.3,42344,84844ca,
+rxfe_trib_power_2_signoff,rxfe_trib,signoff,,,,,,,,84844ca,16.877

@@ -142,8 +142,9 @@ def main():
                    "--Mdir", str(build), "-j", str(args.threads), "-o", "power_bench",
                    # With SAIF tracing on the top's netlist, Verilator 5.046 stops with an internal
                    # error in V3Localize ("AstVarRef not under function"); without its
-                   # optimizations (-O0) it builds.
-                   *(["-O0"] if args.level == "rxfe" else []),
+                   # optimizations (-O0) it builds; the C++ is then compiled with light optimization,
+                   # which keeps the build near 20 minutes.
+                   *(["-O0", "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O0"] if args.level == "rxfe" else []),
                    *[str(source) for source in sources]]
         run(command, "verilator", 5400, work / "verilator.log")
         plusargs = args.plusargs.split() + [f"+period_ns={period_ns}"]
