@@ -271,6 +271,15 @@ flow's own ``RECOVER_POWER`` step stops with two corners loaded (its
 ``report_power`` needs ``-scene``), so the recovery runs in the partition's
 ``post_global_route.tcl`` instead.
 
+Attempt 3 (``runs/power_trib_3.rst``) gained 0.07 mW and lost setup to the
+recovery, which does not hold the setup margin. Attempt 4 goes back to
+attempt 2 and fixes what its routing showed: leaves of up to 19 sinks, so
+that the tree builder splits the register tree into eight branches of about
+8 leaves instead of four of 14, and margins of 20 ps for setup and 16 ps for
+hold. Expected: about 0.9 mW of the clock tree's saving kept (5%), with
+release 1.1's setup and hold. The clock gating of item 3 follows as attempt
+5.
+
 Not taken: threshold voltage by slack (leakage is 0.2%), the hold buffers'
 causes (0.31 mW in all), downsizing the datapath (little to take), and any
 change to the released SDCs or the ``[power]`` settings.

@@ -70,3 +70,4 @@ rxfe_trib_power_1_grt,rxfe_trib,grt,8.98,0.00,15.06,,,,41950,ff8723e,18.281
 rxfe_trib_power_2_grt,rxfe_trib,grt,14.33,0.00,15.01,,,,42344,84844ca,17.461
 rxfe_trib_power_2_final,rxfe_trib,final,3.32,0.00,11.12,,,5346.3,42344,84844ca,
 rxfe_trib_power_2_signoff,rxfe_trib,signoff,,,,,,,,84844ca,16.877
+rxfe_trib_power_3_grt,rxfe_trib,grt,3.27,0.00,15.21,,,5384.6,42886,84844ca+,17.393
