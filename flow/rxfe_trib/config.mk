@@ -70,13 +70,14 @@ export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_detail_place.tcl
 
 # CLOCK TREE
-# Leaves of up to 24 sinks within 45 um on BUFx6f, BUFx12 above them, over clock wires
-# estimated on M5 (pre_cts.tcl). Release 1.1 had about 11 sinks a leaf, all on BUFx12, and
-# its tree drew 13% of the partition's logic power (doc/power.rst).
+# Leaves of up to 19 sinks within 45 um, BUFx12 throughout, over clock wires estimated on M5
+# (pre_cts.tcl). Release 1.1 had about 11 sinks a leaf and its tree drew 13% of the
+# partition's logic power (doc/power.rst). BUFx6f leaves drew less but their routed delay
+# fell short of the estimate by up to 11 ps (runs/power_trib_2.rst). With about 68 leaves
+# the tree builder splits into eight branches rather than four of 14 leaves.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-  -sink_clustering_size 24 -sink_clustering_max_diameter 45 \
-  -sink_clustering_buffer BUFx6f_ASAP7_75t_L \
-  -buf_list "BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L" -root_buf BUFx12_ASAP7_75t_L
+  -sink_clustering_size 19 -sink_clustering_max_diameter 45 \
+  -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
