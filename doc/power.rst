@@ -277,8 +277,23 @@ attempt 2 and fixes what its routing showed: leaves of up to 19 sinks, so
 that the tree builder splits the register tree into eight branches of about
 8 leaves instead of four of 14, and margins of 20 ps for setup and 16 ps for
 hold. Expected: about 0.9 mW of the clock tree's saving kept (5%), with
-release 1.1's setup and hold. The clock gating of item 3 follows as attempt
-5.
+release 1.1's setup and hold. The clock gating of item 3 follows.
+
+Attempt 4 reached +19.2 ps of setup in the global route's repair, but the hold
+repair at 16 ps then put 44 buffers on paths that are also near their setup
+limit and left +6.1 ps. The top's attempt 1 (BUFx6f leaves) lost 43 ps of
+setup from global route to the routed database, 10 ps more than release 1.1,
+and ended at -2.7 ps (``runs/power_top_1.rst``). In both levels the weaker
+leaves' routed delay is longer than the estimate, which models clock wires on
+M5, while their last microns run on the lower layers. Two variants of the
+partition are built side by side to the routed database:
+
+* 5a: leaves of up to 19 sinks on BUFx12, release 1.1's margins (15 and 15
+  ps). Expected: about half the clock tree's saving (0.5 to 0.6 mW) and
+  release 1.1's timing, since the leaf driver is release 1.1's.
+* 5b: attempt 2's tree (24 sinks on BUFx6f) with a setup margin of 25 ps and
+  hold at 15 ps. Expected: about 1 mW, and setup after routing near +14 ps if
+  the 11 ps loss repeats.
 
 Not taken: threshold voltage by slack (leakage is 0.2%), the hold buffers'
 causes (0.31 mW in all), downsizing the datapath (little to take), and any
