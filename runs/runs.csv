@@ -71,3 +71,6 @@ rxfe_trib_power_2_grt,rxfe_trib,grt,14.33,0.00,15.01,,,,42344,84844ca,17.461
 rxfe_trib_power_2_final,rxfe_trib,final,3.32,0.00,11.12,,,5346.3,42344,84844ca,
 rxfe_trib_power_2_signoff,rxfe_trib,signoff,,,,,,,,84844ca,16.877
 rxfe_trib_power_3_grt,rxfe_trib,grt,3.27,0.00,15.21,,,5384.6,42886,84844ca+,17.393
+rxfe_power_base_grt,rxfe,grt,40.07,0.00,10.09,,,,45822,ed54a6d,22.250
+rxfe_power_1_grt,rxfe,grt,40.43,0.00,9.82,,,,45131,7d09426,21.850
+rxfe_power_1_final,rxfe,final,-2.66,-2.66,4.45,,,,,7d09426,
