@@ -153,6 +153,7 @@ module rxfe_trib
   trib_agc u_agc (
     .clk        (clk),
     .reset      (reset),
+    .scan_en    (scan_en),
     .in_valid   (dc_valid),
     .in_start   (dc_start),
     .in_data    (dc_data),

@@ -4,6 +4,7 @@ module trib_agc
 (
   input  logic                          clk,
   input  logic                          reset,
+  input  logic                          scan_en,
   input  logic                          in_valid,
   input  logic                          in_start,
   input  logic [3:0][FIR_BITS-1:0]      in_data,
@@ -42,12 +43,22 @@ module trib_agc
   logic [15:0] gain_used;
   logic        latched_valid;
   logic [11:0] latched_level;    // Mlat >> 10
+  logic        level_latch;
+  logic        block_clock;
 
   assign block_entry = in_valid & in_start;
+  assign level_latch = out_valid & out_start;
   assign gain_now = gain;
   assign gain_used = block_entry ? gain_next : gain;
 
-  always_ff @(posedge clk) begin
+  rxfe_clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (block_entry | level_latch | reset),
+    .test_enable (scan_en),
+    .gated_clk   (block_clock)
+  );
+
+  always_ff @(posedge block_clock) begin
     if (reset)
       gain <= UNITY_GAIN;
     else if (block_entry)
@@ -153,14 +164,10 @@ module trib_agc
   always_ff @(posedge clk) begin
     if (reset) begin
       block_sum <= '0;
-      latched_level <= '0;
-      latched_valid <= 1'b0;
       word_count <= '0;
       block_open <= 1'b0;
     end else if (out_valid) begin
       if (out_start) begin
-        latched_level <= block_sum[MEASURE_BITS-1:10];
-        latched_valid <= block_open && word_count == 9'd256;
         block_sum <= MEASURE_BITS'(word_magnitude);
         word_count <= 9'd1;
         block_open <= 1'b1;
@@ -168,6 +175,18 @@ module trib_agc
         block_sum <= block_sum + MEASURE_BITS'(word_magnitude);
         if (word_count != 9'd257)
           word_count <= word_count + 9'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge block_clock) begin
+    if (reset) begin
+      latched_level <= '0;
+      latched_valid <= 1'b0;
+    end else if (out_valid) begin
+      if (out_start) begin
+        latched_level <= block_sum[MEASURE_BITS-1:10];
+        latched_valid <= block_open && word_count == 9'd256;
       end
     end
   end

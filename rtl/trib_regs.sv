@@ -78,8 +78,19 @@ module trib_regs
   logic        commit;
   logic        register_commit;
   logic        memory_commit;
+  logic        collect;
+  logic        collect_clock;
 
-  always_ff @(posedge clk) begin
+  assign collect = request & request_write & ~request_last;
+
+  rxfe_clock_gate u_collect_gate (
+    .clk         (clk),
+    .enable      (collect | reset),
+    .test_enable (scan_en),
+    .gated_clk   (collect_clock)
+  );
+
+  always_ff @(posedge collect_clock) begin
     if (reset) begin
       collect_strobe <= '0;
     end else if (request && request_write && !request_last) begin
@@ -93,7 +104,7 @@ module trib_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge collect_clock) begin
     if (request && request_write && !request_last)
       for (int b = 0; b < 3; b++)
         if (byte_index == 2'(b))
@@ -180,6 +191,7 @@ module trib_regs
   logic [1:0]              load_returned;
   logic                    load_apply;
   logic [PRESET_WIDTH-1:0] preset_bits;
+  logic                    preset_clock;
 
   assign load_start = register_commit && word == 8'h08 && commit_strobe[0];
   assign load_issue = load_active & ~load_issued[2];
@@ -209,7 +221,14 @@ module trib_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  rxfe_clock_gate u_preset_gate (
+    .clk         (clk),
+    .enable      (load_start | load_fetch[1] | reset),
+    .test_enable (scan_en),
+    .gated_clk   (preset_clock)
+  );
+
+  always_ff @(posedge preset_clock) begin
     if (load_start)
       load_index <= commit_data[3:0];
     if (load_fetch[1])
@@ -311,6 +330,10 @@ module trib_regs
   logic [31:0]   memory_data;
   logic [31:0]   read_latch;
   logic          immediate_error;
+  logic          access_load;
+  logic          access_clock;
+  logic          response_load;
+  logic          response_clock;
 
   assign memory_read = request & ~request_write & byte_index == 2'd0 & (in_presets | (in_snapshot & held));
   assign memory_start = memory_read | memory_commit;
@@ -355,7 +378,16 @@ module trib_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign access_load = access_state == ACCESS_IDLE && memory_start;
+
+  rxfe_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (access_load | reset),
+    .test_enable (scan_en),
+    .gated_clk   (access_clock)
+  );
+
+  always_ff @(posedge access_clock) begin
     if (access_state == ACCESS_IDLE && memory_start) begin
       access_preset <= in_presets;
       access_write <= request_write;
@@ -366,7 +398,16 @@ module trib_regs
   end
 
   // RESPONSE DATA
-  always_ff @(posedge clk) begin
+  assign response_load = access_state == ACCESS_DATA || access_state == ACCESS_ISSUE || request;
+
+  rxfe_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (response_load | reset),
+    .test_enable (scan_en),
+    .gated_clk   (response_clock)
+  );
+
+  always_ff @(posedge response_clock) begin
     if (access_state == ACCESS_DATA) begin
       read_latch <= memory_data;
       response_data <= memory_data[7:0];
