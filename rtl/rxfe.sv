@@ -215,6 +215,7 @@ module rxfe
   rxfe_gs u_gs_x (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .test_enable    (scan_en),
     .in_valid       (boundary_valid),
     .in_block_start (boundary_block_start),
     .in_i           (boundary_data[0]),
@@ -234,6 +235,7 @@ module rxfe
   rxfe_gs u_gs_y (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .test_enable    (scan_en),
     .in_valid       (boundary_valid),
     .in_block_start (boundary_block_start),
     .in_i           (boundary_data[2]),
@@ -282,6 +284,7 @@ module rxfe
   rxfe_stats u_stats (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .test_enable     (scan_en),
     .in_valid        (boundary_valid),
     .in_block_start  (boundary_block_start),
     .in_xi           (boundary_data[0][0][TRIB_OUT_BITS-1:4]),
@@ -412,6 +415,7 @@ module rxfe
     .core_in_reset   (core_in_reset),
     .clk             (clk),
     .core_rst_n      (core_rst_n),
+    .test_enable     (scan_en),
     .access_start    (access_start),
     .access_cancel   (access_cancel),
     .access_address  (access_address),

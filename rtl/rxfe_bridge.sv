@@ -17,6 +17,7 @@ module rxfe_bridge (
   // core clock side
   input  logic        clk,
   input  logic        core_rst_n,
+  input  logic        test_enable,
   output logic        access_start,
   output logic        access_cancel,
   output logic [15:0] access_address,
@@ -120,6 +121,8 @@ module rxfe_bridge (
 
   state_t state;
   logic   withdrawn;
+  logic   access_clock;
+  logic   response_clock;
 
   // A request that falls and rises again during an access is a new access.
   assign access_cancel = ~request_core | withdrawn;
@@ -172,7 +175,14 @@ module rxfe_bridge (
     end
   end
 
-  always_ff @(posedge clk) begin
+  rxfe_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (~core_rst_n | (state == READY && request_core)),
+    .test_enable (test_enable),
+    .gated_clk   (access_clock)
+  );
+
+  always_ff @(posedge access_clock) begin
     if (state == READY && request_core) begin
       access_address <= held_address;
       access_write <= held_write;
@@ -181,7 +191,14 @@ module rxfe_bridge (
     end
   end
 
-  always_ff @(posedge clk) begin
+  rxfe_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (~core_rst_n | (state == BUSY && access_done)),
+    .test_enable (test_enable),
+    .gated_clk   (response_clock)
+  );
+
+  always_ff @(posedge response_clock) begin
     if (state == BUSY && access_done) begin
       rdata_core <= access_rdata;
       error_core <= access_error;

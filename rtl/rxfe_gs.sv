@@ -4,6 +4,7 @@ module rxfe_gs
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          test_enable,
   input  logic                          in_valid,
   input  logic                          in_block_start,
   input  logic [3:0][TRIB_OUT_BITS-1:0] in_i,
@@ -104,8 +105,16 @@ module rxfe_gs
   logic [16:0]                         pending_minus_h;
   logic [16:0]                         applied_minus_h;
   logic                                take_pending;
+  logic                                coefficient_clock;
 
   assign take_pending = in_valid & in_block_start & pending;
+
+  rxfe_clock_gate u_coefficient_gate (
+    .clk         (clk),
+    .enable      (~rst_n | coef_load | take_pending),
+    .test_enable (test_enable),
+    .gated_clk   (coefficient_clock)
+  );
 
   always_ff @(posedge clk) begin
     i_11 <= in_i;
@@ -113,7 +122,7 @@ module rxfe_gs
   end
 
   // coefficients, with h also negated for the tree
-  always_ff @(posedge clk) begin
+  always_ff @(posedge coefficient_clock) begin
     if (!rst_n) begin
       pending <= 1'b0;
       applied_gi <= UNITY_GAIN;
@@ -134,7 +143,7 @@ module rxfe_gs
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge coefficient_clock) begin
     if (coef_load) begin
       pending_gi <= coef_gi;
       pending_gq <= coef_gq;

@@ -4,6 +4,7 @@ module rxfe_stats
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
   input  logic             in_valid,
   input  logic             in_block_start,
   input  logic [7:0]       in_xi,
@@ -170,7 +171,16 @@ module rxfe_stats
   end
 
   // LATCHED SUMS
-  always_ff @(posedge clk) begin
+  logic sum_clock;
+
+  rxfe_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (~rst_n | (valid_1 & start_1 & in_block)),
+    .test_enable (test_enable),
+    .gated_clk   (sum_clock)
+  );
+
+  always_ff @(posedge sum_clock) begin
     if (!rst_n) begin
       block_sum <= '0;
       power_saturated <= 1'b0;
@@ -189,13 +199,20 @@ module rxfe_stats
   logic                   applying;
   logic [2:0]             apply_item;
   logic [24:0]            difference;
+  logic                   average_clock;
+
+  rxfe_clock_gate u_average_gate (
+    .clk         (clk),
+    .enable      (~rst_n | block_ended | stepping | applying),
+    .test_enable (test_enable),
+    .gated_clk   (average_clock)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stepping <= 1'b0;
       applying <= 1'b0;
       average_updated <= 1'b0;
-      average <= '0;
     end else begin
       applying <= stepping;
       average_updated <= applying && apply_item == 3'(STATS - 1);
@@ -204,12 +221,17 @@ module rxfe_stats
       end else if (stepping && step_item == 3'(STATS - 1)) begin
         stepping <= 1'b0;
       end
-      if (applying)
-        average[apply_item] <= average[apply_item] + 24'($signed(difference) >>> ema_shift);
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge average_clock) begin
+    if (!rst_n)
+      average <= '0;
+    else if (applying)
+      average[apply_item] <= average[apply_item] + 24'($signed(difference) >>> ema_shift);
+  end
+
+  always_ff @(posedge average_clock) begin
     if (block_ended) begin
       pending_sum <= block_sum;
       step_item <= '0;
@@ -217,6 +239,9 @@ module rxfe_stats
       pending_sum <= {24'b0, pending_sum[STATS-1:1]};
       step_item <= step_item + 3'd1;
     end
+  end
+
+  always_ff @(posedge clk) begin
     apply_item <= step_item;
     difference <= extend(pending_sum[0], is_signed(int'(step_item))) - extend(average[step_item], is_signed(int'(step_item)));
   end
