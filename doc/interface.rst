@@ -528,9 +528,13 @@ stitched in the layout, so in the RTL ``scan_in`` is unused and ``scan_out`` is
 0. ``test_mode`` acts only on the top's two reset synchronizers.
 
 Clock gates are ICG cells behind ``rxfe_clock_gate``, with ``scan_en`` on the
-test enable. Each partition has four, on the FIR's active taps, the LMS engine,
-the register storage and the working taps. The top has three, on the
-estimator, the history with its two SRAMs, and the register bank. Every gate is
+test enable. Each partition has nine, on the FIR's active taps, the LMS engine,
+the register storage, the working taps, the collected write bytes, the preset
+loader, the memory access fields, the register response and the AGC's gain
+and latched level. The top has nine, on the estimator, the history with its
+two SRAMs, the register bank, the coefficients of each Gram-Schmidt unit, the
+statistics' latched sums and their averages, and the bridge's access and
+response fields on the core side. Every gate is
 open during reset, so that the synchronous resets take effect. The status bits
 of the register bank stay on the free clock, because events set them at any
 time.

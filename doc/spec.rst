@@ -42,7 +42,11 @@ transfer is refused or ends in error), as the APB section of
 the core refused a read in reset. Release 1.1 made this change as a functional
 ECO on the routed top (``doc/eco.rst``, ``runs/rxfe_eco_1.rst``); release 2.0
 is a new base, so the change is in ``rtl/`` and the bench checks the read data
-of every read that ends with ``PSLVERR``.
+of every read that ends with ``PSLVERR``. A third came with release 2.0 for the
+power tables of ``doc/power.rst``: registers that change only around a block
+start or on a register access take their clock through a clock gate on their
+own load condition, and ``tests/proofs/clock_gating.sh`` proves each changed
+module equivalent to the one before.
 
 Notation
 --------

@@ -338,6 +338,26 @@ passes and the second fails, so a missing tool, a changed RTL line or an
 undecided proof is a failure. It writes to ``build/proofs/root_shift``; ``make
 ci`` runs it (``ci-model`` in ``flow/ci.mk``).
 
+``tests/proofs/clock_gating.sh`` compares the RTL with that of ``84844ca``,
+before the clock gating of release 2.0. For each module with new gates
+(``trib_regs``, ``trib_agc``, ``rxfe_gs``, ``rxfe_stats``, ``rxfe_bridge``) and
+for ``rxfe_trib`` and ``rxfe`` whole, it first checks that the ports are the
+same but for added test enables and that every register keeps its name and
+width. Yosys then flattens both versions, turns clocks and latches into logic
+on one global clock (``clk2fflogic``), cuts the SRAM macros out at their pins,
+and proves every signal that keeps its name equal by induction
+(``equiv_struct``, ``equiv_simple``, ``equiv_induct``), registers from a common
+start. For every gated module but ``rxfe_gs`` a SymbiYosys miter of both
+versions (``multiclock on``, k-induction at depth 4) also asserts equal
+outputs and registers in every step, with undefined bits tied to 0 in both.
+On ``rxfe_gs`` that induction was still undecided after 20 minutes, because
+the solver must match the two copies' Booth trees bit by bit, so it rests on
+the Yosys proof. The script prints a ``PASS`` line per module and exits with 1
+on any failed, undecided or missing proof. It writes to
+``build/proofs/clock_gating``. A copy with ``load_start`` left out of the
+preset loader's gate and the reset left out of the statistics' average gate
+failed both module proofs and that of ``rxfe_trib``.
+
 The partition's own draw (``signoff run signoff/rxfe_trib.toml --only
 mutants``, default seed) catches 29 of 30 and 19 of 20. Its two survivors
 cannot change a port while ``rxfe_regs`` is the bus master, because the
