@@ -110,17 +110,16 @@ export PRE_RESIZE_TCL = $(LEVEL_DIR)/pre_resize.tcl
 export POST_RESIZE_TCL = $(LEVEL_DIR)/post_resize.tcl
 
 # CLOCK TREE
-# BUFx12 above the leaves, over clock wires estimated on M5. The SRAM clock pins hang on the
+# BUFx12 throughout, over clock wires estimated on M5. The SRAM clock pins hang on the
 # register tree, and the partitions' feed and the clock gates' branches are balanced
 # against it (flow/rxfe/post_cts.tcl).
 # Leaf clusters are held to 20 um and wires over 40 um get a buffer. On the 54% outline the
 # stock clustering fed the band's west end from buffers 120 um away, whose registers came
 # 55 ps after the port registers' mean and launched into the statistics 130 ps late.
-# The leaves are BUFx6f, about 17 sinks each: on BUFx12 the tree drew 11% of the top's own
-# logic power (doc/power.rst).
+# BUFx6f leaves saved 0.4 mW of the top's own logic but lost 9 ps of routed setup
+# (runs/power_top_1.rst), so the leaves stay BUFx12.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-  -buf_list "BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L" -root_buf BUFx12_ASAP7_75t_L \
-  -sink_clustering_buffer BUFx6f_ASAP7_75t_L \
+  -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_max_diameter 20 -distance_between_buffers 40
 export PRE_CTS_TCL = $(LEVEL_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

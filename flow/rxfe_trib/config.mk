@@ -70,13 +70,10 @@ export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_detail_place.tcl
 
 # CLOCK TREE
-# Leaves of up to 19 sinks within 45 um, BUFx12 throughout, over clock wires estimated on M5
-# (pre_cts.tcl). Release 1.1 had about 11 sinks a leaf and its tree drew 13% of the
-# partition's logic power (doc/power.rst). BUFx6f leaves drew less but their routed delay
-# fell short of the estimate by up to 11 ps (runs/power_trib_2.rst). With about 68 leaves
-# the tree builder splits into eight branches rather than four of 14 leaves.
+# BUFx12 throughout, over clock wires estimated on M5 (pre_cts.tcl). Larger leaves drew up to
+# 1 mW less but lost 11 to 18 ps of setup between global route and the routed database
+# (runs/power_trib_2.rst, power_trib_5.rst), so release 1.1's stock clustering stays.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-  -sink_clustering_size 19 -sink_clustering_max_diameter 45 \
   -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
