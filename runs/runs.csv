@@ -74,3 +74,10 @@ rxfe_trib_power_3_grt,rxfe_trib,grt,3.27,0.00,15.21,,,5384.6,42886,84844ca+,17.3
 rxfe_power_base_grt,rxfe,grt,40.07,0.00,10.09,,,,45822,ed54a6d,22.250
 rxfe_power_1_grt,rxfe,grt,40.43,0.00,9.82,,,,45131,7d09426,21.850
 rxfe_power_1_final,rxfe,final,-2.66,-2.66,4.45,,,,,7d09426,
+rxfe_trib_power_4_grt,rxfe_trib,grt,6.10,0.00,16.01,,,5370.5,,cf04d28+,
+rxfe_trib_power_5a_grt,rxfe_trib,grt,12.91,0.00,15.06,,,,42356,4b21b1d,17.812
+rxfe_trib_power_5a_final,rxfe_trib,final,-5.39,-9.56,9.11,,,,,4b21b1d,
+rxfe_trib_power_5a_signoff,rxfe_trib,signoff,,,,,,,,4b21b1d,17.200
+rxfe_trib_power_5b_grt,rxfe_trib,grt,22.45,0.00,15.02,,,,42406,4b21b1d+,17.516
+rxfe_trib_power_5b_final,rxfe_trib,final,7.25,0.00,11.57,,,,,4b21b1d+,
+rxfe_trib_power_5b_signoff,rxfe_trib,signoff,,,,,,,,4b21b1d+,16.931
