@@ -65,7 +65,14 @@ route's netlist runs the same workload in Verilator with cells from Liberty
 and the rest of the top stays RTL), the activity is set on every pin, and
 OpenROAD reads parasitics estimated from the global route. On release 1.1's
 partition the estimate at global route gave 18.53 mW of logic power, 3.5%
-above sign-off's 17.90 mW on the routed database of the same build.
+above sign-off's 17.90 mW on the routed database of the same build. On the
+top it gave 22.25 mW, 0.9% under sign-off's 22.46 mW. The top's netlist builds
+in Verilator only without its optimizations (``-O0``; with them Verilator
+5.046 stops in V3Localize when SAIF tracing is on), which takes about 20
+minutes to build and 19 to run. ``power_report.tcl`` fails when fewer than
+95% of the pins get activity (seen on a pin file cut to 20,000 lines: 65 of
+154,203), and ``power_table.py`` fails when the two files do not hold the
+same instances (seen on a global route's kinds against a routed run).
 
 Release 1.1: the partition
 ==========================
@@ -443,3 +450,78 @@ Goals
 top's own logic power, the same formula, at most 20.21 mW; the slice's logic
 power is that plus four times the partition's, at most 84.66 mW, and is
 judged from both runs' figures (sign-off's goals see one run's figures).
+
+Where it stands
+===============
+
+.. list-table:: Logic power on the workload at TT (mW) and timing
+   :header-rows: 1
+
+   * - build
+     - partition
+     - top's own
+     - slice
+     - setup SS / hold FF after routing
+     - record
+   * - release 1.1 (sign-off)
+     - 17.902
+     - 22.459
+     - 94.07
+     - +10.86 / +11.38 ps partition, +6.76 / +3.77 ps top
+     - this page
+   * - partition attempt 2, larger leaves (sign-off power check)
+     - 16.877 (-5.7%)
+     -
+     -
+     - +3.32 / +11.12 ps
+     - ``runs/power_trib_2.rst``
+   * - partition 5b, attempt 2 with 25 ps setup margin (sign-off power check)
+     - 16.931 (-5.4%)
+     -
+     -
+     - +7.25 / +11.57 ps
+     - ``runs/power_trib_5.rst``
+   * - top attempt 1, BUFx6f leaves (estimate, -1.8%)
+     -
+     - about 22.05
+     -
+     - -2.66 / +4.45 ps
+     - ``runs/power_top_1.rst``
+   * - clock gating, expected from the gates' open share
+     - -0.27
+     - -1.08
+     - -2.16
+     - not yet routed
+     - "Clock gating" below
+
+Goals: partition at most 16.11 mW, top's own at most 20.21 mW, slice at most
+84.66 mW. None is met by a build that keeps release 1.1's timing. Six
+partition builds were judged (attempts 1 to 5b); the best logic power, 16.88
+mW, came from larger clock leaves, which lose 4 to 18 ps of setup after
+routing, and the rest of the table gave little: the placement's kept buffers
+cannot go without bigger ones taking their place, downsizing breaks the
+setup margin and finds few cells to shrink, the placement's wire is not the
+lever it seemed, and the datapath (``u_fir``, ``u_agc``, the Gram-Schmidt
+products) is the function itself on full-scale alternating samples. The goals
+stand in ``signoff/pending`` with these figures.
+
+Clock gating
+------------
+
+Registers that change only around a block start or on a register access take
+their clock through ``rxfe_clock_gate`` on their own load condition: in the
+partition the collected write bytes, the preset loader, the memory access
+fields and the register response of ``trib_regs`` and the gain and latched
+level of ``trib_agc`` (216 flops behind five gates), at the top the
+Gram-Schmidt coefficients, the statistics' block sums and averages and the
+bridge's core-side access and response fields (856 flops behind six gates).
+The gates are open in 0.26% to 2.72% of the workload's cycles (a monitor on
+every gate in the workload run). At about 1.3 uW a flop on a free clock, less
+2 uW a gate, that is 0.27 mW a partition and 1.08 mW at the top.
+``tests/proofs/clock_gating.sh`` proves every changed module, and both levels
+whole, equivalent to the RTL before (Yosys equivalence after ``clk2fflogic``;
+a SymbiYosys output miter on each gated module but ``rxfe_gs``, whose miter
+does not close its induction on the Booth trees), and fails on a copy with a
+load condition left out of a gate. The bench, coverage and mutants pass at
+both levels. The gating has not been through the top's layout; its clock
+trees gain six gated branches, which the release's build must balance.

@@ -22,12 +22,8 @@ project's own checks passed ([runs/release_1_1.rst](runs/release_1_1.rst)).
 The repository keeps no tags, so releases are named by their commits.
 
 Work towards release 2.0, a new base that draws less power on the same
-workload, has begun on `main`: release 1.1's fix is now in `rtl/` and `tb/`
-(the specification, "RTL freeze"), the bench and cases equal the locked ones
-(`signoff lock` passes), and `make signoff`, `make handoff` and `make ci` no
-longer run the ECO's stage, configuration or checks; the ECO procedure stays
-in `flow/eco/` and [doc/eco.rst](doc/eco.rst). Until release 2.0 is made, the
-figures below are release 1.1's, built from `ed54a6d`.
+workload, is on `main` (Status below). Until release 2.0 is made, the figures
+below are release 1.1's, built from `ed54a6d`.
 
 ![Routed top, the released layout (54% outline): four partitions along the north edge, centre column with the history SRAMs, south band](runs/rxfe_route.png)
 
@@ -74,6 +70,39 @@ the fakeram models are estimates, because their timing views are typical
 only.
 
 ## Status
+
+### Release 2.0, in progress
+
+Release 2.0 is to be a new base of both levels that draws at least 10% less
+logic power (sign-off's `power_mw` less `macro_power_mw`) on the same workload,
+with release 1.1's timing kept. It is not made yet; `main` holds its RTL and
+flow as they stand. The plan, the power tables of release 1.1 by kind and the
+results are in [doc/power.rst](doc/power.rst), every attempt in
+`runs/power_*.rst` and [runs/runs.csv](runs/runs.csv).
+
+- Release 1.1's logic power, from its sign-off rebuilt from `ed54a6d`: 17.902
+  mW a partition, 22.459 mW in the top's own cells, 94.07 mW the slice. The
+  SRAM figure is sign-off's: the fakeram Liberty's own power plus the limits'
+  per-access figure (11.86 mW a partition).
+- Closed: the bench and cases equal the locked ones (`signoff lock` passes);
+  release 1.1's fix is in `rtl/` and `tb/`; the ECO's steps are out of `make
+  signoff` and `make ci`; `make power-estimate-LEVEL` judges an idea at global
+  route (within 3.6% of sign-off on the partition, 0.9% on the top) and `make
+  power-table-LEVEL` tabulates a sign-off run by kind.
+- Clock gating of registers that change at block rate is in the RTL (216
+  flops a partition behind five gates, 856 at the top behind six), proved
+  equivalent by `tests/proofs/clock_gating.sh`; expected 0.27 mW a partition
+  and 1.08 mW at the top. Not yet through the top's layout.
+- Open: the goals (partition at most 16.11 mW, top at most 20.21 mW, slice at
+  most 84.66 mW) are not met by any build that keeps release 1.1's timing, and
+  stand in `signoff/pending`. The best partition figure, 16.88 mW (attempt 2,
+  sign-off's power check), came from larger clock leaves, which lose 4 to 18
+  ps of setup after routing; both levels' trees are back at release 1.1's
+  settings. The slice's goal needs both levels' runs, which a sign-off goal
+  cannot read, so `make check-targets` judges it (and fails today). The top
+  has had one flow attempt. The release run has not been made.
+
+### Release 1.1
 
 Release 1.1 (`ed54a6d`) is signed off. Its run, one whole `make signoff
 SIGNOFF_OPTIONS=--release` from a clean clone with an empty build folder,
@@ -235,6 +264,15 @@ procedure of release 1.1 (`flow/eco.mk`, `flow/eco/`,
 `runs/signoff.csv`, and `SIGNOFF_OPTIONS=--release` makes every sign-off run
 a release run (the partition's in `build/signoff/rxfe_trib_release`, followed
 by a plain one that flat timing reads).
+
+`make power-estimate-rxfe_trib` (or `-rxfe`) estimates the workload's power on
+the global-route database: the netlist runs the bench's workload in Verilator,
+the activity is set on every pin and OpenROAD reads it at TT. `make
+power-table-LEVEL POWER_RUN=build/signoff/NAME` tabulates a sign-off run's
+power by kind, with leakage at SS beside TT ([doc/power.rst](doc/power.rst)).
+`tests/proofs/clock_gating.sh` proves the clock gating of release 2.0
+equivalent to the RTL before it (about 18 minutes); it is not part of `make
+ci`.
 
 ## Repository
 
