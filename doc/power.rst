@@ -491,8 +491,14 @@ Where it stands
      - -0.27
      - -1.08
      - -2.16
-     - not yet routed
+     -
      - "Clock gating" below
+   * - partition with clock gating, release 1.1's flow (estimate at global route)
+     - 17.907 against 18.525 (-3.3%)
+     -
+     -
+     - +13.26 / +15.03 ps at global route
+     - ``runs/power_trib_6.rst``
 
 Goals: partition at most 16.11 mW, top's own at most 20.21 mW, slice at most
 84.66 mW. None is met by a build that keeps release 1.1's timing. Six
@@ -523,5 +529,8 @@ whole, equivalent to the RTL before (Yosys equivalence after ``clk2fflogic``;
 a SymbiYosys output miter on each gated module but ``rxfe_gs``, whose miter
 does not close its induction on the Booth trees), and fails on a copy with a
 load condition left out of a gate. The bench, coverage and mutants pass at
-both levels. The gating has not been through the top's layout; its clock
+both levels. On the partition's global route the gating took 0.62 mW from the
+estimate, more than expected: the registers drew 0.29 mW less, the tree 0.24
+mW less (the gated flops hang on five gated branches that are mostly off) and
+the logic around the gated registers 0.09 mW less. The gating has not been through the top's layout; its clock
 trees gain six gated branches, which the release's build must balance.

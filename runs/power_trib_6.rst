@@ -1,0 +1,45 @@
+Partition power, attempt 6: clock gating in the RTL
+###################################################
+
+Commit ``454421e``: release 1.1's flow and clock tree with the RTL's clock
+gating (five gates over 216 flops in ``trib_regs`` and ``trib_agc``,
+``doc/power.rst``, "Clock gating"). Judged at global route with ``make
+power-estimate-rxfe_trib``.
+
+.. list-table:: At global route (estimate; mW at TT)
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - attempt 6
+   * - clock tree buffers and gates
+     - 2.388 (500 cells, 4 gates)
+     - 2.150 (514 cells, 9 gates)
+   * - registers
+     - 3.446
+     - 3.158
+   * - hold buffers
+     - 0.328 (1,307)
+     - 0.361 (1,504)
+   * - repair buffers
+     - 2.503
+     - 2.496
+   * - other logic and port buffers
+     - 9.857
+     - 9.742
+   * - logic
+     - 18.525
+     - 17.907 (-3.3%)
+   * - setup at SS, hold at FF
+     - +12.93, +15.00 ps
+     - +13.26, +15.03 ps
+   * - cells (taps and fill left out)
+     - 42,625
+     - 42,305
+
+The gating saved 0.62 mW against the 0.27 mW expected from the gates' open
+share: besides the flops' own clock pins, the tree under the five gated
+branches is mostly off, and the logic fed by the gated registers switches less.
+At the 3.5% that the estimate has lain above sign-off, this is about 17.3 mW at
+sign-off, 3.4% under release 1.1, with release 1.1's timing at global route.
+The routed database and sign-off's power check on it follow.
