@@ -42,4 +42,7 @@ share: besides the flops' own clock pins, the tree under the five gated
 branches is mostly off, and the logic fed by the gated registers switches less.
 At the 3.5% that the estimate has lain above sign-off, this is about 17.3 mW at
 sign-off, 3.4% under release 1.1, with release 1.1's timing at global route.
-The routed database and sign-off's power check on it follow.
+Routed (``make final-rxfe_trib``): setup +10.64 ps at SS and hold +11.71 ps at
+FF in the flow's final report, against release 1.1's +10.86 and +11.38 ps, so
+setup is 0.2 ps under release 1.1's there. The partition's whole sign-off on
+it was started at the end of this run's session.
