@@ -493,11 +493,11 @@ Where it stands
      - -2.16
      -
      - "Clock gating" below
-   * - partition with clock gating, release 1.1's flow (estimate at global route)
-     - 17.907 against 18.525 (-3.3%)
+   * - partition with clock gating, release 1.1's flow (sign-off)
+     - 17.365 (-3.0%)
      -
      -
-     - +13.26 / +15.03 ps at global route
+     - +10.64 / +11.72 ps
      - ``runs/power_trib_6.rst``
 
 Goals: partition at most 16.11 mW, top's own at most 20.21 mW, slice at most

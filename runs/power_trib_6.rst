@@ -44,5 +44,12 @@ At the 3.5% that the estimate has lain above sign-off, this is about 17.3 mW at
 sign-off, 3.4% under release 1.1, with release 1.1's timing at global route.
 Routed (``make final-rxfe_trib``): setup +10.64 ps at SS and hold +11.71 ps at
 FF in the flow's final report, against release 1.1's +10.86 and +11.38 ps, so
-setup is 0.2 ps under release 1.1's there. The partition's whole sign-off on
-it was started at the end of this run's session.
+setup is 0.2 ps under release 1.1's there.
+
+The partition's whole sign-off on it (``signoff run signoff/rxfe_trib.toml``):
+27 passed; ``goals`` open (logic power 17.365 mW against 16.11, listed in
+``signoff/pending``); ``record`` failed only because the new figure
+``logic_power_mw`` is not yet in ``runs/signoff.csv``, which a recording run
+writes. ``power_mw`` 29.222, so logic power 17.365 mW, 3.0% under release
+1.1's 17.902 (the estimate lay 3.1% above it). Setup +10.64 ps at SS, 0.22 ps
+under release 1.1's +10.86; hold +11.72 ps at FF.
