@@ -84,3 +84,4 @@ rxfe_trib_power_5b_signoff,rxfe_trib,signoff,,,,,,,,4b21b1d+,16.931
 rxfe_trib_power_6_grt,rxfe_trib,grt,13.26,0.00,15.03,,,5355.5,42305,454421e,17.907
 rxfe_trib_power_6_final,rxfe_trib,final,10.64,0.00,11.71,,,5355.5,42305,454421e,
 rxfe_trib_power_6_signoff,rxfe_trib,signoff,10.64,0.00,11.72,,0,5300.2,,454421e,17.365
+rxfe_power_2_grt,rxfe,grt,,,,GRT-0116,,,,597efa1,
