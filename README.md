@@ -92,7 +92,11 @@ results are in [doc/power.rst](doc/power.rst), every attempt in
 - Clock gating of registers that change at block rate is in the RTL (216
   flops a partition behind five gates, 856 at the top behind six), proved
   equivalent by `tests/proofs/clock_gating.sh`; expected 0.27 mW a partition
-  and 1.08 mW at the top. Not yet through the top's layout.
+  and 1.08 mW at the top. The clock-gated partition is signed off but for
+  its open goal (17.365 mW, -3.0%, setup +10.64 ps, 0.22 ps under release
+  1.1's); the clock-gated top stopped at global route (its port registers'
+  clock spread and congestion after the clock edits,
+  [runs/power_top_2.rst](runs/power_top_2.rst)).
 - Open: the goals (partition at most 16.11 mW, top at most 20.21 mW, slice at
   most 84.66 mW) are not met by any build that keeps release 1.1's timing, and
   stand in `signoff/pending`. The best partition figure, 16.88 mW (attempt 2,
