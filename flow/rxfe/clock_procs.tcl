@@ -263,58 +263,194 @@ proc clock_port_pins { } {
   return $pins
 }
 
-# The farthest that a port register is from the port registers' mean arrival of clk, in ps,
-# at the worse corner
-proc clock_port_spread { pins } {
+# PORT REGISTERS AGAINST THE REGISTERS' MEAN
+# Sign-off's port skew and the port budgets of the SDC count from the mean clock arrival of
+# all registers, so the port register leaves are balanced against that mean at both steps.
+# The mean comes from /opt/signoff/sdc.tcl, which the caller sources.
+
+# {farthest excess}: how far the farthest port register lies from the registers' mean at
+# either corner, and the sum over port registers of how far beyond limit each lies at the
+# slow corner, in ps
+proc clock_port_measure { pins limit } {
   sta::worst_slack_cmd max
-  set times [dict create]
-  foreach pin $pins {
-    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    if { [dict exists $arrival clk] } {
-      dict for {corner time} [dict get $arrival clk] {
-        dict lappend times $corner [expr { 1e12 * $time }]
+  set farthest 0.0
+  set excess 0.0
+  foreach corner $::env(CORNERS) {
+    set mean [mean_clock_arrival clk $corner]
+    foreach pin $pins {
+      set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      if { ![dict exists $arrival clk $corner] } {
+        continue
+      }
+      set distance [expr { abs(1e12 * [dict get $arrival clk $corner] - $mean) }]
+      set farthest [expr { max($farthest, $distance) }]
+      if { $corner == "slow" } {
+        set excess [expr { $excess + max(0.0, $distance - $limit) }]
       }
     }
   }
-  set spread 0.0
-  dict for {corner values} $times {
-    set mean [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
-    foreach value $values {
-      set spread [expr { max($spread, abs($value - $mean)) }]
-    }
-  }
-  return $spread
+  return [list $farthest $excess]
 }
 
-# The mean offset of each leaf's port registers from the port registers' mean, at the slow
-# corner, earliest first
-proc clock_port_leaf_offsets { pins } {
+# Each leaf's port registers' mean offset from the registers' mean at the slow corner, as
+# {leaf offset}, farthest first
+proc clock_port_leaves_from_mean { pins } {
   sta::worst_slack_cmd max
-  set times {}
+  set mean [mean_clock_arrival clk slow]
+  set leaves [dict create]
   foreach pin $pins {
     set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    if { [dict exists $arrival clk slow] } {
-      lappend times [list $pin [expr { 1e12 * [dict get $arrival clk slow] }]]
+    if { ![dict exists $arrival clk slow] } {
+      continue
     }
-  }
-  set mean 0.0
-  foreach entry $times {
-    set mean [expr { $mean + [lindex $entry 1] }]
-  }
-  set mean [expr { $mean / [llength $times] }]
-  set leaves [dict create]
-  foreach entry $times {
-    lassign $entry pin time
+    set offset [expr { 1e12 * [dict get $arrival clk slow] - $mean }]
     set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
     foreach driver [[$iterm getNet] getITerms] {
       if { [$driver isOutputSignal] } {
-        dict lappend leaves [[$driver getInst] getName] [expr { $time - $mean }]
+        dict lappend leaves [[$driver getInst] getName] $offset
       }
     }
   }
   set offsets {}
   dict for {leaf values} $leaves {
-    lappend offsets [list $leaf [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]]
+    set offset [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+    lappend offsets [list $leaf $offset [expr { abs($offset) }]]
   }
-  return [lsort -real -index 1 $offsets]
+  return [lsort -real -decreasing -index 2 $offsets]
+}
+
+# The clock buffer that drives a net, or empty
+proc clock_net_source { net } {
+  if { $net == "NULL" } {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set inst [$iterm getInst]
+      if { [string match BUF* [[$inst getMaster] getName]] } {
+        return $inst
+      }
+    }
+  }
+  return ""
+}
+
+proc clock_net_loads { net } {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# Leaves whose port registers lie more than limit ps from the registers' mean are edited,
+# farthest first. An early leaf gets a delay buffer at its input (at most two, one at a
+# time). A late leaf, where raise is set, has the nearest untried buffer above it fed from
+# one level higher (the buffer passed over must keep other loads). Each edit is judged by
+# the farthest port register and by the port registers' excess beyond the limit: it is kept
+# where the farthest comes 0.5 ps closer, or stays within 0.5 ps while the excess falls by
+# 5 ps, and undone otherwise. Judging by the farthest alone left the clock-gated top's early
+# leaves undelayed: eight leaves lay within 3 ps of the farthest, and no single delay moved
+# it (runs/power_top_2.rst). begin and end are the commands around an edit (an incremental
+# global route at global route, a parasitics estimate after the tree).
+proc clock_port_balance { pins limit raise begin end tag } {
+  set block [ord::get_db_block]
+  lassign [clock_port_measure $pins $limit] farthest excess
+  puts [format "%s: port registers at most %.1f ps from the registers' mean, %.0f ps beyond %s ps" \
+    $tag $farthest $excess $limit]
+  set raised 0
+  set delayed 0
+  set tried {}
+  set delays [dict create]
+  while { 1 } {
+    set edit ""
+    foreach entry [clock_port_leaves_from_mean $pins] {
+      lassign $entry leaf offset distance
+      if { $distance <= $limit } {
+        break
+      }
+      if { $offset > 0 } {
+        if { !$raise } {
+          continue
+        }
+        set feed [clock_net_source [[[$block findInst $leaf] findITerm A] getNet]]
+        set chosen ""
+        for { set level 0 } { $feed != "" && $level < 12 } { incr level } {
+          set over [clock_net_source [[$feed findITerm A] getNet]]
+          if { $over == "" } {
+            break
+          }
+          if { [lsearch -exact $tried [$feed getName]] < 0
+               && [clock_net_loads [[$over findITerm Y] getNet]] >= 2 } {
+            set chosen $feed
+            break
+          }
+          set feed $over
+        }
+        if { $chosen == "" } {
+          continue
+        }
+        lappend tried [$feed getName]
+        set edit raise
+        break
+      } elseif { ![dict exists $delays $leaf] || [dict get $delays $leaf] < 2 } {
+        dict incr delays $leaf
+        set edit delay
+        break
+      }
+    }
+    if { $edit == "raise" } {
+      set input [$feed findITerm A]
+      set parent [$input getNet]
+      {*}$begin
+      $input disconnect
+      $input connect [[$over findITerm A] getNet]
+      {*}$end
+      set what [format "%s fed past %s" [$feed getName] [$over getName]]
+    } elseif { $edit == "delay" } {
+      set inst [$block findInst $leaf]
+      set input [$inst findITerm A]
+      set parent [$input getNet]
+      lassign [$inst getLocation] x y
+      set name clock_port_delay_[incr ::clock_port_delay_count]
+      {*}$begin
+      set net [clock_feed_buffer $name $x $y $parent]
+      $input disconnect
+      $input connect $net
+      {*}$end
+      set what [format "%s (%.1f ps) delayed" $leaf $offset]
+    } else {
+      break
+    }
+    lassign [clock_port_measure $pins $limit] new_farthest new_excess
+    if { $new_farthest < $farthest - 0.5 || ($new_farthest < $farthest + 0.5 && $new_excess < $excess - 5.0) } {
+      puts [format "%s: %s, port registers at most %.1f ps from the registers' mean, %.0f ps beyond" \
+        $tag $what $new_farthest $new_excess]
+      set farthest $new_farthest
+      set excess $new_excess
+      if { $edit == "raise" } {
+        incr raised
+      } else {
+        incr delayed
+      }
+    } else {
+      puts [format "%s: %s undone, port registers would be %.1f ps from the registers' mean, %.0f ps beyond" \
+        $tag $what $new_farthest $new_excess]
+      {*}$begin
+      $input disconnect
+      $input connect $parent
+      if { $edit == "delay" } {
+        odb::dbInst_destroy [$block findInst $name]
+        odb::dbNet_destroy $net
+        incr ::clock_port_delay_count -1
+        # An undone delay is not tried again on the same leaf.
+        dict set delays $leaf 2
+      }
+      {*}$end
+    }
+  }
+  puts [format "%s: %d feed buffers raised, %d leaf delays; port registers at most %.1f ps from the registers' mean, %.0f ps beyond %s ps" \
+    $tag $raised $delayed $farthest $excess $limit]
 }

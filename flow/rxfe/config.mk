@@ -127,8 +127,9 @@ export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 export RXFE_SDC_FILE = $(SDC_FILE)
 # Clock nets longer than this (half perimeter, um) are split in two (flow/rxfe/post_cts.tcl).
 export RXFE_CLOCK_SPAN = 40
-# Leaves whose port registers are this early (ps, slow corner) get a delay buffer.
-export RXFE_PORT_EARLY = 10
+# Leaves whose port registers are this early (ps, slow corner) against the mean arrival of all
+# registers get a delay buffer after the tree, about one BUFx12 (flow/rxfe/post_cts.tcl).
+export RXFE_PORT_EARLY = 20
 export HOLD_SLACK_MARGIN = 10
 # Setup came out 39 ps worse after detailed routing than at global route.
 export SETUP_SLACK_MARGIN = 40

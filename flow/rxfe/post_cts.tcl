@@ -54,8 +54,10 @@ foreach net [[ord::get_db_block] getNets] {
 # - A leaf of registers is always cut. The first routed top read 70 ps of clock slew at TT
 #   against the 60 ps limit on a leaf of 13 register-bank flops strung along the 5 um wide
 #   west strip.
-# - A net of buffers is cut only where that brings the port registers closer to their mean
-#   arrival, at the worse corner, by at least 1 ps; otherwise the cut is undone. A trial tree
+# - A net of buffers is cut only where that brings the farthest port register closer to the
+#   mean arrival of all registers, at the worse corner, by at least 1 ps; otherwise the cut
+#   is undone. Sign-off's port skew and the port budgets count from that mean; release 1.1
+#   judged here against the port registers' own mean, 9 to 16 ps away from it. A trial tree
 #   fed the east end of the band from one buffer driving 12 leaf buffers over 85 um, whose
 #   leaves came up to 130 ps after it and clocked lane 3's output registers 56 ps after the
 #   port registers' mean, against the 47 ps limit. Cutting it brought them to 35 ps; but a
@@ -71,8 +73,8 @@ set port_pins [clock_port_pins]
 if { [llength $port_pins] < 200 } {
   error "cts: only [llength $port_pins] port registers found"
 }
-set spread [clock_port_spread $port_pins]
-puts [format "cts: %d port registers, at most %.1f ps from their mean" [llength $port_pins] $spread]
+set spread [lindex [clock_port_measure $port_pins $::env(RXFE_PORT_EARLY)] 0]
+puts [format "cts: %d port registers, at most %.1f ps from the registers' mean" [llength $port_pins] $spread]
 set split_count 0
 foreach inst [[ord::get_db_block] getInsts] {
   if { ![string match clkbuf* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]] } {
@@ -87,14 +89,14 @@ foreach inst [[ord::get_db_block] getInsts] {
   set verdict "kept"
   if { $kind == "buffer" } {
     estimate_parasitics -placement
-    set new_spread [clock_port_spread $port_pins]
+    set new_spread [lindex [clock_port_measure $port_pins $::env(RXFE_PORT_EARLY)] 0]
     if { $new_spread < $spread - 1.0 } {
-      set verdict [format "kept, port registers at most %.1f ps from their mean" $new_spread]
+      set verdict [format "kept, port registers at most %.1f ps from the registers' mean" $new_spread]
       set spread $new_spread
     } else {
       clock_split_undo $inst $plan $buffer
       estimate_parasitics -placement
-      set verdict [format "undone, port registers would be %.1f ps from their mean" $new_spread]
+      set verdict [format "undone, port registers would be %.1f ps from the registers' mean" $new_spread]
       set buffer ""
     }
   }
@@ -105,8 +107,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     $load_count $kind clock_split_$::clock_split_count $verdict]
 }
 estimate_parasitics -placement
-puts [format "cts: %d long clock nets split; port registers at most %.1f ps from their mean" $split_count \
-  [clock_port_spread $port_pins]]
+puts [format "cts: %d long clock nets split; port registers at most %.1f ps from the registers' mean" \
+  $split_count [lindex [clock_port_measure $port_pins $::env(RXFE_PORT_EARLY)] 0]]
 
 # PARTITION CLOCK FEED
 # The partitions' clock pins were taken off before the tree (pre_cts.tcl). A root buffer at
@@ -207,51 +209,16 @@ foreach gate [$block getInsts] {
 }
 
 # PORT REGISTER LEAVES
-# After the tree and the balancing above, the leaves in the middle of the band came about
-# 30 ps early and those at its west end 40 ps late against the port registers' mean. A leaf
-# whose port registers are early by more than RXFE_PORT_EARLY ps gets a delay buffer at its
-# input, kept only where the port registers then come closer to their mean by 0.5 ps.
+# After the tree and the balancing above, a leaf whose port registers lie more than
+# RXFE_PORT_EARLY ps before the registers' mean gets a delay buffer at its input
+# (clock_port_balance in clock_procs.tcl, judged on placement estimates). Late leaves are left
+# to the global-route step, since placement estimates understate the long clock nets that
+# make them late. Release 1.1 balanced here against the port registers' own mean, which the
+# global-route step then had to correct; on the clock-gated top it could not, and the middle
+# of the band stayed 41 to 49 ps early (runs/power_top_2.rst).
 set port_pins [clock_port_pins]
-set spread [clock_port_spread $port_pins]
-set leaf_delays 0
-set tried {}
-while { 1 } {
-  set candidate ""
-  foreach entry [clock_port_leaf_offsets $port_pins] {
-    lassign $entry leaf offset
-    if { $offset < -$::env(RXFE_PORT_EARLY) && [lsearch -exact $tried $leaf] < 0 } {
-      set candidate $leaf
-      break
-    }
-  }
-  if { $candidate == "" } {
-    break
-  }
-  lappend tried $candidate
-  set inst [$block findInst $candidate]
-  set input [$inst findITerm A]
-  set parent [$input getNet]
-  lassign [$inst getLocation] x y
-  set name clock_port_delay_[incr leaf_delays]
-  set net [clock_feed_buffer $name $x $y $parent]
-  $input disconnect
-  $input connect $net
-  estimate_parasitics -placement
-  set new_spread [clock_port_spread $port_pins]
-  if { $new_spread < $spread - 0.5 } {
-    puts [format "cts: %s delayed, port registers at most %.1f ps from their mean" $candidate $new_spread]
-    set spread $new_spread
-  } else {
-    $input disconnect
-    $input connect $parent
-    odb::dbInst_destroy [$block findInst $name]
-    odb::dbNet_destroy $net
-    incr leaf_delays -1
-    estimate_parasitics -placement
-  }
-}
-puts [format "cts: %d port register leaves delayed; port registers at most %.1f ps from their mean" \
-  $leaf_delays $spread]
+set ::clock_port_delay_count 0
+clock_port_balance $port_pins $::env(RXFE_PORT_EARLY) 0 list {estimate_parasitics -placement} cts
 
 # SRAM CLOCK PINS, CONSTRAINTS AND REPAIR
 source [file join [file dirname [info script]] .. scripts post_cts.tcl]

@@ -1,9 +1,9 @@
 # The tree balanced again at global route
 #
 # post_cts.tcl balances the port registers on placement estimates of the clock wires, which
-# understate long clock nets, and against the port registers' own mean arrival. The
-# specification's port skew, like the port budgets of the SDC, counts from the mean arrival
-# of all registers. In the fourth build, post_cts.tcl read its port registers at most 36.9 ps
+# understate long clock nets. The specification's port skew, like the port budgets of the
+# SDC, counts from the mean arrival of all registers. In the fourth build, post_cts.tcl (then
+# judging against the port registers' own mean) read its port registers at most 36.9 ps
 # from their own mean, and sign-off read them up to 78.7 ps from the mean of all registers
 # (limit 47.1 ps): one buffer (wire999, added by the tree builder's net repair, so not among
 # the nets that post_cts.tcl cuts) fed 16 leaves over 77 um at the band's west end, and its far
@@ -30,75 +30,6 @@ proc grt_last_number { prefix } {
 }
 set ::clock_split_count [grt_last_number clock_split_]
 
-# The clock buffer that drives a net, or empty
-proc clock_net_source { net } {
-  if { $net == "NULL" } {
-    return ""
-  }
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set inst [$iterm getInst]
-      if { [string match BUF* [[$inst getMaster] getName]] } {
-        return $inst
-      }
-    }
-  }
-  return ""
-}
-
-proc clock_net_loads { net } {
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      incr loads
-    }
-  }
-  return $loads
-}
-
-# The farthest that a port register is from the mean clock arrival of all registers, in ps,
-# at either corner
-proc grt_port_skew { pins } {
-  sta::worst_slack_cmd max
-  set skew 0.0
-  foreach corner $::env(CORNERS) {
-    set mean [mean_clock_arrival clk $corner]
-    foreach pin $pins {
-      set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-      if { [dict exists $arrival clk $corner] } {
-        set skew [expr { max($skew, abs(1e12 * [dict get $arrival clk $corner] - $mean)) }]
-      }
-    }
-  }
-  return $skew
-}
-
-# Each leaf's port registers' mean offset from the mean clock arrival of all registers, at
-# the slow corner, largest first
-proc grt_port_leaf_offsets { pins } {
-  sta::worst_slack_cmd max
-  set mean [mean_clock_arrival clk slow]
-  set leaves [dict create]
-  foreach pin $pins {
-    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    if { ![dict exists $arrival clk slow] } {
-      continue
-    }
-    set offset [expr { 1e12 * [dict get $arrival clk slow] - $mean }]
-    set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
-    foreach driver [[$iterm getNet] getITerms] {
-      if { [$driver isOutputSignal] } {
-        dict lappend leaves [[$driver getInst] getName] $offset
-      }
-    }
-  }
-  set offsets {}
-  dict for {leaf values} $leaves {
-    lappend offsets [list $leaf [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]]
-  }
-  return [lsort -real -decreasing -index 1 $offsets]
-}
-
 # An edit is routed globally before the parasitics are estimated again.
 proc grt_edit_begin { } {
   global_route -start_incremental
@@ -114,7 +45,7 @@ set port_pins [clock_port_pins]
 if { [llength $port_pins] < 200 } {
   error "grt: only [llength $port_pins] port registers found"
 }
-set spread [grt_port_skew $port_pins]
+set spread [lindex [clock_port_measure $port_pins $::env(RXFE_PORT_LATE)] 0]
 puts [format "grt: %d port registers, at most %.1f ps from the registers' mean" [llength $port_pins] $spread]
 
 # LONG CLOCK NETS
@@ -152,7 +83,7 @@ for { set pass 1 } { $pass <= 3 } { incr pass } {
     grt_edit_begin
     set buffer [clock_split_apply $inst $plan]
     grt_edit_end
-    set new_spread [grt_port_skew $port_pins]
+    set new_spread [lindex [clock_port_measure $port_pins $::env(RXFE_PORT_LATE)] 0]
     if { $new_spread < $spread - 1.0 } {
       set verdict [format "kept, port registers at most %.1f ps from the registers' mean" $new_spread]
       set spread $new_spread
@@ -174,109 +105,16 @@ for { set pass 1 } { $pass <= 3 } { incr pass } {
 puts [format "grt: %d long clock nets split; port registers at most %.1f ps from the registers' mean" $split_count $spread]
 
 # PORT REGISTER LEAVES
-# The leaves are taken from the farthest from the mean, while their port registers are more
-# than RXFE_PORT_LATE ps from it. For a late leaf, the nearest buffer above it that has not
-# been tried is fed from one level higher in the tree (the buffer passed over must keep other
-# loads). On the fourth build's global route, the cut above left the west end 57.4 ps after
-# the mean; raising the buffer that feeds its far leaves put 190 um of wire on its new
-# parent and made it 65.3 ps, but the tree there drops from level 2 to level 3 through a
-# buffer 35 um away and back, which raising the level-3 buffer skips. An early
-# leaf gets a delay buffer at its input, as in post_cts.tcl, if it is within 5 ps of the
-# farthest, since nothing else moves the skew. Each edit is kept where the skew falls by
-# 0.5 ps.
-set raised 0
-set delayed 0
-set leaf_delays [grt_last_number clock_port_delay_]
-set tried {}
-while { 1 } {
-  set edit ""
-  foreach entry [lsort -real -decreasing -index 2 [lmap entry [grt_port_leaf_offsets $port_pins] \
-    { list {*}$entry [expr { abs([lindex $entry 1]) }] }]] {
-    lassign $entry leaf offset distance
-    if { $distance <= $::env(RXFE_PORT_LATE) } {
-      break
-    }
-    if { $offset > 0 } {
-      # The nearest buffer above the leaf that is untried and can be raised
-      set feed [clock_net_source [[[$block findInst $leaf] findITerm A] getNet]]
-      set chosen ""
-      for { set level 0 } { $feed != "" && $level < 12 } { incr level } {
-        set over [clock_net_source [[$feed findITerm A] getNet]]
-        if { $over == "" } {
-          break
-        }
-        if { [lsearch -exact $tried [$feed getName]] < 0
-             && [clock_net_loads [[$over findITerm Y] getNet]] >= 2 } {
-          set chosen $feed
-          break
-        }
-        set feed $over
-      }
-      if { $chosen == "" } {
-        continue
-      }
-      lappend tried [$feed getName]
-      set edit raise
-      break
-    } elseif { $distance > $spread - 5.0 && [lsearch -exact $tried $leaf] < 0 } {
-      lappend tried $leaf
-      set edit delay
-      break
-    }
-  }
-  if { $edit == "raise" } {
-    set input [$feed findITerm A]
-    set parent [$input getNet]
-    grt_edit_begin
-    $input disconnect
-    $input connect [[$over findITerm A] getNet]
-    grt_edit_end
-    set new_spread [grt_port_skew $port_pins]
-    set what [format "%s fed past %s" [$feed getName] [$over getName]]
-    if { $new_spread < $spread - 0.5 } {
-      incr raised
-    } else {
-      grt_edit_begin
-      $input disconnect
-      $input connect $parent
-      grt_edit_end
-    }
-  } elseif { $edit == "delay" } {
-    set inst [$block findInst $leaf]
-    set input [$inst findITerm A]
-    set parent [$input getNet]
-    lassign [$inst getLocation] x y
-    set name clock_port_delay_[incr leaf_delays]
-    grt_edit_begin
-    set net [clock_feed_buffer $name $x $y $parent]
-    $input disconnect
-    $input connect $net
-    grt_edit_end
-    set new_spread [grt_port_skew $port_pins]
-    set what "$leaf delayed"
-    if { $new_spread < $spread - 0.5 } {
-      incr delayed
-    } else {
-      grt_edit_begin
-      $input disconnect
-      $input connect $parent
-      odb::dbInst_destroy [$block findInst $name]
-      odb::dbNet_destroy $net
-      grt_edit_end
-      incr leaf_delays -1
-    }
-  } else {
-    break
-  }
-  if { $new_spread < $spread - 0.5 } {
-    puts [format "grt: %s, port registers at most %.1f ps from the registers' mean" $what $new_spread]
-    set spread $new_spread
-  } else {
-    puts [format "grt: %s undone, port registers would be %.1f ps from the registers' mean" $what $new_spread]
-  }
-}
-puts [format "grt: %d feed buffers raised, %d leaves delayed; port registers at most %.1f ps from the registers' mean" \
-  $raised $delayed $spread]
+# Leaves whose port registers lie more than RXFE_PORT_LATE ps from the registers' mean are
+# fed from a level higher (late) or delayed (early), each edit routed globally and judged
+# (clock_port_balance in clock_procs.tcl). On the fourth build's global route, the cut above
+# left the west end 57.4 ps after the mean; raising the buffer that feeds its far leaves put
+# 190 um of wire on its new parent and made it 65.3 ps, but the tree there drops from level 2
+# to level 3 through a buffer 35 um away and back, which raising the level-3 buffer skips.
+# On the clock-gated top the middle of the band came 41 to 49 ps early and its west end up to
+# 72 ps late (runs/power_top_2.rst), so both kinds of edit are needed.
+set ::clock_port_delay_count [grt_last_number clock_port_delay_]
+clock_port_balance $port_pins $::env(RXFE_PORT_LATE) 1 grt_edit_begin grt_edit_end grt
 
 # SRAM CLOCK PINS
 # post_cts.tcl hangs each SRAM clock pin on the nearest free leaf. Its 25 fF on a leaf of 30
@@ -343,7 +181,8 @@ grt_edit_begin
 detailed_placement
 grt_edit_end
 check_placement -verbose
-puts [format "grt: port registers at most %.1f ps from the registers' mean after repair" [grt_port_skew $port_pins]]
+puts [format "grt: port registers at most %.1f ps from the registers' mean after repair" \
+  [lindex [clock_port_measure $port_pins $::env(RXFE_PORT_LATE)] 0]]
 report_check_types -max_slew -max_capacitance -violators -digits 3
 
 # The guides that detailed routing reads follow the edits.
