@@ -80,8 +80,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export RXFE_SDC_FILE = $(SDC_FILE)
 # After extraction setup read 7.5 ps and hold 4 ps worse than at global route. Flat timing
-# at the top reads hold inside the partition 4 to 6 ps worse again, so both margins are 15 ps.
-export SETUP_SLACK_MARGIN = 15
+# at the top reads hold inside the partition 4 to 6 ps worse again, so the hold margin is
+# 15 ps. With the RTL's clock gating and a margin of 15, setup ended at +10.64 ps, 0.22 ps
+# under release 1.1 (runs/power_trib_6.rst), on the paths from the FIR's tap registers
+# through their 46-load buffers; a margin of 25 gained 4 ps after routing for 0.05 mW
+# (runs/power_trib_5.rst, attempt 5b), so the setup margin is 25 ps.
+export SETUP_SLACK_MARGIN = 25
 export HOLD_SLACK_MARGIN = 15
 
 # ROUTING
