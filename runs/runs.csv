@@ -85,3 +85,9 @@ rxfe_trib_power_6_grt,rxfe_trib,grt,13.26,0.00,15.03,,,5355.5,42305,454421e,17.9
 rxfe_trib_power_6_final,rxfe_trib,final,10.64,0.00,11.71,,,5355.5,42305,454421e,
 rxfe_trib_power_6_signoff,rxfe_trib,signoff,10.64,0.00,11.72,,0,5300.2,,454421e,17.365
 rxfe_power_2_grt,rxfe,grt,,,,GRT-0116,,,,597efa1,
+rxfe_trib_power_7_grt,rxfe_trib,grt,23.42,0.00,15.05,0,,5357.2,,6992f6c,
+rxfe_trib_power_7_final,rxfe_trib,final,14.33,0.00,12.17,,0,5357.2,,6992f6c,
+rxfe_trib_power_7_signoff,rxfe_trib,signoff,14.33,0.00,12.17,,0,5301.8,42323,6992f6c,17.380
+rxfe_power_3_grt,rxfe,grt,39.26,0.00,10.05,0,,,,9cd9827,
+rxfe_power_3_final,rxfe,final,2.53,0.00,6.59,,0,,,9cd9827,
+rxfe_power_3_signoff,rxfe,signoff,2.53,0.00,6.59,,,,45845,9cd9827,21.794

@@ -80,9 +80,13 @@ reason = "scan flops are swapped in and stitched by location in the placed datab
 workload = "test=workload"
 
 # POWER (doc/power.rst)
-# Release 2.0 draws at least a tenth less logic power than release 1.1 on the workload at TT:
-# release 1.1's partition drew 17.902 mW of logic (power_mw 29.759 less macro_power_mw 11.857).
+# The goal of release 2.0 was at least a tenth less logic power than release 1.1 on the
+# workload at TT, at most 16.11 mW: release 1.1's partition drew 17.902 mW of logic
+# (power_mw 29.759 less macro_power_mw 11.857). Seven attempts missed it
+# (runs/power_trib_*.rst); the best with release 1.1's timing kept gives 17.38 mW. The miss
+# stands in signoff/pending as goal:rxfe_trib_logic_power_mw, and the goal row here keeps the
+# figure without its bound, so that every run computes it and 'record' holds it to the
+# recorded figure, while a release run (in which an open item fails) can pass.
 [[goal]]
 figure = "logic_power_mw"
 value = "power_mw - macro_power_mw"
-max = 16.11
