@@ -250,7 +250,32 @@ def check_ir(args):
 # SLICE LOGIC POWER
 # A sign-off goal sees one run's figures, so the slice's logic power (the top's own cells plus
 # four partitions' own cells, SRAMs left out as sign-off counts them) is judged here from both
-# runs (doc/power.rst).
+# runs (doc/power.rst). A miss passes only where signoff/pending lists it under the row
+# goal:slice_logic_power_mw and the row states the figure of this run within 1%, as the
+# levels' own goals stand in that list once missed after three attempts.
+LISTED_FIGURE = re.compile(r"([0-9]+\.[0-9]+) mW")
+
+
+def listed_slice_miss(pending, slice_mw):
+    """The row that lists this miss, or None; raises Unreadable when the list cannot be read."""
+    if not Path(pending).is_file():
+        raise Unreadable(f"{pending} (missing)")
+    for line in Path(pending).read_text().splitlines():
+        fields = line.split(None, 1)
+        if not fields or fields[0] != "goal:slice_logic_power_mw":
+            continue
+        if len(fields) < 2:
+            raise Unreadable(f"{pending} (the row goal:slice_logic_power_mw gives no reason)")
+        match = LISTED_FIGURE.search(fields[1])
+        if not match:
+            raise Unreadable(f"{pending} (the row goal:slice_logic_power_mw states no figure in mW)")
+        stated = float(match.group(1))
+        if abs(stated - slice_mw) > 0.01 * slice_mw:
+            return None
+        return fields[1]
+    return None
+
+
 def check_slice_power(args):
     reports = {}
     for level, path in (("rxfe", args.top_report), ("rxfe_trib", args.partition_report)):
@@ -262,9 +287,20 @@ def check_slice_power(args):
     if len(reports) < 2:
         return
     slice_mw = reports["rxfe"] + args.partitions * reports["rxfe_trib"]
-    verdict(slice_mw <= args.slice_logic_max_mw,
-            f"slice logic power {slice_mw:.3f} mW (top {reports['rxfe']:.3f} + {args.partitions} x partition "
+    text = (f"slice logic power {slice_mw:.3f} mW (top {reports['rxfe']:.3f} + {args.partitions} x partition "
             f"{reports['rxfe_trib']:.3f}, at most {args.slice_logic_max_mw:g} mW)")
+    if slice_mw <= args.slice_logic_max_mw:
+        verdict(True, text)
+        return
+    try:
+        listed = listed_slice_miss(args.pending, slice_mw)
+    except Unreadable as error:
+        unreadable("signoff/pending", error)
+        return
+    if listed is None:
+        verdict(False, text + "; not listed in signoff/pending with this figure")
+    else:
+        verdict(True, text + "; a miss listed in signoff/pending: " + listed)
 
 
 # MAIN
@@ -289,6 +325,7 @@ def main():
     parser.add_argument("--partitions", type=int, default=4)
     parser.add_argument("--slice-logic-max-mw", type=float, default=84.66,
                         help="release 1.1's 94.07 mW less 10%% (doc/power.rst)")
+    parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
     for check in (check_slvt, check_utilization, check_channels, check_skew, check_ir, check_slice_power):
