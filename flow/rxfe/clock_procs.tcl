@@ -124,6 +124,12 @@ proc clock_split_plan { driver max_span { macros 0 } } {
     if { ![$iterm isInputSignal] } {
       continue
     }
+    # The tree builder's dummy loads stay on the net. One on a 104 um leaf of the clock-gated
+    # top's Gram-Schmidt coefficients kept that leaf from being cut, and sign-off read 85.9
+    # ps of clock slew on it at TT (limit 60; runs/power_top_3.rst).
+    if { [string match clkload* [[$iterm getInst] getName]] } {
+      continue
+    }
     set master [[$iterm getInst] getMaster]
     if { [string match BUF* [$master getName]] } {
       set load_kind buffer
@@ -155,6 +161,29 @@ proc clock_split_plan { driver max_span { macros 0 } } {
   set axis [expr { $width >= $height ? 1 : 2 }]
   set ordered [lsort -integer -index $axis $loads]
   set half [expr { [llength $ordered] / 2 }]
+  if { $kind == "register" } {
+    # A leaf is cut where the larger of its two halves spans least, nearest the middle among
+    # equals: that is the middle where the registers are spread evenly, and the gap where
+    # they lie in groups (five of the coefficient leaf's six registers lay within 3 um, the
+    # sixth 100 um away).
+    set best_span ""
+    for { set cut 1 } { $cut < [llength $ordered] } { incr cut } {
+      set worst 0
+      foreach group [list [lrange $ordered 0 [expr { $cut - 1 }]] [lrange $ordered $cut end]] {
+        set group_xs [lmap load $group { lindex $load 1 }]
+        set group_ys [lmap load $group { lindex $load 2 }]
+        set group_span [expr { [tcl::mathfunc::max {*}$group_xs] - [tcl::mathfunc::min {*}$group_xs]
+                               + [tcl::mathfunc::max {*}$group_ys] - [tcl::mathfunc::min {*}$group_ys] }]
+        set worst [expr { max($worst, $group_span) }]
+      }
+      if { $best_span == "" || $worst < $best_span
+           || ($worst == $best_span && abs($cut - $half) < abs($best_cut - $half)) } {
+        set best_span $worst
+        set best_cut $cut
+      }
+    }
+    set half $best_cut
+  }
   set low [lrange $ordered 0 [expr { $half - 1 }]]
   set high [lrange $ordered $half end]
   set driver_at [expr { $axis == 1 ? $driver_x : $driver_y }]

@@ -131,8 +131,10 @@ export RXFE_CLOCK_SPAN = 40
 # registers get a delay buffer after the tree, about one BUFx12 (flow/rxfe/post_cts.tcl).
 export RXFE_PORT_EARLY = 20
 export HOLD_SLACK_MARGIN = 10
-# Setup came out 39 ps worse after detailed routing than at global route.
-export SETUP_SLACK_MARGIN = 40
+# Setup came out 33 to 39 ps worse after detailed routing than at global route. At a margin of
+# 40 ps release 1.1 routed at +6.76 ps and the clock-gated top at +2.53 ps, both on register
+# reads from u_regs' address into u_hist (runs/power_top_3.rst), so the margin is 50 ps.
+export SETUP_SLACK_MARGIN = 50
 
 # ROUTING
 # Signals on M2 to M7 (set with the floorplan), clocks from M4. M8 and M9 carry power only.

@@ -39,6 +39,14 @@ proc grt_edit_end { } {
   estimate_parasitics -global_routing
 }
 
+# A fresh global route first. After the flow's repairs and their incremental routes, the
+# first incremental route of a clock edit here read the band's west end 141.8 ps from the
+# registers' mean where the next route of the same net read 41 ps, and two builds of the
+# clock-gated top stopped in these edits with congestion (GRT-0116; runs/power_top_2.rst,
+# power_top_3.rst). From a fresh global route the same edits read 62.0 and 57.1 ps, and each
+# edit undone read within 1.1 ps of the state before it.
+log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_edits.rpt \
+  {*}$::env(GLOBAL_ROUTE_ARGS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 set port_pins [clock_port_pins]
