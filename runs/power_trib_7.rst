@@ -80,3 +80,71 @@ the miss listed in ``signoff/pending`` as ``goal:rxfe_trib_logic_power_mw``,
 gave SIGNOFF PASS rxfe_trib, 29 passed, ``record`` 17 of 17 and the lock
 compared: an item of the project's own in the pending list does not count as
 open, and a missed goal is listed there once its three attempts are made.
+
+Attempt 7 rebuilt as the partition of release 2.0
+=================================================
+
+The machine was replaced before the release build, so the partition was built
+again from the committed files: ``make final-rxfe_trib`` (8 threads) from
+synthesis at ``46a8ed4``, whose partition RTL, flow and configuration are
+those of ``6992f6c``. The first build of attempt 7 had started from attempt
+6's placement. The new build is not the same layout: it routed at +23.05 ps of
+setup at SS and +11.85 ps of hold at FF in the flow's final report, against
++14.33 and +12.17 for the first build; at global route the two read +24.47 /
++15.08 and +23.42 / +15.05 ps. Why the two builds of the same inputs differ was
+not traced.
+
+Sign-off (``signoff run signoff/rxfe_trib.toml -j 6``, whole run): SIGNOFF
+PASS rxfe_trib, 29 passed, ``record`` 17 of 17 against the first build's
+figures. Figures: ``power_mw`` 29.146, logic 17.288 mW (-3.4% on release
+1.1), setup +23.046 ps, hold +11.847 ps, cell area 5,304.0 um2, 10,840
+timed endpoints, 41,218 cells after synthesis. A recording run on the same
+database (``--record``, SIGNOFF PASS, 28 passed) wrote them to
+``runs/signoff.csv``.
+
+.. list-table:: Sign-off power by kind (mW at TT; ``make power-table-rxfe_trib``)
+   :header-rows: 1
+
+   * - kind
+     - release 1.1
+     - attempt 7, first build
+     - attempt 7, release 2.0 build
+   * - clock tree buffers and gates
+     - 2.300 (500 cells, 4 gates)
+     - 2.120 (514 cells, 9 gates)
+     - 2.043 (503 cells, 9 gates)
+   * - registers
+     - 3.377
+     - 3.093
+     - 3.096
+   * - hold buffers
+     - 0.310 (1,307)
+     - 0.342 (1,505)
+     - 0.328 (1,503)
+   * - repair buffers
+     - 2.429 (2,666)
+     - 2.441 (2,708)
+     - 2.421 (2,810)
+   * - port buffers
+     - 0.110
+     - 0.110
+     - 0.110
+   * - other logic
+     - 9.376
+     - 9.273
+     - 9.290
+   * - logic
+     - 17.902
+     - 17.380 (-2.9%)
+     - 17.288 (-3.4%)
+   * - leakage, TT / SS
+     - 0.037 / 0.29
+     - 0.038 / 0.30
+     - 0.038 / 0.30
+   * - cells (taps and fill left out)
+     - 42,625
+     - 42,323
+     - 42,411
+
+This build is the partition whose views the top of release 2.0 is built on
+(``runs/power_top_4.rst``).

@@ -91,3 +91,11 @@ rxfe_trib_power_7_signoff,rxfe_trib,signoff,14.33,0.00,12.17,,0,5301.8,42323,699
 rxfe_power_3_grt,rxfe,grt,39.26,0.00,10.05,0,,,,9cd9827,
 rxfe_power_3_final,rxfe,final,2.53,0.00,6.59,,0,,,9cd9827,
 rxfe_power_3_signoff,rxfe,signoff,2.53,0.00,6.59,,,,45845,9cd9827,21.794
+rxfe_trib_power_7r_grt,rxfe_trib,grt,24.47,0.00,15.08,0,,5359.4,44309,46a8ed4,
+rxfe_trib_power_7r_final,rxfe_trib,final,23.05,0.00,11.85,,0,5359.4,44309,46a8ed4,
+rxfe_trib_power_7r_signoff,rxfe_trib,signoff,23.05,0.00,11.85,,0,5304.0,42411,46a8ed4,17.288
+rxfe_power_4_grt_stop,rxfe,grt,,,,GRT-0116,,,,46a8ed4,
+rxfe_power_4a_grt,rxfe,grt,46.01,0.00,9.35,0,,5839.2,47571,46a8ed4+,21.428
+rxfe_power_4a_final,rxfe,final,16.28,0.00,-0.54,,0,,,46a8ed4+,
+rxfe_power_4a_signoff_timing,rxfe,signoff,16.28,0.00,-0.54,,,,,46a8ed4+,
+rxfe_power_4b_grt,rxfe,grt,44.26,0.00,12.14,0,,,,46a8ed4+,

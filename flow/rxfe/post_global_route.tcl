@@ -34,8 +34,22 @@ set ::clock_split_count [grt_last_number clock_split_]
 proc grt_edit_begin { } {
   global_route -start_incremental
 }
+# An incremental route that ends with congestion (GRT-0116) is replaced by a fresh global
+# route of the whole design, which may move any net. On the clock-gated top of release 2.0
+# the seventh trial's incremental route ended so after six trials, each routed and undone,
+# while the fresh route before them had ended without overflow (runs/power_top_4.rst). A
+# fresh route that ends with congestion stops the step.
+set ::grt_fresh_routes 0
 proc grt_edit_end { } {
-  global_route -end_incremental
+  if { [catch { global_route -end_incremental } message] } {
+    if { ![string match *GRT-0116* $message] } {
+      error $message
+    }
+    incr ::grt_fresh_routes
+    puts "grt: the incremental route ended with congestion (GRT-0116); fresh global route $::grt_fresh_routes"
+    global_route -congestion_report_file \
+      $::env(REPORTS_DIR)/congestion_clock_edits_$::grt_fresh_routes.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+  }
   estimate_parasitics -global_routing
 }
 
@@ -191,6 +205,7 @@ grt_edit_end
 check_placement -verbose
 puts [format "grt: port registers at most %.1f ps from the registers' mean after repair" \
   [lindex [clock_port_measure $port_pins $::env(RXFE_PORT_LATE)] 0]]
+puts "grt: $::grt_fresh_routes incremental routes replaced by a fresh global route"
 report_check_types -max_slew -max_capacitance -violators -digits 3
 
 # The guides that detailed routing reads follow the edits.
