@@ -145,6 +145,16 @@ export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/post_global_route.tcl
 # Leaves whose port registers are farther than this (ps, slow corner) from the registers' mean
 # at global route are fed from a level higher or delayed (flow/rxfe/post_global_route.tcl).
 export RXFE_PORT_LATE = 25
+# The last hold misses are mended on the routed wires (flow/rxfe/post_detail_route.tcl): each
+# endpoint under RXFE_ROUTE_HOLD_TARGET ps of hold at the fast corner gets a buffer in front of
+# its data pin where its setup keeps RXFE_ROUTE_SETUP_GUARD ps, and its nets are routed again.
+# With the repairs at global route alone, the clock-gated top read +9.35 ps of hold at FF
+# there and -0.54 ps once routed; a hold margin of 18 ps at global route took 509 buffers and
+# left +12.14 ps there (runs/power_top_4.rst).
+export POST_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/post_detail_route.tcl
+export RXFE_ROUTE_HOLD_TARGET = 6
+export RXFE_ROUTE_SETUP_GUARD = 10
+export RXFE_ROUTE_HOLD_CELL = BUFx2_ASAP7_75t_R
 
 # FINAL
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/layer_rc.tcl
