@@ -93,3 +93,96 @@ that session first stopped with SIGSEGV in
 after the setup searches had freed them. It now reads them first; the same
 trial then gave 3,785 endpoints under 6 ps, -16.30 ps of hold, and the step
 stopped the flow with "hold misses are left at FF", as it should.
+
+Build 4d: the release 2.0 top
+=============================
+
+Commit ``f2de0f5`` (the route step again from build 4c's global route; the
+global route and everything before it equal build 4a's). The route step's
+hook read 15 endpoints under 6 ps on the routed wires, the same as in 4c,
+buffered all of them and read +5.70 ps of hold at FF and +16.23 ps of setup
+at SS after the second detailed route, which ended with no violation.
+
+Sign-off (``make signoff-rxfe SIGNOFF_OPTIONS=--record``, whole run on 11
+threads, 21 minutes): SIGNOFF PASS rxfe, 29 passed, ``routing``, ``lvs`` and
+``drc`` included; its figures are in ``runs/signoff.csv``. Flat timing
+(``make flat-timing-all``) passed in both modes at SS and FF (func: setup
++16.2 ps at SS, hold +5.7 ps at FF). ``make check-targets`` passed: SLVT
+32.99% of the top's cells, 8.92% of all levels; port registers 30.4 ps from
+the registers' mean at most; IR drop at 1.25 times 2.186% VDD and 2.007% VSS;
+the slice's logic power as a miss listed in ``signoff/pending``.
+
+.. list-table:: The top's own cells at sign-off (mW at TT; ``make power-table-rxfe``)
+   :header-rows: 1
+
+   * - kind
+     - release 1.1
+     - attempt 3
+     - attempt 4 (build 4d)
+   * - clock tree buffers and gates
+     - 2.530 (256 cells, 3 gates)
+     - 2.228 (379 cells, 9 gates)
+     - 2.153 (387 cells, 9 gates)
+   * - registers
+     - 5.216
+     - 4.198
+     - 4.215
+   * - hold buffers
+     - 0.883 (2,299)
+     - 0.803 (1,898)
+     - 0.626 (1,670)
+   * - repair buffers
+     - 0.366 (834)
+     - 0.455 (942)
+     - 0.407 (993, the hold step's 15 among them)
+   * - port buffers
+     - 0.436
+     - 0.445
+     - 0.442
+   * - other logic
+     - 13.028
+     - 13.665
+     - 13.652
+   * - logic
+     - 22.459
+     - 21.794 (-3.0%)
+     - 21.494 (-4.3%)
+   * - leakage, TT / SS
+     - 0.161 / 0.944
+     - 0.174 / 1.017
+     - 0.176 / 1.030
+
+.. list-table:: Timing, clocks and drop (sign-off unless named)
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - attempt 4 (build 4d)
+   * - setup at SS, global route / routed
+     - +40.07 / +6.76 ps
+     - +46.01 / +16.23 ps
+   * - hold at FF, global route / routed
+     - +10.09 / +3.77 ps
+     - +9.35 / +5.70 ps (-0.54 before the hold step)
+   * - port registers from the registers' mean
+     - 28.7 ps
+     - 25.1 ps at SS, 28.6 at TT, 30.5 at FF
+   * - clock slew at TT (limit 60 ps)
+     - 50.5 ps
+     - 57.1 ps
+   * - worst data slew (limit 0.32 ns)
+     - 0.307 ns (the partition's)
+     - 0.288 ns at SS; the partition's 0.304 ns at FF
+   * - IR drop, own share (limit 1.9%)
+     - 1.47% VDD, 1.48% VSS
+     - 1.48% VDD, 1.34% VSS
+   * - cells (taps and fill left out)
+     - 45,861
+     - 45,676
+
+Estimate against sign-off: the global-route estimate (21.428 mW, build 4a's
+global route, which build 4d shares) lay 0.3% under sign-off's 21.494 mW.
+The slice draws 21.494 + 4 x 17.288 = 90.648 mW of logic, 3.6% under release
+1.1's 94.07 mW; the goal was 84.66 mW. Against release 1.1 the registers drew
+1.00 mW less, the tree 0.38 mW less and the hold buffers 0.26 mW less (629
+fewer); the Gram-Schmidt datapath drew 0.62 mW more, as in attempt 3.

@@ -101,3 +101,5 @@ rxfe_power_4a_signoff_timing,rxfe,signoff,16.28,0.00,-0.54,,,,,46a8ed4+,
 rxfe_power_4b_grt,rxfe,grt,44.26,0.00,12.14,0,,,,46a8ed4+,
 rxfe_power_4c_final,rxfe,final,16.23,0.00,5.70,,0,5857.4,47777,46a8ed4+,
 rxfe_power_4c_signoff,rxfe,signoff,16.23,0.00,5.70,,routing/drc/lvs fail,5796.2,,46a8ed4+,21.494
+rxfe_power_4d_final,rxfe,final,16.23,0.00,5.70,,0,5857.4,47777,f2de0f5,
+rxfe_power_4d_signoff,rxfe,signoff,16.23,0.00,5.70,,0,5796.2,45676,f2de0f5,21.494

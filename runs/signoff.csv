@@ -1,19 +1,20 @@
 name,figure,value
 rxfe,bench_latency_cycles,14
 rxfe,bench_samples_per_cycle,16
-rxfe,cell_area_um2,5723.47
+rxfe,cell_area_um2,5796.16
 rxfe,core_area_um2,62434.2
 rxfe,die_area_um2,63548.8
 rxfe,excepted_endpoints,400
 rxfe,exceptions,17
-rxfe,hold_slack_ns,0.003773
+rxfe,hold_slack_ns,0.005698
+rxfe,logic_power_mw,21.4938
 rxfe,max_delays_ns,0.941176
 rxfe,period_ns,0.941176
-rxfe,power_mw,145.794
-rxfe,setup_slack_ns,0.006763
-rxfe,synth_cells,42098
-rxfe,timed_endpoints,15082
-rxfe,wire_length_um,332588
+rxfe,power_mw,142.376
+rxfe,setup_slack_ns,0.016226
+rxfe,synth_cells,42289
+rxfe,timed_endpoints,15094
+rxfe,wire_length_um,346065
 rxfe_eco,bench_latency_cycles,14
 rxfe_eco,bench_samples_per_cycle,16
 rxfe_eco,cell_area_um2,5726.76

@@ -25,7 +25,7 @@ Work towards release 2.0, a new base that draws less power on the same
 workload, is on `main` (Status below). Until release 2.0 is made, the figures
 below are release 1.1's, built from `ed54a6d`.
 
-![Routed top, the released layout (54% outline): four partitions along the north edge, centre column with the history SRAMs, south band](runs/rxfe_route.png)
+![Routed top, the release 2.0 build (attempt 4, 54% outline): four partitions along the north edge, centre column with the history SRAMs, south band](runs/rxfe_route.png)
 
 ## Targets
 
@@ -91,20 +91,29 @@ results are in [doc/power.rst](doc/power.rst), every attempt in
   power-table-LEVEL` tabulates a sign-off run by kind.
 - Clock gating of registers that change at block rate is in the RTL (216
   flops a partition behind five gates, 856 at the top behind six), proved
-  equivalent by `tests/proofs/clock_gating.sh`; expected 0.27 mW a partition
-  and 1.08 mW at the top. The clock-gated partition is signed off but for
-  its open goal (17.365 mW, -3.0%, setup +10.64 ps, 0.22 ps under release
-  1.1's); the clock-gated top stopped at global route (its port registers'
-  clock spread and congestion after the clock edits,
-  [runs/power_top_2.rst](runs/power_top_2.rst)).
-- Open: the goals (partition at most 16.11 mW, top at most 20.21 mW, slice at
-  most 84.66 mW) are not met by any build that keeps release 1.1's timing, and
-  stand in `signoff/pending`. The best partition figure, 16.88 mW (attempt 2,
-  sign-off's power check), came from larger clock leaves, which lose 4 to 18
-  ps of setup after routing; both levels' trees are back at release 1.1's
-  settings. The slice's goal needs both levels' runs, which a sign-off goal
-  cannot read, so `make check-targets` judges it (and fails today). The top
-  has had one flow attempt. The release run has not been made.
+  equivalent by `tests/proofs/clock_gating.sh`.
+- The builds of release 2.0, made from the committed files on an empty build
+  folder in this repository's own tree (not yet the release run from a clean
+  checkout): the partition (attempt 7 built again,
+  [runs/power_trib_7.rst](runs/power_trib_7.rst)) at `46a8ed4`: SIGNOFF PASS,
+  29 passed, logic 17.288 mW (-3.4%), setup +23.05 ps, hold +11.85 ps; the
+  top (attempt 4, [runs/power_top_4.rst](runs/power_top_4.rst)) at
+  `f2de0f5`: SIGNOFF PASS, 29 passed, logic 21.494 mW (-4.3%), setup +16.23 ps,
+  hold +5.70 ps, port registers at most 30.5 ps from the registers' mean;
+  the slice 90.648 mW (-3.6%). What made the top: the global-route
+  step's clock edits go on with a fresh global route where an incremental
+  one ends with congestion, and the last hold misses (15 endpoints, most of
+  them Gram-Schmidt coefficients captured on their gated branch) get a
+  buffer each on the routed wires.
+- Open: the power goals (partition at most 16.11 mW, top at most 20.21 mW,
+  slice at most 84.66 mW) are missed after seven partition and four top
+  attempts, and stand in `signoff/pending` with these figures; each level's
+  goal row keeps its figure without its bound, since a release run fails on
+  any open item. The release 2.0 run (one whole `make signoff
+  SIGNOFF_OPTIONS=--release` from a clean clone with an empty build folder)
+  has not been made; on this machine these builds took about 55 minutes for
+  the partition, 95 for the top and 22 for the top's sign-off, so the run
+  should take about 3 h 10 min of the six hours aimed at.
 
 ### Release 1.1
 
@@ -182,10 +191,11 @@ clock slew 66.3 ps at TT, one data slew 0.343 ns); their causes and the fix
 in [runs/rxfe_build_5.rst](runs/rxfe_build_5.rst), and release 1.0's runs in
 [runs/release_1_0.rst](runs/release_1_0.rst).
 
-CI (`.ci/run`, which calls `make ci`) passed on a clean clone of `5bbd25d`
-(release 2.0's work: the ECO's steps out, the clock gating in) with an empty
-HOME in 21 minutes (1,237 s); the commits since change documents, records and
-`signoff/pending` only. Before that it passed on a clean checkout of
+CI (`.ci/run`, which calls `make ci`) passed on a clean clone of `46a8ed4`
+with an empty HOME in 19 minutes 26 s, the ECO's steps out of it (at release
+1.1 it took about 50 minutes); the commits since change the top's route and
+global-route steps, which CI does not run, and records and documents. Before
+that it passed on a clean clone of `5bbd25d` in 21 minutes (1,237 s). Before that it passed on a clean checkout of
 `7280ef8` in 57 minutes (3,444 s), and on a clean clone of `ee7bc68` with an
 empty HOME in 49 minutes; the commits since change the documents only. The
 RTL is frozen at `ce28fe7` but for the statistics' input register of
