@@ -100,7 +100,12 @@ results are in [doc/power.rst](doc/power.rst), every attempt in
   top (attempt 4, [runs/power_top_4.rst](runs/power_top_4.rst)) at
   `f2de0f5`: SIGNOFF PASS, 29 passed, logic 21.494 mW (-4.3%), setup +16.23 ps,
   hold +5.70 ps, port registers at most 30.5 ps from the registers' mean;
-  the slice 90.648 mW (-3.6%). What made the top: the global-route
+  the slice 90.648 mW (-3.6%). Every other step of `make signoff` passed on
+  these builds, each run by hand: worst paths, the IR maps (2.19% VDD,
+  2.01% VSS at 1.25 times), flat timing in both modes at SS and FF,
+  `check-targets`, `scan-shift` (12 chains), `xcheck`, the hand-off views
+  and their SDC check, the pin order and the integration figures. What made
+  the top: the global-route
   step's clock edits go on with a fresh global route where an incremental
   one ends with congestion, and the last hold misses (15 endpoints, most of
   them Gram-Schmidt coefficients captured on their gated branch) get a
