@@ -196,11 +196,10 @@ clock slew 66.3 ps at TT, one data slew 0.343 ns); their causes and the fix
 in [runs/rxfe_build_5.rst](runs/rxfe_build_5.rst), and release 1.0's runs in
 [runs/release_1_0.rst](runs/release_1_0.rst).
 
-CI (`.ci/run`, which calls `make ci`) passed on a clean clone of `46a8ed4`
-with an empty HOME in 19 minutes 26 s, the ECO's steps out of it (at release
-1.1 it took about 50 minutes); the commits since change the top's route and
-global-route steps, which CI does not run, and records and documents. Before
-that it passed on a clean clone of `5bbd25d` in 21 minutes (1,237 s). Before that it passed on a clean checkout of
+CI (`.ci/run`, which calls `make ci`) passed on a clean clone of `9bf5474`
+with an empty HOME in 20 minutes 45 s, and of `46a8ed4` in 19 minutes 26 s,
+the ECO's steps out of it (at release 1.1 it took about 50 minutes); the
+commits since change documents only. Before that it passed on a clean checkout of
 `7280ef8` in 57 minutes (3,444 s), and on a clean clone of `ee7bc68` with an
 empty HOME in 49 minutes; the commits since change the documents only. The
 RTL is frozen at `ce28fe7` but for the statistics' input register of
