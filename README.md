@@ -119,6 +119,13 @@ results are in [doc/power.rst](doc/power.rst), every attempt in
   has not been made; on this machine these builds took about 55 minutes for
   the partition, 95 for the top and 22 for the top's sign-off, so the run
   should take about 3 h 10 min of the six hours aimed at.
+- Weaknesses found while building: the top's content stamps
+  (`flow/rxfe/stamp.py`) hash the input files' absolute paths and the
+  `TRIB_VIEWS` option, so a checkout at another path rebuilds the top from
+  synthesis; two builds of the partition from the same inputs differed
+  (+14.33 and +23.05 ps of routed setup), which was not traced; the top's
+  incremental global routes end with congestion after a few clock edits and
+  are replaced by fresh routes, whose cause was not traced either.
 
 ### Release 1.1
 
