@@ -122,8 +122,9 @@ results are in [doc/power.rst](doc/power.rst), every attempt in
 - Weaknesses found while building: the top's content stamps
   (`flow/rxfe/stamp.py`) hash the input files' absolute paths and the
   `TRIB_VIEWS` option, so a checkout at another path rebuilds the top from
-  synthesis; two builds of the partition from the same inputs differed
-  (+14.33 and +23.05 ps of routed setup), which was not traced; the top's
+  synthesis; the partition built again from synthesis routed at +23.05 ps of
+  setup where attempt 7's first build, from attempt 6's placement, gave
+  +14.33 ps, and the difference was not traced; the top's
   incremental global routes end with congestion after a few clock edits and
   are replaced by fresh routes, whose cause was not traced either.
 
