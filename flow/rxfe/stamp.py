@@ -8,6 +8,7 @@ from pathlib import Path
 
 
 STALE = 10
+ROOT = Path(__file__).absolute().parents[2]
 
 
 def fail(message):
@@ -50,6 +51,12 @@ def orfs_variables(args, names):
     return [Path(word) for name in names for word in values[name]]
 
 
+def portable(text):
+    # Paths inside the checkout are hashed relative to it, so that a clone at another
+    # path gives the same stamps.
+    return text.replace(f"{ROOT}/", "")
+
+
 def digest(args, stamps):
     hash = hashlib.sha256()
     if args.after:
@@ -57,14 +64,14 @@ def digest(args, stamps):
         if not previous.is_file():
             fail(f"{args.stage} follows {args.after}, which has no stamp")
         hash.update(previous.read_bytes())
-    hash.update("\0".join(args.options).encode())
+    hash.update("\0".join(portable(option) for option in args.options).encode())
     sections = [name.replace("_", " ") for name in args.sections]
     hash.update(config_sections(Path(args.config), sections).encode())
     files = orfs_variables(args, args.variables) + [Path(name) for name in args.files]
-    for file in sorted(set(file.absolute() for file in files)):
+    for file in sorted(set(file.absolute() for file in files), key=lambda file: portable(str(file))):
         if not file.is_file():
             fail(f"{args.stage} input {file} is missing")
-        hash.update(str(file).encode() + b"\0" + file.read_bytes())
+        hash.update(portable(str(file)).encode() + b"\0" + file.read_bytes())
     return hash.hexdigest()
 
 
