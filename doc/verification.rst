@@ -315,7 +315,7 @@ them since.
      - It moves the moment ``GS_SCALE`` is taken by about one cycle, which the specification gives only as about 10 cycles after the statistics latch.
    * - 3
      - lane 3 LMS clock gate stuck open (``u_trib3.u_lms.u_engine_gate``)
-     - It changes no port. While the engine is idle, the open gate lets the registers of the error, mean-correction and tap-update pipelines follow their inputs (``correction``, ``output_now``, ``target_product`` and ``delta``, for example). A pass loads each of them again before the valid bit that reads it is set, and ``tap_value``, which follows ``delta``, is used by ``trib_regs`` only with ``tap_write``, which stays low. Only the gated clock shows the change, and the bench must not reach inside the design, so no run can catch it.
+     - Equivalent. While the engine is idle, the open gate lets the registers of the sample, error, mean-correction and tap-update pipelines follow their inputs, and with them ``tap_index`` and ``tap_value``. A pass start loads each of them again, one stage a cycle, before the valid bit that reads it is set, and ``trib_regs`` reads ``tap_index`` and ``tap_value`` only with ``tap_write``, which stays low between passes. This rests on ``trib_capture`` never starting a pass while one runs: a start needs a full block of 256 words, and a pass takes 148 cycles. ``tests/proofs/lms_gate.sh`` proves it.
    * - 3
      - ``negative[0]`` stuck at 1 in bit 3 of the digit-0 partial product of term 4 (lane 1, ``trib_dot_product`` in ``trib_lms``)
      - Caught by ``+test=lms_level``. Wherever sample ``x[n-4]`` has bit 1 clear, bit 3 of that partial product is inverted, so the product sum is off by 8 and ``y`` by 32. In the pass over the first block of 1 every sample is 1 and tap 4 is 0, so ``y`` is 32 too high in every word and ``LMS_LEVEL`` of lane 1 reads 4 instead of 3 (``signoff run signoff/rxfe.toml --only mutants --seed 3``, 28 of 30).
@@ -337,6 +337,38 @@ reads, and that proof must fail. The script exits with 1 unless the first proof
 passes and the second fails, so a missing tool, a changed RTL line or an
 undecided proof is a failure. It writes to ``build/proofs/root_shift``; ``make
 ci`` runs it (``ci-model`` in ``flow/ci.mk``).
+
+``tests/proofs/lms_gate.sh`` runs SymbiYosys on ``trib_lms`` and a copy whose
+engine gate has its enable tied to 1. Both copies get the same inputs, take
+their pass start from one ``trib_capture`` and have the clock gate's latch
+modelled (``multiclock on``). The three product trees of both copies are cut
+out and left as free outputs that agree whenever their inputs agree, because
+with them in the solver had not finished after 20 minutes. The proven
+invariant is that the registers that hold between passes match, and that the
+registers loaded on every engine clock match during a pass from the cycle
+that their pipeline stage is first loaded (cycles 0 to 4 of the pass).
+Between passes those may differ. It also states every control register as
+the function of ``pass_cycles`` that a pass gives, that every valid bit is
+clear between passes, and that the capture's ``word_count`` stays at most
+``pass_cycles + 1`` during a pass. All outputs match wherever the invariant
+holds, ``tap_index`` and ``tap_value`` only with ``tap_write``. The start
+state is any state that meets the invariant, or any in which both copies
+agree register for register with reset held to the first edge. k-induction
+at depth 3 proves it in about 20 s. A second proof shows that two
+``trib_regs``, the second given a free ``tap_index`` and ``tap_value`` while
+``tap_write`` is low, keep equal registers and outputs. The script then
+requires two changes to fail: an engine gate without ``reset``, whose
+``pass_count`` survives a reset between passes, and a ``trib_regs`` whose tap
+inputs are free with ``tap_write`` too. Note that ``tap_index`` differs as
+well as ``tap_value``: after a pass and a reset, the changed copy's reads 0
+while the original's still reads 5. Note also that the equivalence needs the
+capture: with ``pass_start`` a free input, a start in the last cycle of a pass
+stalls the original at address 0 while the changed copy reads on, and the
+proof fails in three steps. The script exits with 1 unless both proofs pass
+and both changes fail, so a missing tool, a changed RTL line or an undecided
+proof is a failure. It writes to ``build/proofs/lms_gate``, and ``make ci``
+runs it (``ci-model``). The mutants check does not read the proof, so it still
+counts this mutant as a survivor.
 
 ``tests/proofs/clock_gating.sh`` compares the RTL with that of ``84844ca``,
 before the clock gating of release 2.0. For each module with new gates

@@ -14,6 +14,7 @@ ci-model:
 	python3 model/make_cases.py --check
 	scripts/check_taps.sh
 	tests/proofs/root_shift.sh
+	tests/proofs/lms_gate.sh
 
 ci-rtl:
 	signoff run signoff/rxfe.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_rxfe_rtl
