@@ -300,7 +300,8 @@ def check_slice_power(args):
     if listed is None:
         verdict(False, text + "; not listed in signoff/pending with this figure")
     else:
-        verdict(True, text + "; a miss listed in signoff/pending: " + listed)
+        # A listed miss lets the run go on, but is never printed as a pass.
+        print(f"MISS {text}; listed in signoff/pending: {listed}")
 
 
 # MAIN
