@@ -538,6 +538,11 @@ keeps its figure without its bound: a release run fails on any open item,
 and a listed miss is open, so the bound could not stay once the three
 attempts were made.
 
+The release 2.0 run (``make signoff SIGNOFF_OPTIONS=--release`` of
+``7e9af05`` from a clean clone, ``runs/release_2_0.rst``) rebuilt both levels
+to routed databases equal to the byte to these builds, and gave the same
+figures.
+
 Clock gating
 ------------
 

@@ -103,3 +103,6 @@ rxfe_power_4c_final,rxfe,final,16.23,0.00,5.70,,0,5857.4,47777,46a8ed4+,
 rxfe_power_4c_signoff,rxfe,signoff,16.23,0.00,5.70,,routing/drc/lvs fail,5796.2,,46a8ed4+,21.494
 rxfe_power_4d_final,rxfe,final,16.23,0.00,5.70,,0,5857.4,47777,f2de0f5,
 rxfe_power_4d_signoff,rxfe,signoff,16.23,0.00,5.70,,0,5796.2,45676,f2de0f5,21.494
+rxfe_trib_signoff_release_7e9af05,rxfe_trib,signoff,23.05,0.00,11.85,,0,5304.0,42411,7e9af05,17.288
+rxfe_final_release_7e9af05,rxfe,final,16.23,0.00,5.70,,0,5857.4,47777,7e9af05,
+rxfe_signoff_release_7e9af05,rxfe,signoff,16.23,0.00,5.70,,0,5796.2,45676,7e9af05,21.494

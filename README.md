@@ -10,210 +10,155 @@ It hands four 10-bit I and Q samples per polarization per cycle to the
 dispersion equalizer. The tributary partition `rxfe_trib` is hardened once and
 placed four times in the top `rxfe`, with 14 SRAMs in all.
 
-Release 1.1 is commit `ed54a6d`. It is release 1.0 (commit `e796d05`) with
-a functional ECO on the released top's routed database, so that a read that
-ends with `PSLVERR` returns 0 ([doc/eco.rst](doc/eco.rst)); the partition,
-the RTL and the flow that builds the released top are release 1.0's. One
-whole `make signoff SIGNOFF_OPTIONS=--release` of `ed54a6d`, from a clean
-clone with `build` linked to an empty folder, rebuilt both levels, applied
-the ECO and ended with SIGNOFF PASS on the partition, the released top and
-the ECO'd top, `signoff run --release` included, and every one of the
-project's own checks passed ([runs/release_1_1.rst](runs/release_1_1.rst)).
-The repository keeps no tags, so releases are named by their commits.
+Release 2.0 is commit `7e9af05`, a new base of both levels that draws less
+power on the power-virus workload with release 1.1's fix in the RTL. One
+whole `make signoff SIGNOFF_OPTIONS=--release` of `7e9af05`, from a clean
+clone with `build` linked to an empty folder, rebuilt both levels from
+synthesis in 2 h 42 min and ended with SIGNOFF PASS on the partition (29
+passed) and the top (30 passed), `lock` and `record` included, and with every
+one of the project's own checks passed
+([runs/release_2_0.rst](runs/release_2_0.rst)). Both routed databases are the
+same to the byte as those signed off step by step. The power goals of the
+release (10% less logic power) are missed and stand in `signoff/pending` with
+their best figures (Status below). Release 1.1 (`ed54a6d`) and release 1.0
+(`e796d05`) stay named by their commits; the repository keeps no tags.
 
-Work towards release 2.0, a new base that draws less power on the same
-workload, is on `main` (Status below). Until release 2.0 is made, the figures
-below are release 1.1's, built from `ed54a6d`.
-
-![Routed top, the release 2.0 build (attempt 4, 54% outline): four partitions along the north edge, centre column with the history SRAMs, south band](runs/rxfe_route.png)
+![Routed top, release 2.0 (54% outline): four partitions along the north edge, centre column with the history SRAMs, south band](runs/rxfe_route.png)
 
 ## Targets
 
-The table gives the figures of the release 1.1 run (`make signoff
-SIGNOFF_OPTIONS=--release` of `ed54a6d` from a clean clone,
-[runs/release_1_1.rst](runs/release_1_1.rst)): the partition's sign-off,
-the ECO'd top's sign-off (`signoff/rxfe_eco.toml`) and `make eco-checks` on
-the ECO'd top. Each figure equals the one that the step-by-step runs gave
-(the partition's third build, the released top's fifth build at `8986215`
-and the ECO's sign-off at `67d9f3a`), and the routed databases are the same
-to the byte (SHA-256 `be262872` for the partition, `90b65ae4` for the
-released top, `f63d8270` for the ECO'd top).
+The table gives the figures of the release 2.0 run (`make signoff
+SIGNOFF_OPTIONS=--release` of `7e9af05` from a clean clone,
+[runs/release_2_0.rst](runs/release_2_0.rst)): the partition's and the top's
+sign-off and the project's checks in the same run.
 
-| target | specification | measured | check in the release 1.1 run |
+| target | specification | measured | check in the release 2.0 run |
 |---|---|---|---|
 | throughput | 16 samples per cycle | 16 | bench `+test=workload`, in each sign-off |
 | latency | at most 20 cycles | 14 | bench, in each sign-off |
-| partition setup at SS, 1.0625 GHz, 5% OCV | slack at least 0 | +10.9 ps | `rxfe_trib` sign-off |
-| partition hold at FF | slack at least 0 | +11.4 ps | `rxfe_trib` sign-off |
-| top setup at SS | slack at least 0 | +6.8 ps (sign-off and flat) | `rxfe_eco` sign-off, `flat-timing` in `eco-checks` |
-| top hold | slack at least 0 | +3.8 ps at FF (sign-off and flat) | `rxfe_eco` sign-off, `flat-timing` in `eco-checks` |
+| partition setup at SS, 1.0625 GHz, 5% OCV | slack at least 0 | +23.05 ps | `rxfe_trib` sign-off |
+| partition hold at FF | slack at least 0 | +11.85 ps | `rxfe_trib` sign-off |
+| top setup at SS | slack at least 0 | +16.23 ps (sign-off), +16.2 ps (flat) | `rxfe` sign-off, `flat-timing-all` |
+| top hold | slack at least 0 | +5.70 ps at FF (sign-off), +5.7 ps (flat) | `rxfe` sign-off, `flat-timing-all` |
 | partition IR drop | 0.5% (partition's share) | 0.27% VDD, 0.27% VSS | `rxfe_trib` sign-off |
-| top IR drop | 1.9% (top's share) | 1.47% VDD, 1.48% VSS | `rxfe_eco` sign-off |
-| IR drop of both levels at 1.25 times the workload | at most 3% per rail | 2.18% VDD, 2.18% VSS (sum of both levels' worst); 1.84% VDD and 1.85% VSS on the map of the whole top | `check-targets` and `ir-maps` in `eco-checks` |
+| top IR drop | 1.9% (top's share) | 1.48% VDD, 1.34% VSS | `rxfe` sign-off |
+| IR drop of both levels at 1.25 times the workload | at most 3% per rail | 2.19% VDD, 2.01% VSS (sum of both levels' worst); 1.85% VDD and 1.67% VSS on the map of the whole top | `check-targets`, `ir-maps` |
 | DRC and LVS | no error beyond a stock block's | clean at both levels (DRC on the windows that sign-off draws) | each sign-off |
-| power on the workload | | 29.8 mW a partition, 145.8 mW the top with its partitions | each sign-off |
-| cells | about 116,000 placed | 42,625 per partition and 45,861 in the top, 216,361 in all (taps and fill left out) | `check-targets` in `eco-checks` |
-| SLVT share | at most 35% of cells | 2.52% partition, 30.04% top, 8.35% all levels | `check-targets` in `eco-checks` |
-| partition utilization | 52% | 51.99% at the floorplan | `check-targets` |
-| top utilization | 54% of the placeable area | 53.44% at the floorplan, outline 318.924 x 199.260 um (63,549 um2, goal at most 63,560) | `check-targets` and the `goals` check |
+| power on the workload | | 29.1 mW a partition, 142.4 mW the top with its partitions | each sign-off |
+| logic power (power less the SRAM estimate) | goal: 10% under release 1.1 | 17.288 mW a partition (-3.4%), 21.494 mW the top's own (-4.3%), 90.648 mW the slice (-3.6%): missed, listed | each sign-off's `goals`, `check-targets` |
+| cells | about 116,000 placed | 42,411 per partition and 45,676 in the top, 215,320 in all (taps and fill left out) | `check-targets` |
+| SLVT share | at most 35% of cells | 2.43% partition, 32.99% top, 8.92% all levels | `check-targets` |
+| partition utilization | 52% | 51.46% at the floorplan | `check-targets` |
+| top utilization | 54% of the placeable area | 54.01% at the floorplan, outline 318.924 x 199.260 um (63,549 um2, goal at most 63,560) | `check-targets` and the `goals` check |
 | plain channels | at most 10 um | 4.03 um | `check-targets` |
-| port-register skew | 5% of the period (47.1 ps) | 8.7 ps partition, 28.7 ps top | `check-targets` and the `clocks` check |
+| port-register skew | 5% of the period (47.1 ps) | 9.9 ps partition, 30.4 ps top | `check-targets` and the `clocks` check |
+| worst data slew | at most 0.32 ns | 0.304 ns (partition, FF), 0.288 ns at the top | each sign-off's `electrical` check |
 | scan chains | every chain shifts | 2 partition chains and 10 top chains pass | `scan-shift` |
-| control outputs after reset | never unknown | none unknown, ID read 0x52580005 | `xcheck` |
-| ECO size | goals fixed before the runs | 39 cells added (at most 47), 0 removed, 0 moved, 83 nets rerouted (at most 83) | the `goals` and `frozen` checks of `rxfe_eco` |
+| control outputs after reset | never unknown | none unknown | `xcheck` |
 
 The design is about 1.9 times the planned cell count: the FIR length was set
 to 5 taps, the accepted length nearest the plan, and the adders of the
 products are mapped to plain gates because the kit's full-adder cells missed
 the clock ([runs/cell_count.rst](runs/cell_count.rst)). Figures that rest on
 the fakeram models are estimates, because their timing views are typical
-only.
+only. The SRAM power is sign-off's: the fakeram Liberty's own power plus the
+limits' per-access figure (11.86 mW of a partition's 29.1 mW).
 
 ## Status
 
-### Release 2.0, in progress
+### Release 2.0
 
-Release 2.0 is to be a new base of both levels that draws at least 10% less
-logic power (sign-off's `power_mw` less `macro_power_mw`) on the same workload,
-with release 1.1's timing kept. It is not made yet; `main` holds its RTL and
-flow as they stand. The plan, the power tables of release 1.1 by kind and the
-results are in [doc/power.rst](doc/power.rst), every attempt in
-`runs/power_*.rst` and [runs/runs.csv](runs/runs.csv).
+What changed since release 1.1:
 
-- Release 1.1's logic power, from its sign-off rebuilt from `ed54a6d`: 17.902
-  mW a partition, 22.459 mW in the top's own cells, 94.07 mW the slice. The
-  SRAM figure is sign-off's: the fakeram Liberty's own power plus the limits'
-  per-access figure (11.86 mW a partition).
-- Closed: the bench and cases equal the locked ones (`signoff lock` passes);
-  release 1.1's fix is in `rtl/` and `tb/`; the ECO's steps are out of `make
-  signoff` and `make ci`; `make power-estimate-LEVEL` judges an idea at global
-  route (within 3.6% of sign-off on the partition, 0.9% on the top) and `make
-  power-table-LEVEL` tabulates a sign-off run by kind.
-- Clock gating of registers that change at block rate is in the RTL (216
+- Release 1.1's fix (a read that ends with `PSLVERR` returns 0) is in `rtl/`
+  and the bench's check of it in `tb/`; the bench and cases equal the locked
+  ones (`signoff lock` passes in every run). The ECO's steps are out of `make
+  signoff` and `make ci`; its procedure stays in `flow/eco/` and
+  [doc/eco.rst](doc/eco.rst).
+- Clock gating of the registers that change at block rate is in the RTL (216
   flops a partition behind five gates, 856 at the top behind six), proved
-  equivalent by `tests/proofs/clock_gating.sh`.
-- The builds of release 2.0, made from the committed files on an empty build
-  folder in this repository's own tree (not yet the release run from a clean
-  checkout): the partition (attempt 7 built again,
-  [runs/power_trib_7.rst](runs/power_trib_7.rst)) at `46a8ed4`: SIGNOFF PASS,
-  29 passed, logic 17.288 mW (-3.4%), setup +23.05 ps, hold +11.85 ps; the
-  top (attempt 4, [runs/power_top_4.rst](runs/power_top_4.rst)) at
-  `f2de0f5`: SIGNOFF PASS, 29 passed, logic 21.494 mW (-4.3%), setup +16.23 ps,
-  hold +5.70 ps, port registers at most 30.5 ps from the registers' mean;
-  the slice 90.648 mW (-3.6%). Every other step of `make signoff` passed on
-  these builds, each run by hand: worst paths, the IR maps (2.19% VDD,
-  2.01% VSS at 1.25 times), flat timing in both modes at SS and FF,
-  `check-targets`, `scan-shift` (12 chains), `xcheck`, the hand-off views
-  and their SDC check, the pin order and the integration figures. What made
-  the top: the global-route
-  step's clock edits go on with a fresh global route where an incremental
-  one ends with congestion, and the last hold misses (15 endpoints, most of
-  them Gram-Schmidt coefficients captured on their gated branch) get a
-  buffer each on the routed wires.
-- Open: the power goals (partition at most 16.11 mW, top at most 20.21 mW,
-  slice at most 84.66 mW) are missed after seven partition and four top
-  attempts, and stand in `signoff/pending` with these figures; each level's
-  goal row keeps its figure without its bound, since a release run fails on
-  any open item. The release 2.0 run (one whole `make signoff
-  SIGNOFF_OPTIONS=--release` from a clean clone with an empty build folder)
-  has not been made; on this machine these builds took about 55 minutes for
-  the partition, 95 for the top and 22 for the top's sign-off, so the run
-  should take about 3 h 10 min of the six hours aimed at.
-- Weaknesses found while building: the top's content stamps
-  (`flow/rxfe/stamp.py`) hash the input files' absolute paths and the
-  `TRIB_VIEWS` option, so a checkout at another path rebuilds the top from
-  synthesis; the partition built again from synthesis routed at +23.05 ps of
-  setup where attempt 7's first build, from attempt 6's placement, gave
-  +14.33 ps, and the difference was not traced; the top's
-  incremental global routes end with congestion after a few clock edits and
-  are replaced by fresh routes, whose cause was not traced either.
+  equivalent to the RTL before it by `tests/proofs/clock_gating.sh`.
+- The flow: the partition's repairs keep a setup margin of 25 ps and the
+  top's 50 ps; at the top the cut of long clock nets after the tree leaves
+  the tree builder's dummy loads in place, the global-route step's clock
+  edits start from a fresh global route and replace an incremental one that
+  ends with congestion by a fresh one, and the last hold misses get a buffer
+  each on the routed wires in the route step
+  (`flow/rxfe/post_detail_route.tcl`). Larger clock leaves and BUFx6f leaf
+  buffers saved more power but lost setup after routing, and were left out.
+  The plan, its power tables and every attempt are in
+  [doc/power.rst](doc/power.rst) and `runs/power_*.rst`.
+- Timing improved at both levels (table above; release 1.1: partition +10.9
+  and +11.4 ps, top +6.8 and +3.8 ps).
 
-### Release 1.1
+Power by kind, sign-off at TT on the workload (`make power-table-LEVEL` on
+release 1.1's sign-off and on the release 2.0 run), mW:
 
-Release 1.1 (`ed54a6d`) is signed off. Its run, one whole `make signoff
-SIGNOFF_OPTIONS=--release` from a clean clone with an empty build folder,
-took 22,123 s, 6 h 9 min on 8 threads, 9 minutes over the six hours aimed at ([runs/release_1_1.rst](runs/release_1_1.rst)):
+| kind | partition 1.1 | partition 2.0 | top's own 1.1 | top's own 2.0 |
+|---|---|---|---|---|
+| clock tree buffers and gates | 2.300 | 2.043 | 2.530 | 2.153 |
+| registers | 3.377 | 3.096 | 5.216 | 4.215 |
+| hold buffers | 0.310 (1,307) | 0.328 (1,503) | 0.883 (2,299) | 0.626 (1,670) |
+| repair buffers | 2.429 (2,666) | 2.421 (2,810) | 0.366 (834) | 0.407 (993) |
+| port buffers | 0.110 | 0.110 | 0.436 | 0.442 |
+| other logic | 9.376 | 9.290 | 13.028 | 13.652 |
+| logic | 17.902 | 17.288 (-3.4%) | 22.459 | 21.494 (-4.3%) |
+| leakage, TT / SS | 0.037 / 0.29 | 0.038 / 0.30 | 0.161 / 0.944 | 0.176 / 1.030 |
 
-- `rxfe_trib`: SIGNOFF PASS, 29 passed, with `--release` (`lock` and
-  `record` included), and again in the plain run that flat timing reads.
-- The released top (`signoff/rxfe.toml`): SIGNOFF PASS, 30 passed, with
-  `--release`, and every one of the project's checks on it.
-- The ECO'd top (`signoff/rxfe_eco.toml`): SIGNOFF PASS, 31 passed, with
-  `--release` (equivalence against the patched RTL's synthesis, the patched
-  bench at gate level, `frozen` and the ECO's `goals` included), and `make
-  eco-checks` passed every step.
-- Every figure of the three sign-offs equals that of the step-by-step runs,
-  and each routed database has the SHA-256 of the one signed off step by
-  step. The tables and pictures that the run writes into the repository
-  came out equal to the committed ones, but for the first line of
-  `doc/integration_figures.rst`, which names the commit.
+The slice draws 90.648 mW of logic (the top's own and four partitions'),
+3.6% under release 1.1's 94.07 mW. The goals of 10% (partition 16.11 mW, top
+20.21 mW, slice 84.66 mW) were missed after seven partition and four top
+attempts. The rest of the power is the datapath (FIR, AGC and LMS in the
+partition, Gram-Schmidt at the top) on full-scale alternating samples;
+larger clock leaves in the partition saved about 1 mW more but lost 4 to
+18 ps of setup after routing. The three misses stand in `signoff/pending`,
+each level's goal row recording its figure without its bound, because a
+release run fails on any open item.
 
-What changed since release 1.0
-------------------------------
+#### Open
 
-- A read that ends with `PSLVERR` returns 0, as
-  [doc/interface.rst](doc/interface.rst) says; in 1.0 a read refused while
-  the core is in reset returned the previous read's data. The change is an
-  ECO on the released top's routed database (`eco/prdata_zero.patch`, 39
-  cells added next to the APB side, 83 nets rerouted), not a rebuild:
-  `rtl/` and the flow that builds the released top are unchanged, and
-  `make` still rebuilds release 1.0's top byte for byte before it applies
-  the ECO ([doc/eco.rst](doc/eco.rst),
-  [runs/rxfe_eco_1.rst](runs/rxfe_eco_1.rst)).
-- The bench's patched copy (`eco/bench_pslverr_data.patch`) checks the
-  read data on every read that ends with `PSLVERR`; it fails on release
-  1.0's RTL (run `rst_core`, "APB 54f8: read ended with PSLVERR and
-  returned 0a5c3e71") and passes on the patched RTL and, in sign-off's
-  gate-level run, on the ECO's netlist. CI checks both (`make ci-eco`).
-- `make signoff` also runs the ECO, its hand-off views, its sign-off and
-  `make eco-checks`, beside the released top's sign-off and checks; the
-  released top's views go to `build/handoff_released/`, and `make handoff`
-  hands off the ECO'd top.
-- Tests: the lane 1 LMS partial-product mutant is caught by the `lms_level`
-  case; the `ROOT_G` survivor is proved equivalent
-  (`tests/proofs/root_shift.sh`, in `make ci`).
-- [doc/floorplan.rst](doc/floorplan.rst) gives one utilization figure for
-  the top (53.44% of its 12,611 um2 placeable area).
-
-Open
-----
-
-- The lane 3 LMS clock gate stuck open, a survivor of the seed-3 mutant
-  draw, changes no port and is listed with its reason in
-  [doc/verification.rst](doc/verification.rst): only the gated clock shows
-  it, the bench may not reach inside the design, and no proof was made. The
-  `ROOT_G` survivor is proved equivalent, but the mutants check does not
-  read the proof and still counts it as a survivor.
-- DRC runs on the windows that sign-off draws (128 of the top's 640), not
-  the whole die.
-- Margins are thin: setup +6.8 ps at SS, hold +3.8 ps at FF, worst data
-  slew 0.307 ns against 0.32 ns.
-- `post_cts.tcl` still balances the port registers against their own mean;
-  the global-route step corrects it.
-- The ECO's route check (`drt::check_drc` over the routed nets' area)
-  repairs only markers between two nets; markers within one net (80 of the
-  95 that it gives on the released database over that area, where sign-off
-  passes) are left as they are.
+- The power goals above, missed and listed.
+- The slice's logic power needs both levels' reports, which a `[[goal]]`
+  cannot read; `make check-targets` judges it (a `tool:` row in
+  `signoff/pending`).
+- DRC runs on the windows that sign-off draws (128 of the top's 640 and 36
+  of the partition's 126), not the whole die.
+- Hold margin at the top is +5.70 ps at FF, after 15 endpoints were mended on
+  the routed wires; the worst data slew is 0.304 ns against 0.32 ns.
+- The top's incremental global routes end with congestion after a few clock
+  edits and are replaced by fresh routes; the cause was not traced.
+- The mutants check does not read the proofs, so it still counts the two
+  survivors proved equivalent (the `ROOT_G` nibble and the lane 3 LMS clock
+  gate stuck open, `tests/proofs/`) as survivors.
 - Figures that rest on the fakeram models (SRAM timing, power, IR drop) are
   estimates.
 
-How the released layouts were reached: the fourth build of the top, at the
-54% outline, had missed three sign-off items (port-register skew 78.7 ps,
-clock slew 66.3 ps at TT, one data slew 0.343 ns); their causes and the fix
-(the tree balanced again at global route, against the registers' mean) are
-in [runs/rxfe_build_5.rst](runs/rxfe_build_5.rst), and release 1.0's runs in
-[runs/release_1_0.rst](runs/release_1_0.rst).
+Weaknesses found and mended since the builds: the top's content stamps
+hashed absolute paths, so a checkout at another path rebuilt the top from
+synthesis (relative since `8387a08`); `check-targets` printed the slice's
+listed power miss as PASS (MISS since `148fd58`). The partition's two builds
+of attempt 7 differ because the first started from attempt 6's placement;
+the build from synthesis is the one signed off, and the release run
+reproduced it byte for byte.
 
-CI (`.ci/run`, which calls `make ci`) passed on a clean clone of `9bf5474`
-with an empty HOME in 20 minutes 45 s, and of `46a8ed4` in 19 minutes 26 s,
-the ECO's steps out of it (at release 1.1 it took about 50 minutes); the
-commits since change documents only. Before that it passed on a clean checkout of
-`7280ef8` in 57 minutes (3,444 s), and on a clean clone of `ee7bc68` with an
-empty HOME in 49 minutes; the commits since change the documents only. The
-RTL is frozen at `ce28fe7` but for the statistics' input register of
-`1c4242b` (see the specification, "RTL freeze"). Every run is in
-[runs/runs.csv](runs/runs.csv), with a record of each run that decided
+CI (`.ci/run`, which calls `make ci`) passed on a clean clone of `7e9af05`
+with an empty HOME in 22 minutes 0 s, beside the release run's partition
+build (release 1.1's took about 50 minutes, with the ECO's steps). Every run
+is in [runs/runs.csv](runs/runs.csv), with a record of each run that decided
 something.
+
+### Release 1.1
+
+Release 1.1 (`ed54a6d`) is release 1.0 (`e796d05`) with a functional ECO on
+the released top's routed database, so that a read that ends with
+`PSLVERR` returns 0 ([doc/eco.rst](doc/eco.rst),
+[runs/rxfe_eco_1.rst](runs/rxfe_eco_1.rst)). Its release run, one whole
+`make signoff SIGNOFF_OPTIONS=--release` from a clean clone, took 6 h 9 min
+and ended with SIGNOFF PASS on the partition, the released top and the ECO'd
+top ([runs/release_1_1.rst](runs/release_1_1.rst)). Its figures: partition
+setup +10.86 ps and hold +11.38 ps, top +6.76 and +3.75 ps, 145.8 mW on the
+workload with the partitions, 2.18% IR drop a rail for both levels at 1.25
+times. Release 1.0's runs are in [runs/release_1_0.rst](runs/release_1_0.rst).
 
 ## Hand-off views
 
@@ -286,8 +231,8 @@ does not measure: the worst paths, the IR maps of the whole top, flat timing
 of both levels in both modes at SS and FF, `make check-targets` (SLVT share,
 utilization, channels, port-register skew, IR drop of both levels), `make
 scan-shift` (every chain of both levels), `make xcheck` (four-state simulation
-in Icarus), the hand-off views (`build/handoff_released/`) with their SDC
-check (`build/handoff/`), the pin order and the integration figures. It runs
+in Icarus), the hand-off views (`build/handoff/`) with their SDC
+check, the pin order and the integration figures. It runs
 every step even after one fails and ends by naming the steps that failed.
 `make handoff` builds both levels and writes the hand-off views. The ECO
 procedure of release 1.1 (`flow/eco.mk`, `flow/eco/`,
