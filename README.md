@@ -141,9 +141,11 @@ of attempt 7 differ because the first started from attempt 6's placement;
 the build from synthesis is the one signed off, and the release run
 reproduced it byte for byte.
 
-CI (`.ci/run`, which calls `make ci`) passed on a clean clone of `7e9af05`
-with an empty HOME in 22 minutes 0 s, beside the release run's partition
-build (release 1.1's took about 50 minutes, with the ECO's steps). Every run
+CI (`.ci/run`, which calls `make ci`) passed on a clean clone of `840b873`
+with an empty HOME in 18 minutes 45 s on an otherwise idle machine, and of
+`7e9af05` in 22 minutes 0 s beside the release run's partition build (release
+1.1's took about 50 minutes, with the ECO's steps); the commits since
+`840b873` change documents only. Every run
 is in [runs/runs.csv](runs/runs.csv), with a record of each run that decided
 something.
 
