@@ -5,6 +5,7 @@ import re
 import sys
 from pathlib import Path
 
+import numpy as np
 import odb
 
 PERIOD_PS = 941.176
@@ -304,7 +305,263 @@ def check_slice_power(args):
         print(f"MISS {text}; listed in signoff/pending: {listed}")
 
 
+# SPARE CELLS
+# The spare area is given as a share of the cells that the SLVT share counts (is_standard_cell,
+# which leaves out taps, fill and decap). The clusters' tie cells count as spares.
+SPARE_NAME = re.compile(r"spare(\d+)_(\w+)")
+SPARE_KINDS = "INVx2 NAND2x1 NOR2x1 AND2x2 OR2x2 AO21x1 OA21x2 AO22x1 XOR2x1 DFFHQNx1 TIEHIx1"
+SPARE_TIE = "TIELOx1_ASAP7_75t_L"
+CLOCK_PASS = re.compile(r"(BUF|INV|CKINV|HB)\w*")
+CLOCK_GATE = re.compile(r"ICG\w*")
+
+
+def spare_set(path):
+    """The block and its clusters, each a dict of kind ('tielo' for the tie cell) to instance."""
+    block = load_block(path)
+    clusters = {}
+    for inst in block.getInsts():
+        match = SPARE_NAME.fullmatch(inst.getName())
+        if match:
+            clusters.setdefault(int(match.group(1)), {})[match.group(2)] = inst
+    if not clusters:
+        raise Unreadable(f"spare cells in {path} (none)")
+    return block, clusters
+
+
+def spare_master(kind, args):
+    return SPARE_TIE if kind == "tielo" else kind + args.spare_suffix
+
+
+def cell_area(block, insts):
+    area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts)
+    return area / block.getDbUnitsPerMicron() ** 2
+
+
+def site_centres(block):
+    xs, ys = [], []
+    for row in block.getRows():
+        site = row.getSite()
+        x, y = row.getOrigin()
+        count = row.getSiteCount()
+        xs.append(x + site.getWidth() / 2 + row.getSpacing() * np.arange(count))
+        ys.append(np.full(count, y + site.getHeight() / 2))
+    if not xs:
+        raise Unreadable(f"{block.getName()} (no rows)")
+    return np.concatenate(xs), np.concatenate(ys)
+
+
+def nearest_spare(xs, ys, insts):
+    """Manhattan distance in DBU from every site centre to the nearest of the cells' centres."""
+    nearest = np.full(len(xs), np.inf)
+    for inst in insts:
+        box = inst.getBBox()
+        distance = np.abs(xs - (box.xMin() + box.xMax()) / 2) + np.abs(ys - (box.yMin() + box.yMax()) / 2)
+        np.minimum(nearest, distance, out=nearest)
+    return nearest
+
+
+def clock_fault(iterm, port):
+    """None when the pin hangs on the tree of the clock port, else what stops the trace."""
+    net = iterm.getNet()
+    seen = set()
+    while net is not None and net.getName() not in seen:
+        seen.add(net.getName())
+        if any(bterm.getName() == port for bterm in net.getBTerms()):
+            return None
+        drivers = [term for term in net.getITerms() if term.isOutputSignal()]
+        if len(drivers) != 1:
+            return f"{len(drivers)} drivers on {net.getName()}"
+        driver = drivers[0].getInst()
+        master_name = driver.getMaster().getName()
+        if CLOCK_GATE.fullmatch(master_name):
+            net = driver.findITerm("CLK").getNet()
+        elif CLOCK_PASS.fullmatch(master_name):
+            net = driver.findITerm("A").getNet()
+        else:
+            return f"{driver.getName()} ({master_name}) drives {net.getName()}"
+    return "open" if net is None else f"loop at {net.getName()}"
+
+
+def fault_verdict(faults, text, fault_text):
+    if faults:
+        verdict(False, f"{text}: {len(faults)} {fault_text}, for example {faults[0]}")
+    else:
+        verdict(True, text)
+
+
+def check_spare_cells(args):
+    counts = {}
+    for level, path in (("rxfe_trib", args.partition_final), ("rxfe", args.top_final)):
+        try:
+            block, clusters = spare_set(path)
+            slvt, cells = slvt_count(block)
+            if level == "rxfe":
+                counts["copies"] = len(partitions(block, args.partition_master))
+        except Unreadable as error:
+            unreadable(f"spare cells {level}", error)
+            continue
+
+        # Kinds and masters
+        spares = [inst for cluster in clusters.values() for inst in cluster.values()]
+        kinds = {kind: 0 for kind in ["tielo"] + args.spare_kinds}
+        strays = []
+        for inst in spares:
+            kind = SPARE_NAME.fullmatch(inst.getName()).group(2)
+            if kind not in kinds or inst.getMaster().getName() != spare_master(kind, args):
+                strays.append(f"{inst.getName()} ({inst.getMaster().getName()})")
+            else:
+                kinds[kind] += 1
+        missing = [kind for kind, count in kinds.items() if count == 0]
+        fault_verdict(strays, f"spare masters {level} {len(spares)} cells named after their master",
+                      "cells of another kind or master")
+
+        # Area
+        standard = [inst for inst in block.getInsts() if is_standard_cell(inst.getMaster())]
+        area = cell_area(block, spares)
+        standard_area = cell_area(block, standard)
+        sizes = sorted(set(kinds.values()))
+        each = f"{sizes[0]} of each kind" if len(sizes) == 1 else f"{sizes[0]} to {sizes[-1]} of a kind"
+        text = (f"spare cells {level} {len(spares)} in {len(clusters)} clusters ({len(args.spare_kinds)} kinds and "
+                f"the tie cell, {each}), {area:.2f} um2 or {100.0 * area / standard_area:.2f}% of "
+                f"{standard_area:.0f} um2 of standard cells")
+        verdict(not missing, text + (f"; no {', '.join(missing)}" if missing else ""))
+
+        # SLVT share
+        slvt_spares = sum(inst.getMaster().getName().endswith("_SL") for inst in spares)
+        counts[level] = (slvt, cells, slvt - slvt_spares, cells - len(spares))
+        without = 100.0 * (slvt - slvt_spares) / (cells - len(spares))
+        verdict(without <= args.slvt_max,
+                f"SLVT share {level} without spares {without:.2f}% ({slvt - slvt_spares} of {cells - len(spares)} cells), "
+                f"with spares {100.0 * slvt / cells:.2f}% ({slvt} of {cells}, at most {args.slvt_max:g}%)")
+
+    if len(counts) < 3:
+        unreadable("SLVT share all levels without spares", "both final databases")
+        return
+    figures = [counts["rxfe"][item] + counts["copies"] * counts["rxfe_trib"][item] for item in range(4)]
+    without = 100.0 * figures[2] / figures[3]
+    verdict(without <= args.slvt_max,
+            f"SLVT share all levels without spares {without:.2f}% ({figures[2]} of {figures[3]} cells), "
+            f"with spares {100.0 * figures[0] / figures[1]:.2f}% ({figures[0]} of {figures[1]}, "
+            f"top and {counts['copies']} partitions, at most {args.slvt_max:g}%)")
+
+
+def check_spare_reach(args):
+    for level, path in (("rxfe_trib", args.partition_final), ("rxfe", args.top_final)):
+        try:
+            block, clusters = spare_set(path)
+            xs, ys = site_centres(block)
+        except Unreadable as error:
+            unreadable(f"spare reach {level}", error)
+            continue
+        dbu = block.getDbUnitsPerMicron()
+
+        # Every site of every row is sampled, and rows are absent under macros and partitions.
+        worst = (-1.0, None, None)
+        for kind in args.spare_kinds:
+            insts = [cluster[kind] for cluster in clusters.values() if kind in cluster and cluster[kind].isPlaced()]
+            if not insts:
+                verdict(False, f"spare reach {level} {kind}: no placed instance")
+                worst = (np.inf, kind, None)
+                continue
+            nearest = nearest_spare(xs, ys, insts)
+            site = int(nearest.argmax())
+            reach = nearest[site] / dbu
+            verdict(reach <= args.spare_reach,
+                    f"spare reach {level} {kind} {reach:.2f} um ({len(insts)} cells, {cell_area(block, insts):.2f} um2, "
+                    f"at most {args.spare_reach:g} um)")
+            if reach > worst[0]:
+                worst = (reach, kind, (xs[site] / dbu, ys[site] / dbu))
+
+        reach, kind, site = worst
+        where = f"{kind} from the site at ({site[0]:.3f}, {site[1]:.3f})" if site else f"no {kind}"
+        verdict(reach <= args.spare_reach,
+                f"spare reach {level} worst {reach:.2f} um ({where}, every one of {len(xs)} sites in "
+                f"{len(block.getRows())} rows, at most {args.spare_reach:g} um)")
+
+
+def check_spare_wiring(args):
+    for level, path in (("rxfe_trib", args.partition_final), ("rxfe", args.top_final)):
+        try:
+            block, clusters = spare_set(path)
+        except Unreadable as error:
+            unreadable(f"spare wiring {level}", error)
+            continue
+        touchable, inputs, ties, loads, clocks, chained = [], [], [], [], [], []
+        gates = pins = outputs = flops = 0
+        for number, cluster in sorted(clusters.items()):
+            tie_name = f"spare{number}_tie"
+            tie = block.findNet(tie_name)
+            if tie is None:
+                ties.append(f"{tie_name} (missing)")
+            else:
+                if not tie.isDoNotTouch():
+                    touchable.append(tie_name)
+                drivers = [term.getInst().getName() for term in tie.getITerms() if term.isOutputSignal()]
+                drivers += [term.getName() for term in tie.getBTerms() if term.getIoType() != "OUTPUT"]
+                if drivers != [f"spare{number}_tielo"]:
+                    ties.append(f"{tie_name} (driven by {' '.join(drivers) or 'nothing'})")
+
+            for kind, inst in cluster.items():
+                name = inst.getName()
+                master = inst.getMaster()
+                flop = master.isSequential()
+                if flop:
+                    flops += 1
+                    fault = clock_fault(inst.findITerm("CLK"), args.spare_clock)
+                    if fault:
+                        clocks.append(f"{name} ({fault})")
+                    if master.findMTerm("SI") or master.findMTerm("SE"):
+                        chained.append(f"{name} ({master.getName()})")
+                elif not inst.isDoNotTouch():
+                    touchable.append(name)
+                elif kind != "tielo":
+                    gates += 1
+
+                for iterm in inst.getITerms():
+                    pin = iterm.getMTerm().getName()
+                    net = iterm.getNet()
+                    net_name = net.getName() if net else "open"
+                    if kind == "tielo" or (flop and pin == "CLK"):
+                        continue
+                    if iterm.isOutputSignal():
+                        outputs += 1
+                        if net and (len(net.getITerms()) > 1 or net.getBTerms()):
+                            loads.append(f"{name}/{pin} ({net_name})")
+                    elif iterm.isInputSignal():
+                        pins += 1
+                        if net_name != tie_name:
+                            inputs.append(f"{name}/{pin} ({net_name})")
+                            if flop:
+                                chained.append(f"{name}/{pin} ({net_name})")
+
+        fault_verdict(touchable, f"spare dont_touch {level} on {gates} gates, {len(clusters)} tie cells and their tie nets",
+                      "without dont_touch")
+        fault_verdict(inputs, f"spare inputs {level} {pins} on their cluster's tie net", "elsewhere")
+        fault_verdict(ties, f"spare tie nets {level} {len(clusters)}, each driven by its own TIELO alone", "otherwise")
+        fault_verdict(loads, f"spare outputs {level} {outputs} without load", "with a load")
+
+        # A flop's CLK is traced back through buffers, inverters and clock gates to the port,
+        # so a tie cell or any other driver on the way fails it.
+        fault_verdict(clocks, f"spare flop clocks {level} {flops} on the tree of port {args.spare_clock}",
+                      "off that tree")
+        fault_verdict(chained, f"spare flops off the scan chains {level} {flops}, D on the tie net, no scan pins",
+                      "on a chain or with D elsewhere")
+
+
 # MAIN
+CHECKS = {
+    "slvt": check_slvt,
+    "utilization": check_utilization,
+    "channels": check_channels,
+    "skew": check_skew,
+    "ir": check_ir,
+    "slice_power": check_slice_power,
+    "spare_cells": check_spare_cells,
+    "spare_reach": check_spare_reach,
+    "spare_wiring": check_spare_wiring,
+}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--partition-final", default=f"{TRIB_RESULTS}/6_final.odb")
@@ -327,9 +584,17 @@ def main():
     parser.add_argument("--slice-logic-max-mw", type=float, default=84.66,
                         help="release 1.1's 94.07 mW less 10%% (doc/power.rst)")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--spare-kinds", nargs="+", default=SPARE_KINDS.split(), help="masters without the suffix")
+    parser.add_argument("--spare-suffix", default="_ASAP7_75t_L")
+    parser.add_argument("--spare-clock", default="clk", help="the clock port of the spare flops")
+    parser.add_argument("--spare-reach", type=float, default=24.0,
+                        help="um, Manhattan, from a site centre to the nearest spare of each kind")
+    parser.add_argument("--checks", nargs="+", choices=list(CHECKS), default=list(CHECKS), metavar="CHECK",
+                        help=f"default: all of {' '.join(CHECKS)}")
     args = parser.parse_args()
 
-    for check in (check_slvt, check_utilization, check_channels, check_skew, check_ir, check_slice_power):
+    for name in args.checks:
+        check = CHECKS[name]
         try:
             check(args)
         except Exception as error:

@@ -100,6 +100,11 @@ export GPL_TIMING_DRIVEN = 0
 # from their pins. The placement stops at an overflow of 0.2 and leaves the rest to
 # legalization, as the reverted runs did.
 export GLOBAL_PLACEMENT_ARGS = -overflow 0.2
+# Spare clusters after global placement (flow/scripts/spares.tcl, doc/floorplan.rst). The
+# control tiles are those of the register bank with its APB side, the estimator and the
+# history.
+export SPARE_PITCH = 22
+export SPARE_CONTROL = u_regs/* u_apb/* u_bridge/* u_estimator/* u_hist/*
 # Slew and load are repaired with margins from here on, because the routed wires came out
 # longer than estimated: 108 pins were up to 95 ps over the 320 ps limit at the slow corner.
 export SLEW_MARGIN = 30

@@ -91,7 +91,8 @@ floorplan-rxfe: synth-rxfe
 
 place-rxfe: floorplan-rxfe
 	$(call top_stage,place,floorplan,--sections SCAN PLACEMENT \
-	  --variables SDC_FILE POST_GLOBAL_PLACE_TCL PRE_RESIZE_TCL POST_RESIZE_TCL --files $(SCRIPTS)/scan.tcl \
+	  --variables SDC_FILE POST_GLOBAL_PLACE_TCL PRE_RESIZE_TCL POST_RESIZE_TCL \
+  --files $(SCRIPTS)/scan.tcl $(SCRIPTS)/spares.tcl \
 	  --results $(TOP_RESULTS)/3_place.odb, \
 	  $(TOP_ORFS) clean_place && $(TOP_ORFS) do-place \
 	  && openroad -python -no_splash -exit $(RXFE_ROOT)/flow/rxfe/picture.py $(TOP_RESULTS)/3_place.odb \

@@ -62,6 +62,11 @@ export RXFE_SCAN_FREE = 1
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+# Spare clusters after global placement (flow/scripts/spares.tcl, doc/floorplan.rst). The
+# control tiles are those of the register bank, the capture and the LMS engine outside its
+# product arrays.
+export SPARE_PITCH = 22
+export SPARE_CONTROL = u_regs/* u_capture/* u_lms/[a-tv-z_]*
 # The timing-driven placement keeps its own repairs (2,450 buffers by gain). Without them
 # (GPL_KEEP_OVERFLOW = 0, runs/power_trib_1.rst) the placement's slew repair put BUFx16f on
 # the same nets, which drew more, and setup at global route fell by 4 ps.

@@ -54,6 +54,7 @@ TARGETS = {
 }
 FLUSH_UM = 0.05
 SCAN_FLOP = re.compile(r"SDFHx\d_ASAP7_75t_\w+")
+SPARE_FLOP = re.compile(r"spare\d+_DFF\w+")
 PASS_THROUGH = re.compile(r"(BUF|INV|HB)\w*_ASAP7_75t_\w+")
 
 failures = []
@@ -507,10 +508,30 @@ def next_scan_stage(net, seen):
     return found
 
 
+def spare_flop(inst):
+    return SPARE_FLOP.fullmatch(inst.getName()) is not None
+
+
+def check_spare_flops(spares):
+    loose = []
+    for inst in spares:
+        net = inst.findITerm("D").getNet()
+        drivers = [iterm.getInst().getMaster().getName() for iterm in net.getITerms()
+                   if iterm.isOutputSignal()] if net else []
+        if not drivers or not all(name.startswith("TIELO") for name in drivers):
+            loose.append(inst.getName())
+    if loose:
+        fail(f"{len(loose)} spare flops without a tied D, for example {loose[0]}")
+    elif spares:
+        ok(f"{len(spares)} spare flops off the chains, D on a TIELO")
+
+
 def check_scan_flops(block, targets):
     flops = [inst for inst in block.getInsts()
              if inst.getMaster().isSequential() and not inst.getMaster().isBlock()
              and not inst.getMaster().getName().startswith("ICG")]
+    check_spare_flops([inst for inst in flops if spare_flop(inst)])
+    flops = [inst for inst in flops if not spare_flop(inst)]
     plain = [inst.getName() for inst in flops
              if not SCAN_FLOP.fullmatch(inst.getMaster().getName()) and not excluded(inst.getName(), targets)]
     if plain:

@@ -26,7 +26,7 @@ STAGE_VARIABLES = {
 STAGE_SCRIPTS = {
     "synth": [],
     "floorplan": ["floorplan.py", "scan.tcl"],
-    "place": ["scan.tcl"],
+    "place": ["scan.tcl", "spares.tcl"],
     "cts": ["corner_slack.tcl"],
     "grt": ["corner_slack.tcl"],
     "route": [],
