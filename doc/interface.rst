@@ -266,7 +266,7 @@ Top registers
      - ``STATUS``
      - RO, W1C
      - 0
-     - 0 ``FRAMING`` (W1C), 1 ``EST_BUSY``, 2 ``FLOOR_X`` (W1C), 3 ``FLOOR_Y`` (W1C)
+     - 0 ``FRAMING`` (W1C), 1 ``EST_BUSY``, 2 ``FLOOR_X`` (W1C), 3 ``FLOOR_Y`` (W1C); from release 2.2, no history record is written while ``FLOOR_X`` or ``FLOOR_Y`` is set
    * - 0x00C
      - ``EMA_SHIFT``
      - RW
@@ -286,7 +286,7 @@ Top registers
      - ``HIST_PTR``
      - RO
      - 0
-     - 7:0 next record written, 16 ``HIST_WRAPPED`` (set when the 256th record is written, kept until reset)
+     - 7:0 next record written, 16 ``HIST_WRAPPED`` (set when the 256th record is written, kept until reset); from release 2.2, both hold while ``FLOOR_X`` or ``FLOOR_Y`` is set
    * - 0x100 + 4 i
      - ``STAT_AVG[i]``
      - RO
@@ -315,6 +315,21 @@ address returns that latch, so a record read low word first never tears. X and
 Y share the one 32-bit latch. It is not reset, so a high word read before the
 first low word after reset is undefined. Writes to the history return
 ``PSLVERR`` and leave the latch unchanged.
+
+From release 2.2 the history keeps the records from before a loss of signal
+until software has read them. While ``STATUS.FLOOR_X`` or ``STATUS.FLOOR_Y``
+reads 1, the end of a complete block writes no record in either history SRAM,
+and ``HIST_PTR`` and ``HIST_WRAPPED`` hold. The hold follows the two ``STATUS``
+bits as software reads them: a bit that the estimator sets in the cycle of a
+record write lets that record be written and holds the next ones, and a W1C
+write that clears the last set bit in the cycle of a record write still holds
+that record. Once software has cleared both bits, recording resumes with the
+next complete block, if ``HIST_EN`` is set. Record reads are not affected by
+the hold. ``rst_n`` clears both bits, ``HIST_PTR`` and ``HIST_WRAPPED``
+together, so recording is not held after reset; ``presetn`` changes none of
+them. Release 2.1 and earlier write a record at the end of every complete
+block with ``HIST_EN`` set, whatever the two bits read. The cycle-by-cycle
+outcomes are in :doc:`spec` ("History").
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
@@ -458,6 +473,9 @@ Requests that meet on one resource
    * - history SRAM
      - record write, APB read
      - the record write goes first, and the read completes in the next free cycle
+   * - history record write
+     - end of a complete block, ``FLOOR_X`` or ``FLOOR_Y`` set or cleared in the same cycle (from release 2.2)
+     - the bits' value during the cycle decides: a bit set in that cycle lets the record be written, and a bit cleared in that cycle still holds it
    * - ``W[k]``
      - preset load, software write, LMS update in one cycle
      - preset load, then software, then the LMS update

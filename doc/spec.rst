@@ -425,7 +425,8 @@ unit.
 History (``rxfe_hist``)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-At the end of every complete block, with ``HIST_EN`` set, one 64-bit record per
+At the end of every complete block, with ``HIST_EN`` set and, from release
+2.2, with neither ``FLOOR_X`` nor ``FLOOR_Y`` set, one 64-bit record per
 polarization is written to that polarization's history SRAM at ``HIST_PTR``.
 Both SRAMs are written in the same cycle, and ``HIST_PTR`` then counts up
 modulo 256. ``HIST_WRAPPED`` is set when the 256th record is written and stays
@@ -448,6 +449,74 @@ set until reset.
 Bit 63 is set when an addition would take the total-power sum past
 2^24 - 1. A full block of -128 on all four lanes sums to exactly 2^24, so it
 sets the bit at its last word.
+
+From release 2.2 the history keeps the records from before a loss of signal
+until software has read them: while ``STATUS.FLOOR_X`` or ``STATUS.FLOOR_Y``
+is set, the end of a complete block writes no record in either SRAM, and
+``HIST_PTR`` and ``HIST_WRAPPED`` hold. Once software has cleared both bits
+(they are W1C), recording resumes with the next complete block. Release 2.1
+and earlier write the record whatever the two bits read.
+
+The hold is decided by the ``STATUS`` register bits themselves, the registers
+of ``rxfe_regs`` that software reads at 0x008 (bits 2 and 3), and not by the
+estimator's event pulses. The record write of cycle ``t`` (the cycle after the
+latch, ``record_write = block_ended & hist_en`` before release 2.2) is
+suppressed exactly when ``FLOOR_X`` or ``FLOOR_Y`` reads 1 in cycle ``t``,
+that is, when the register holds 1 during that cycle. The hold acts on the
+record write only: the SRAM writes, the increment of ``HIST_PTR`` and the
+setting of ``HIST_WRAPPED`` all follow the one gated write, so both SRAMs are
+written together or not at all. Register reads of the history, record reads
+included, are not affected by the hold.
+
+The estimator starts about 9 cycles after the record write and sets a
+``FLOOR`` bit at the check that finds the polarization under its floor, before
+any load of that polarization: ``FLOOR_X`` 10 to about 30 cycles after the
+start (at the check of ``PI`` or of ``PQo``), and ``FLOOR_Y`` at most about 110
+cycles after it. A complete block lasts at least 256 cycles, so in normal
+operation the record of the block whose averages fell under the floor is
+always written, and the hold starts with the next complete block.
+
+.. list-table:: Events that meet the record write of cycle ``t``
+   :header-rows: 1
+
+   * - in cycle ``t``
+     - outcome
+   * - ``FLOOR_X`` or ``FLOOR_Y`` reads 1
+     - no record in either SRAM; ``HIST_PTR`` and ``HIST_WRAPPED`` hold
+   * - the estimator sets ``FLOOR_X`` or ``FLOOR_Y``, both reading 0
+     - the bit becomes 1 at the edge that ends cycle ``t``, so the record of
+       cycle ``t`` is written and ``HIST_PTR`` counts; the next records are
+       held
+   * - a W1C write to ``STATUS`` clears the last set ``FLOOR`` bit
+     - the clear takes effect at the edge that ends cycle ``t``, so the bit
+       still reads 1 in cycle ``t`` and that record is not written; recording
+       resumes with the next complete block after the clear
+   * - a W1C clear of a ``FLOOR`` bit and the estimator's event on the same
+       bit
+     - the event wins over the clear, as for every status bit: the bit stays
+       set and recording stays held
+   * - one of two set ``FLOOR`` bits is cleared
+     - recording stays held until both bits read 0; the order in which
+       software clears them, in one write or in two, is free
+   * - ``HIST_EN`` reads 0 while a ``FLOOR`` bit is set
+     - nothing is written either way. Once both bits read 0, recording
+       resumes only if ``HIST_EN`` is set; the order of the ``CTRL`` write and
+       the W1C writes is free. Neither ``HIST_EN`` nor the hold changes
+       ``HIST_PTR`` or ``HIST_WRAPPED``
+   * - the record write is held with ``HIST_PTR`` at 255
+     - ``HIST_WRAPPED`` stays as it is; it is set by the first record written
+       at 255 after the hold ends
+   * - a record read waits for the SRAM port
+     - a held record write does not take the port, and the read completes
+       as in a cycle without a record write
+   * - ``FRAMING`` is set or cleared
+     - no effect on the hold, which reads ``FLOOR_X`` and ``FLOOR_Y`` only
+   * - ``rst_n`` (the core reset)
+     - clears ``FLOOR_X``, ``FLOOR_Y``, ``HIST_PTR`` and ``HIST_WRAPPED``
+       together, so recording is not held after reset
+   * - ``presetn``
+     - resets only the APB side and changes neither the ``FLOOR`` bits, nor
+       ``HIST_PTR`` and ``HIST_WRAPPED``, nor the hold
 
 Memories
 --------
