@@ -311,8 +311,6 @@ def check_slice_power(args):
 SPARE_NAME = re.compile(r"spare(\d+)_(\w+)")
 SPARE_KINDS = "INVx2 NAND2x1 NOR2x1 AND2x2 OR2x2 AO21x1 OA21x2 AO22x1 XOR2x1 DFFHQNx1 TIEHIx1"
 SPARE_TIE = "TIELOx1_ASAP7_75t_L"
-CLOCK_PASS = re.compile(r"(BUF|INV|CKINV|HB)\w*")
-CLOCK_GATE = re.compile(r"ICG\w*")
 
 
 def spare_set(path):
@@ -358,28 +356,6 @@ def nearest_spare(xs, ys, insts):
         distance = np.abs(xs - (box.xMin() + box.xMax()) / 2) + np.abs(ys - (box.yMin() + box.yMax()) / 2)
         np.minimum(nearest, distance, out=nearest)
     return nearest
-
-
-def clock_fault(iterm, port):
-    """None when the pin hangs on the tree of the clock port, else what stops the trace."""
-    net = iterm.getNet()
-    seen = set()
-    while net is not None and net.getName() not in seen:
-        seen.add(net.getName())
-        if any(bterm.getName() == port for bterm in net.getBTerms()):
-            return None
-        drivers = [term for term in net.getITerms() if term.isOutputSignal()]
-        if len(drivers) != 1:
-            return f"{len(drivers)} drivers on {net.getName()}"
-        driver = drivers[0].getInst()
-        master_name = driver.getMaster().getName()
-        if CLOCK_GATE.fullmatch(master_name):
-            net = driver.findITerm("CLK").getNet()
-        elif CLOCK_PASS.fullmatch(master_name):
-            net = driver.findITerm("A").getNet()
-        else:
-            return f"{driver.getName()} ({master_name}) drives {net.getName()}"
-    return "open" if net is None else f"loop at {net.getName()}"
 
 
 def fault_verdict(faults, text, fault_text):
@@ -486,7 +462,7 @@ def check_spare_wiring(args):
         except Unreadable as error:
             unreadable(f"spare wiring {level}", error)
             continue
-        touchable, inputs, ties, loads, clocks, chained = [], [], [], [], [], []
+        touchable, inputs, ties, loads, chained = [], [], [], [], []
         gates = pins = outputs = flops = 0
         for number, cluster in sorted(clusters.items()):
             tie_name = f"spare{number}_tie"
@@ -507,12 +483,9 @@ def check_spare_wiring(args):
                 flop = master.isSequential()
                 if flop:
                     flops += 1
-                    fault = clock_fault(inst.findITerm("CLK"), args.spare_clock)
-                    if fault:
-                        clocks.append(f"{name} ({fault})")
                     if master.findMTerm("SI") or master.findMTerm("SE"):
                         chained.append(f"{name} ({master.getName()})")
-                elif not inst.isDoNotTouch():
+                if not inst.isDoNotTouch():
                     touchable.append(name)
                 elif kind != "tielo":
                     gates += 1
@@ -521,7 +494,7 @@ def check_spare_wiring(args):
                     pin = iterm.getMTerm().getName()
                     net = iterm.getNet()
                     net_name = net.getName() if net else "open"
-                    if kind == "tielo" or (flop and pin == "CLK"):
+                    if kind == "tielo":
                         continue
                     if iterm.isOutputSignal():
                         outputs += 1
@@ -534,17 +507,13 @@ def check_spare_wiring(args):
                             if flop:
                                 chained.append(f"{name}/{pin} ({net_name})")
 
-        fault_verdict(touchable, f"spare dont_touch {level} on {gates} gates, {len(clusters)} tie cells and their tie nets",
+        fault_verdict(touchable, f"spare dont_touch {level} on {gates} gates and flops, {len(clusters)} tie cells and their tie nets",
                       "without dont_touch")
-        fault_verdict(inputs, f"spare inputs {level} {pins} on their cluster's tie net", "elsewhere")
+        fault_verdict(inputs, f"spare inputs {level} {pins}, flop clocks included, on their cluster's tie net", "elsewhere")
         fault_verdict(ties, f"spare tie nets {level} {len(clusters)}, each driven by its own TIELO alone", "otherwise")
         fault_verdict(loads, f"spare outputs {level} {outputs} without load", "with a load")
 
-        # A flop's CLK is traced back through buffers, inverters and clock gates to the port,
-        # so a tie cell or any other driver on the way fails it.
-        fault_verdict(clocks, f"spare flop clocks {level} {flops} on the tree of port {args.spare_clock}",
-                      "off that tree")
-        fault_verdict(chained, f"spare flops off the scan chains {level} {flops}, D on the tie net, no scan pins",
+        fault_verdict(chained, f"spare flops off the scan chains {level} {flops}, D and CLK on the tie net, no scan pins",
                       "on a chain or with D elsewhere")
 
 
@@ -586,7 +555,6 @@ def main():
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--spare-kinds", nargs="+", default=SPARE_KINDS.split(), help="masters without the suffix")
     parser.add_argument("--spare-suffix", default="_ASAP7_75t_L")
-    parser.add_argument("--spare-clock", default="clk", help="the clock port of the spare flops")
     parser.add_argument("--spare-reach", type=float, default=24.0,
                         help="um, Manhattan, from a site centre to the nearest spare of each kind")
     parser.add_argument("--checks", nargs="+", choices=list(CHECKS), default=list(CHECKS), metavar="CHECK",

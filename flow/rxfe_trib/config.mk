@@ -62,6 +62,9 @@ export RXFE_SCAN_FREE = 1
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+# With the spares, nine pins of one LMS net reached 0.322 ns at SS against the 0.32 ns limit
+# after routing, so slew is repaired with a margin, as at the top.
+export SLEW_MARGIN = 10
 # Spare clusters after global placement (flow/scripts/spares.tcl, doc/floorplan.rst). The
 # control tiles are those of the register bank, the capture and the LMS engine outside its
 # product arrays.

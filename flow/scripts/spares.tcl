@@ -3,7 +3,7 @@
 # where the control logic (SPARE_CONTROL) holds at least SPARE_CONTROL_SHARE of the
 # tile's cell area after global placement. Clusters are then added where a row site is
 # still further than SPARE_REACH from every cluster. Each cluster sits on one row
-# segment, its inputs on one TIELO, its outputs open.
+# segment, its inputs on one TIELO, the flop's clock included, its outputs open.
 
 proc spare_setting { name default } {
   if { [info exists ::env($name)] && [string trim $::env($name)] != "" } {
@@ -102,7 +102,6 @@ proc spares_insert { } {
     OR2x2_ASAP7_75t_L AO21x1_ASAP7_75t_L OA21x2_ASAP7_75t_L AO22x1_ASAP7_75t_L
     XOR2x1_ASAP7_75t_L DFFHQNx1_ASAP7_75t_L TIEHIx1_ASAP7_75t_L}]
   set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
-  set clock_net [[$block findBTerm [spare_setting SPARE_CLOCK clk]] getNet]
 
   set masters {}
   set width [$tie_master getWidth]
@@ -317,23 +316,13 @@ proc spares_insert { } {
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
       incr x [$master getWidth]
-      set sequential [string match DFF* [$master getName]]
       foreach mterm [$master getMTerms] {
         if { [$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] != "INPUT" } {
           continue
         }
-        set iterm [$inst findITerm [$mterm getName]]
-        if { [$mterm getSigType] == "CLOCK" } {
-          $iterm connect $clock_net
-        } else {
-          $iterm connect $tie
-        }
+        [$inst findITerm [$mterm getName]] connect $tie
       }
-
-      # A dont_touch flop stops the tree builder, so the flops stay free
-      if { !$sequential } {
-        lappend untouched $inst
-      }
+      lappend untouched $inst
     }
     lappend tie_nets $tie
     incr cluster
