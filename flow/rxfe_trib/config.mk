@@ -62,9 +62,10 @@ export RXFE_SCAN_FREE = 1
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
-# With the spares, nine pins of one LMS net reached 0.322 ns at SS against the 0.32 ns limit
-# after routing, so slew is repaired with a margin, as at the top.
-export SLEW_MARGIN = 10
+# Routed slew came out up to 11% over the placement's estimate: with the spares and a margin
+# of 10%, seven pins of one 46-load FIR net read 0.321 ns at SS and 0.337 ns at FF against the
+# 0.32 ns limit. The margin is 20%, as the top's 30% left 0.288 ns there.
+export SLEW_MARGIN = 20
 # Spare clusters after global placement (flow/scripts/spares.tcl, doc/floorplan.rst). The
 # control tiles are those of the register bank, the capture and the LMS engine outside its
 # product arrays.
@@ -100,6 +101,15 @@ export HOLD_SLACK_MARGIN = 15
 # Signals on M2 to M6 (set with the floorplan), clocks from M4.
 export MIN_CLK_ROUTING_LAYER = M4
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
+
+# The last hold misses are mended on the routed wires, as at the top
+# (flow/rxfe/post_detail_route.tcl): the spare build ended at +10.66 ps of hold at FF after
+# routing, under release 1.1's +11.4 ps, with the margin of 15 ps at global route. Every
+# endpoint under 14 ps gets a buffer where its setup keeps 10 ps.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/rxfe/post_detail_route.tcl
+export RXFE_ROUTE_HOLD_TARGET = 14
+export RXFE_ROUTE_SETUP_GUARD = 10
+export RXFE_ROUTE_HOLD_CELL = BUFx2_ASAP7_75t_R
 
 # FINAL
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/post_final_report.tcl

@@ -29,7 +29,7 @@ STAGE_SCRIPTS = {
     "place": ["scan.tcl", "spares.tcl"],
     "cts": ["corner_slack.tcl"],
     "grt": ["corner_slack.tcl"],
-    "route": [],
+    "route": ["../rxfe/route_hold_check.tcl"],
     "final": ["corner_slack.tcl"],
 }
 # Sections of config.mk, marked by a comment in capitals, that each stage reads. The lines
