@@ -149,7 +149,9 @@ proc clock_split_plan { driver max_span { macros 0 } } {
     lappend xs $x
     lappend ys $y
   }
-  if { [llength $loads] < 6 } {
+  # A leaf of registers is cut from two loads on. The spare build's coefficient leaf of five
+  # registers and a dummy load spanned 60 um, and sign-off read 71.2 ps of clock slew at TT.
+  if { [llength $loads] < ($kind == "register" ? 2 : 6) } {
     return {}
   }
   set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]

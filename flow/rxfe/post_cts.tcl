@@ -48,9 +48,10 @@ foreach net [[ord::get_db_block] getNets] {
 
 # LONG CLOCK NETS
 # A net of the tree whose driver and loads span more than RXFE_CLOCK_SPAN um (half the
-# perimeter of their box), with at least six loads, all registers or all buffers, can be cut
-# in two across its longer side: the half farther from the driver moves to a new buffer at
-# its centre, driven from the driver's own input, so that it stays at the same depth.
+# perimeter of their box), all registers or all buffers, with at least two loads if registers
+# and six if buffers, can be cut in two across its longer side: the half farther from the
+# driver moves to a new buffer at its centre, driven from the driver's own input, so that it
+# stays at the same depth.
 # - A leaf of registers is always cut. The first routed top read 70 ps of clock slew at TT
 #   against the 60 ps limit on a leaf of 13 register-bank flops strung along the 5 um wide
 #   west strip.
