@@ -108,3 +108,4 @@ rxfe_final_release_7e9af05,rxfe,final,16.23,0.00,5.70,,0,5857.4,47777,7e9af05,
 rxfe_signoff_release_7e9af05,rxfe,signoff,16.23,0.00,5.70,,0,5796.2,45676,7e9af05,21.494
 rxfe_trib_spares_1_signoff,rxfe_trib,signoff,27.53,0.00,11.68,,0,5382.6,43101,337fb4a,17.521
 rxfe_trib_spares_2_signoff,rxfe_trib,signoff,17.44,0.00,10.66,,0,5384.3,43132,128f584,17.360
+rxfe_trib_spares_3_signoff,rxfe_trib,signoff,18.84,0.00,14.26,,0,5386.1,43151,6bc1fc6,17.361

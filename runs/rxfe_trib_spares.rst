@@ -77,3 +77,24 @@ the routed wires, as the top does (``flow/rxfe/post_detail_route.tcl``).
      - 0.321
      - 43,132
      - FAIL, electrical
+   * - 3, slew margin 20%, hold mended after routing (``6bc1fc6``)
+     - +18.84
+     - +14.26
+     - 17.361
+     - 0.264
+     - 43,151
+     - PASS, 28 checks
+
+Third build: release 2.1's partition
+------------------------------------
+
+The route step mended 18 endpoints under 14 ps of hold with a BUFx2 each
+(``route-hold: after the detailed route, hold 10.80 ps at FF, setup 18.82 ps
+at SS; 18 endpoints under 14 ps``), and the routed partition reads +14.26 ps.
+The worst data slew is 0.264 ns at SS. ``signoff run signoff/rxfe_trib.toml
+-j 6 --record`` gave SIGNOFF PASS with 28 checks passed. Logic power is 0.4%
+over release 2.0's. By kind (``make power-table-rxfe_trib``), the registers
+with the 60 spare flops draw 3.093 mW against 3.096 mW, and the clock tree
+2.081 mW against 2.043 mW. Setup is 4.2 ps under release 2.0's and 7.9 ps
+over release 1.1's. The cut from release 2.0 comes from the placement
+around the spare clusters. It was not traced path by path.

@@ -32,16 +32,16 @@ rxfe_eco,timed_endpoints,15082
 rxfe_eco,wire_length_um,332751
 rxfe_trib,bench_latency_cycles,14
 rxfe_trib,bench_samples_per_cycle,16
-rxfe_trib,cell_area_um2,5304.03
+rxfe_trib,cell_area_um2,5386.14
 rxfe_trib,core_area_um2,11577.3
 rxfe_trib,die_area_um2,12101.3
 rxfe_trib,excepted_endpoints,0
 rxfe_trib,exceptions,2
-rxfe_trib,hold_slack_ns,0.011847
-rxfe_trib,logic_power_mw,17.2885
+rxfe_trib,hold_slack_ns,0.014257
+rxfe_trib,logic_power_mw,17.3612
 rxfe_trib,period_ns,0.941176
-rxfe_trib,power_mw,29.1458
-rxfe_trib,setup_slack_ns,0.023046
+rxfe_trib,power_mw,29.2185
+rxfe_trib,setup_slack_ns,0.018843
 rxfe_trib,synth_cells,41218
 rxfe_trib,timed_endpoints,10840
-rxfe_trib,wire_length_um,184173
+rxfe_trib,wire_length_um,184748
