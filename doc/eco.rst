@@ -216,3 +216,184 @@ eco-checks``): flat timing in both modes at SS and FF, ``check-targets``,
 the pin order against :doc:`pin_order` and the IR maps, and ``make
 handoff`` handed off the ECO'd top. A next ECO puts those steps back into
 ``make signoff`` (``git show ed54a6d:flow/signoff.mk``).
+
+Metal-only ECO on spare cells
+=============================
+
+From release 2.1 both levels carry spare clusters in their base layers
+(:doc:`floorplan`, "Spare cells"). Release 2.2 is a metal-only ECO on release
+2.1's routed top: every cell, its place and the fill stay, and only metal and
+via layers change. The change is the history freeze. While ``STATUS.FLOOR_X``
+or ``STATUS.FLOOR_Y`` is set, the end of a block writes no record and
+``HIST_PTR`` and ``HIST_WRAPPED`` hold (``eco/rtl_hist_freeze.patch``). In the
+released synthesis the history's write enable is one top-level net, ``_001_``
+(``block_ended & hist_en``), and in the routed top it feeds a single buffer,
+``u_hist/wire516``, in front of the history's loads.
+
+The stage
+---------
+
+``make eco-rxfe`` runs these steps, each again only when the content of its
+inputs changed:
+
+#. ``eco-start`` copies release 2.1's ``6_final.odb``, ``.sdc``, ``.spef``,
+   ``.v`` and ``1_2_yosys.v`` to ``build/eco/start``, and refuses a top without
+   spare cells. The copy is the ECO's start and the frozen check's.
+#. ``eco-sources`` and ``eco-synth`` synthesize the patched copy as at release
+   1.1.
+#. ``eco-cone`` finds where the patched synthesis departs from the released
+   one and writes the new logic in the spare kinds (``build/eco/cone.json``).
+#. ``eco-rxfe`` maps the new gates onto spares, moves the loads, routes the
+   changed nets with every other net held, runs the check and repair rounds of
+   release 1.1, and then the flow's final report and GDS merge.
+#. ``eco-paths`` reports the paths through the moved load pins before and
+   after, each on its own extraction.
+
+Finding the change
+------------------
+
+ABC maps a module differently once other modules gain names, so a fresh
+synthesis of the patched RTL also restructured ``rxfe_stats`` (69 more cells)
+and the rest of ``rxfe_regs``. ``flow/eco/merge.py`` therefore takes the
+released synthesis for every module whose RTL file the patches left alone,
+and ``flow/eco/cone.py`` compares that netlist with the released one. Sign-off
+still proves the layout against the fresh synthesis (``files.synth``).
+
+Nets of the two netlists are compared by a structural hash first, then on
+1,024 random patterns of their leaves (ports and register outputs, named alike
+in both). Pairs with equal patterns are checked over every pattern of at most
+16 leaves, and larger ones are proved in one Yosys SAT run. From each point
+whose function changed, the two netlists are walked back side by side while
+both have a gate of the same function. Where they part, the released net is
+replaced by the patched logic at the loads that the walk came from. The patched
+gates behind it are built down to nets that the released netlist already
+computes (by hash, or by function where the check above holds), and each gate
+is re-expressed in the spare kinds by a table of decompositions. The table
+covers buffers, inverters, AND, OR, NAND and NOR of two to five inputs, XOR,
+XNOR, MAJ and the AO and OA families up to AO333 and OA222 with their
+inverting forms. Each entry is checked against the cell's Liberty function
+before use, and any other cell stops the step with the list of supported ones.
+An inverter after a new NAND2, NOR2, AND2 or OR2 becomes its complement, and an
+AND or OR tree pairs inputs so that a gate the released netlist has is reused.
+
+For the history freeze the step finds 32 changed points (the history pointer,
+the wrap flag, the read state, the clock gate's enable and both SRAMs' address,
+enable and write inputs), and:
+
+.. code-block:: text
+
+   cone: 119 of 7628 points differ in structure, 79 of them proved by SAT, 32 changed in function
+   cone: {'instance': '_958_', 'pin': 'Y', 'net': '_001_'} replaced by {'gate_net': 'net1'} at every load
+   cone: AND2x2 (A=u_regs._0018_, B=u_regs._0019_, Y=net0) for _959_
+   cone: AND2x2 (A=net0, B=_001_, Y=net1) for _960_
+   cone: 2 gates in the spare kinds, 1 nets replaced
+
+The register bank's flops have only ``QN``, so the NOR of the two flags is an
+AND2 of their ``QN`` nets. Synthesis gave an AND3 with an inverter and a NAND2;
+the AND3 was split so that ``block_ended & hist_en`` is the released ``_001_``.
+
+Mapping and rewiring
+--------------------
+
+A spare is free while its output is open and every input is on its cluster's
+tie net. A function may also take a spare of another kind with inputs left on
+the tie net, which is logic 0 (AO21 with ``B`` tied for an AND2, NOR2 with
+``B`` tied for an inverter). For each gate the six spares with the least
+distance to the pins that it joins are candidates, and every combination is
+tried for the least total distance (Manhattan, cell centre to the nearest pin
+of each net). The loads of the replaced net move as database pins: a buffer
+that repair put in front of them moves with its subtree, and a subtree that
+holds both loads that move and loads that stay stops the step. Spares, tie
+nets and loads that are ``dont_touch`` are cleared for their own change and set
+again after it, so used spares stay ``dont_touch``. Nothing is removed: a gate
+that loses its last load keeps its inputs.
+
+Routing
+-------
+
+Only the nets whose pins changed lose their wires. Every other net is held as
+in release 1.1, and the global and detailed routes run between M2 and the
+first of ``ECO_TOP_LAYERS`` (M3, M4, M5, M6, M7) on which the changed nets
+route clean. Each try starts from a fresh copy of the start. Four things were
+needed on this top:
+
+* The global router checks every pin against its top layer, and the
+  partitions' pins are on M5 (GRT-0029). It keeps the flow's layers, and the
+  layers above the ECO's get no capacity.
+* The global router does not see the vias of special wires. It led the 150 um
+  net up a column of the grid's M2 to M5 via stacks, with one gcell (0.57 um)
+  to move in, and the detailed router left 46 shorts against VDD and VSS there.
+  Each guide of the routed nets above M1 is now widened by 2 um.
+* The detailed router's first stubborn-tile iteration (the ninth) took 23 GB
+  and 13 minutes for a route between M2 and M3. The route stops after eight
+  iterations, and what they leave goes to the next top layer.
+* ``set_routing_layers`` is kept in the database, and a database left at the
+  ECO's layers stopped the router's own check in a later session (DRT-0415 on
+  the first routed net). The flow's layers are set again after each route.
+* Nets without a wire (unread input ports, open outputs) were neither held
+  nor routed, and the router gave five unread APB inputs a stub each, which
+  sign-off counted as rerouted (12 nets against the 7 needed). They are made
+  special for the route as well.
+
+Sign-off
+--------
+
+``signoff/rxfe_eco.toml`` includes the same limits as the released top, names
+``designs/rxfe_eco.json`` (the patched ``rxfe.sv``, ``rxfe_regs.sv`` and bench,
+with the run ``history_hold``), and proves equivalence against the patched
+synthesis. Its ``[frozen]`` table starts from ``build/eco/start/6_final.odb``
+and keeps the base layers, ports, pins, pin order, outline and clock tree, and
+every layer from V4 up. M1 cannot be kept, because the V1 vias that reach the
+spares' pins add their M1 landing pads. The goals hold cells added, removed,
+moved and resized at 0 and nets rerouted at the 7 that the change needs.
+
+Trial on release 2.0
+--------------------
+
+Release 2.1's routed top was not built when the stage was written, so it was
+tried on a copy of release 2.0's routed top with five spare clusters placed on
+filler sites and their tie nets routed by the same held route (LVT cells, no
+spare flop). ``make eco-rxfe`` ran on that copy with 2 threads and
+``ECO_TOP_LAYERS="M3 M4"``, and took about 30 minutes from synthesis to the paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - result
+   * - spares used
+     - ``spare0_AND2x2`` 0.7 um and ``spare1_AND2x2`` 148.8 um from the
+       farthest pin it joins
+   * - nets routed again
+     - 7 (``_001_``, ``eco_net_0``, ``eco_net_1``, ``spare0_tie``,
+       ``spare1_tie``, ``u_regs/_0018_``, ``u_regs/_0019_``)
+   * - top layer
+     - M3, the first tried: 206, 68, 46 and 0 violations in four iterations
+   * - layers of the old and new wires
+     - old M2, M3, M4, V1, V2, V3; new M2, M3, V1, V2
+   * - check and repair
+     - six markers between ``eco_net_0`` and three held nets (corner spacing
+       on M2, end-of-line rules on M3), none after one repair round
+   * - setup through ``u_hist/wire516/A`` at SS
+     - +117.7 ps before, +64.9 ps after (design +16.2 ps before and after)
+   * - hold through it at FF
+     - +61.1 ps before, +71.1 ps after (design +5.7 ps)
+
+The worst setup path after the ECO starts at ``u_regs/floor_y`` and crosses the
+150 um net, which reaches the second AND2 with 164 ps of slew. A hand run of
+``eco.tcl`` with M4 as the top layer routed on M2 to M4 and left +94.5 ps on
+the same path.
+
+``signoff run --only frozen,goals,equiv`` on the result of ``make eco-rxfe``
+passed ``equiv`` (6 of 6) and ``frozen`` (19 of 19: base layers, ports, pins,
+pin order, outline, clock tree and every layer from V4 up), and the five ECO
+goals (0 cells added, removed, moved and resized, 7 nets rerouted). A first run
+with M1 in the frozen layers failed on five V1 landing pads, and one before the
+fix for nets without a wire counted 12 nets rerouted. ``goals`` reports the
+three goals of the limits file (bench samples and latency, die area) as errors
+in such a run, because their figures come from the ``bench`` and ``placement``
+groups.
+
+Before the guides were widened, the route between M2 and M3 alone left 84
+violations after eight iterations, and the ninth took 23 GB. The stage has
+not yet run on release 2.1's top.

@@ -3,7 +3,7 @@
 # clean route left 12 corner-spacing violations on M2 and M3 between new or free nets and
 # held ones, most at its own min-area patches, which a check with every net ordinary finds
 # (flow/eco/check.tcl). For each marker of that check, the net that was routed (not held)
-# loses its wire, and the held net gets a keep-out box over the marker, 0.02 um wider each
+# loses its wire, and the held net gets a keep-out box over the marker, 0.003 um wider each
 # way, as a special wire of its own, kept for every later round; every other net is held,
 # and the route runs again.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -95,8 +95,14 @@ foreach keepout $keepouts {
   set swire [odb::dbSWire_create $net ROUTED]
   odb::dbSBox_create $swire [$tech findLayer $layer] $kx0 $ky0 $kx1 $ky1 NONE
 }
+eco_hold_idle $unroute
 puts "eco-repair: [llength $unroute] nets routed again ([join $unroute { }]), [llength $keepouts] keep-out boxes, [llength $held] nets held"
-eco_route
+set violations [eco_route]
+eco_flow_layers
+eco_release_idle
+if { $violations > 0 } {
+  eco_fail "the repair route left $violations violations"
+}
 eco_release_held
 set antenna_nets [check_antennas -report_file $report_dir/antennas_repair.log]
 if { $antenna_nets > 0 } {
