@@ -123,6 +123,160 @@ Pins are on the south edge, west to east for each lane ``t``:
 APB, test and scan pins are on the west edge. Top signals use M2 to M7, and
 cross the partitions only on M7, north to south. M8 and M9 carry power only.
 
+Spare cells
+-----------
+
+From release 2.1 both levels carry spare cells in their base layers, so that a
+functional fix after tape-out can be made in metal and via layers alone. The
+spares are placed in clusters, each on one row segment, and every input of a
+cluster is tied to the cluster's own ``TIELOx1``. Outputs are left open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell (LVT)
+     - per cluster
+     - area (um\ :sup:`2`)
+     - leakage at TT (pW)
+     - typical use in a fix
+   * - ``INVx2``
+     - 1
+     - 0.058
+     - 503
+     - inversion, a buffer for a moved load
+   * - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - 0.087
+     - 426, 403
+     - gating an enable, a set or clear term
+   * - ``AND2x2``, ``OR2x2``
+     - 1 each
+     - 0.087
+     - 728, 735
+     - the same without inversion
+   * - ``AO21x1``, ``OA21x2``
+     - 1 each
+     - 0.087, 0.102
+     - 587, 837
+     - a hold or priority term on a register's next state
+   * - ``AO22x1``
+     - 1
+     - 0.131
+     - 527
+     - a 2:1 multiplexer with the inverter
+   * - ``XOR2x1``
+     - 1
+     - 0.175
+     - 1,134
+     - a parity or compare bit, a polarity change
+   * - ``DFFHQNx1``
+     - 1
+     - 0.292
+     - 1,111
+     - a new state bit or a retimed enable
+   * - ``TIEHIx1``
+     - 1
+     - 0.044
+     - 1
+     - a constant 1
+   * - ``TIELOx1``
+     - 1
+     - 0.044
+     - 1
+     - ties the cluster's inputs, and is the constant 0
+
+A cluster is 4.75 um long and 1.28 um\ :sup:`2`, and leaks about 7 nW at TT.
+The kinds are those that fixes of control logic most often need (an enable
+gated, a term added to a next state, a multiplexer, a polarity, a state bit).
+The library has no two-input multiplexer, so ``AO22x1`` with the inverter
+stands in. The drive is the smallest that the flow allows (the ``xp`` sizes
+are kept out of every level), and ``INVx2`` rather than ``INVx1`` so that one
+spare can drive a load that moves. The spares are LVT, as the flops and most
+of the synthesized logic are, so a cone re-expressed in spares times as its
+synthesized version did. SLVT is not used, because the spares must not add
+to the SLVT share or to leakage.
+
+Reach
+~~~~~
+
+A fix joins a spare to the logic around it with at most two new nets, one into
+the spare and one out of it. At SS an x1 LVT gate slows by 5.1 ps/fF
+(``NAND2x1`` rising, 20 ps input slew), and the flow estimates signal wires at
+0.173 fF/um and 32 ohm/um. A spare at a distance ``d`` then adds at most
+``2 (5.1 x 0.173 d + 0.5 x 0.0323 x 0.173 d^2) = 1.77 d + 0.0056 d^2`` ps.
+We allow a fix 5% of the 941 ps period (47 ps) for that wire, which gives a
+reach target of 24 um. Every standard-cell site must lie within 24 um
+(Manhattan, site centre to cell centre) of a spare of every kind.
+
+Clusters stand on a grid of tiles of at most 22 um a side over each core. A
+cluster at the centroid of its tile's rows reaches the tile's corners at half
+the tile's width plus half its height, which is 19.2 um in the partition
+(16.6 x 21.7 um tiles) and 21.5 um at the top (21.1 x 21.9 um), and the
+rest of the 24 um covers the snap to a free row segment. Where the control
+logic holds at least 30% of a tile's cell area after global placement, the
+tile takes 2 x 2 clusters, which halves the reach there (about 10 um, 18 ps).
+The control logic is ``trib_regs``, the capture and the LMS engine outside its
+product arrays in the partition, and the register bank with its APB side, the
+estimator and the history at the top. Where rows are cut by macros, a
+centroid can leave a site out of reach. The script therefore samples every row
+at 1 um and adds a cluster at the free segment nearest the worst site until
+every site lies within 20.6 um of a cluster's centre, which is the reach target
+less half a cluster and a 1 um allowance for legalization.
+
+Insertion
+~~~~~~~~~
+
+``flow/scripts/spares.tcl`` runs in the placement's hook right after the scan
+chains are stitched, so the spare flops stay off the chains. It finds the
+tiles, the control share and the free row segments by query, so the pattern
+follows any placement. Every spare, the tie cells and the tie nets are
+``dont_touch``.
+
+The spare flop's clock pin is tied low with its other inputs. A first build
+put the flops on ``clk`` for the tree to balance, which costs no clock edit
+when a fix uses one. It cost 0.23 mW in the partition (clock tree 0.16 mW,
+the flops' own clock pins 0.08 mW), 1.35% of its logic power, against a
+budget of 1% for cells that should only leak. The tree builder also hung the
+lone flops near the macros on leaves up to 23 um away, and one clock pin
+reached 72.7 ps at TT against the 60 ps limit. A fix that needs a flop
+instead joins its clock pin to the nearest leaf net of its clock, which adds
+one sink to that leaf and a short wire in metal. That changes the clock tree's
+sinks, so such an ECO lists the flop under the ``except`` of its
+``[frozen]`` table. The release 2.2 change needs no flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition
+     - top
+   * - clusters (in control tiles)
+     - 60 (40)
+     - 47 (22) in the trial top
+   * - spare cells
+     - 720
+     - 564 in the trial top
+   * - spare area, share of the standard-cell area
+     - 76.98 um\ :sup:`2`, 1.43%
+     - 60.30 um\ :sup:`2`, 1.03% in the trial top
+   * - worst reach of any kind (target 24 um)
+     - 22.30 um (``TIEHIx1``)
+     - 22.49 um (``INVx2``) in the trial top
+   * - SLVT share without and with the spares
+     - 2.72%, 2.67%
+     - 32.82%, 32.43% in the trial top
+   * - utilization at the floorplan, and placed with the spares
+     - 51.46%, 51.41%
+     - 54.01% at the floorplan
+
+The partition's figures are those of its release 2.1 build (``6bc1fc6``). The
+top's are those of a trial top built on an earlier partition, since the
+release 2.1 top was still being built. The outlines are those of release 2.0.
+``make check-targets`` reports each
+figure of the table from the routed databases and fails on a reach over the
+target, on a spare that is not tied or not ``dont_touch``, and on a spare
+output with a load.
+
 Power grid and IR drop
 ----------------------
 

@@ -66,6 +66,60 @@ limits' per-access figure (11.86 mW of a partition's 29.1 mW).
 
 ## Status
 
+### Release 2.1 and 2.2 (in progress)
+
+Release 2.1 is a new base of both levels with spare cells in their base
+layers, so that a fix after tape-out can be made in metal alone; release 2.2
+is a metal-only ECO on release 2.1's routed top that holds the history while
+a `FLOOR` status bit is set. The RTL of the base is release 2.0's.
+
+- Spare cells ([doc/floorplan.rst](doc/floorplan.rst), "Spare cells"):
+  clusters of eleven LVT kinds (inverter, NAND2, NOR2, AND2, OR2, AO21, OA21,
+  AO22, XOR2, a flop and a tie-high) with a TIELO that ties every input, the
+  flop's clock included. They are placed after global placement on a 22 um
+  grid, 2 x 2 in tiles of control logic, and where a row site would be out of
+  the reach target of 24 um (5% of the period for the added wire at SS). The
+  gates are `dont_touch` and kept off the scan chains. `make check-targets`
+  reports their count, area, reach, wiring and the SLVT share with and
+  without them.
+- The partition of release 2.1 is signed off step by step with `--record`
+  at `6bc1fc6` (SIGNOFF PASS, 28 checks): 60 clusters (720 cells, 76.98 um2,
+  1.43% of the standard-cell area), worst reach 22.30 um, setup +18.84 ps,
+  hold +14.26 ps, worst slew 0.264 ns, logic power 17.361 mW (release 2.0
+  17.288 mW, +0.4%), IR drop 0.27% on each rail, utilization 51.46% at the
+  floorplan and 51.41% placed with the spares
+  ([runs/rxfe_trib_spares.rst](runs/rxfe_trib_spares.rst), with the two
+  failed builds: clocked spare flops cost 1.35% of logic power and broke the
+  clock slew limit, and a 10% slew margin left 0.321 ns on one FIR net).
+- The top of release 2.1 was being rebuilt with the spares when this was
+  written. A trial top with the spares (47 clusters, worst reach 22.49 um)
+  failed only the clock slew limit (71.2 ps on a Gram-Schmidt coefficient
+  leaf of five registers), and the tree step now cuts register leaves from two
+  loads on (`14dbac7`).
+- The change of release 2.2 is specified cycle by cycle in the interface and
+  the specification ("History"). The RTL patch `eco/rtl_hist_freeze.patch`
+  gates the record write with the two `STATUS` flags, and the bench patch
+  `eco/bench_hist_freeze.patch` adds the run `history_hold`. That run fails on
+  the released RTL at `read of 0018 expected 00000002 got 00000005` (`make
+  eco-bench-release`) and passes on the patched RTL with every other run
+  (`make eco-bench`).
+- The metal-only ECO stage (`make eco-start eco-cone eco-rxfe`,
+  `signoff/rxfe_eco.toml`, [doc/eco.rst](doc/eco.rst)) maps the changed cone
+  onto the nearest spares and routes only the nets whose pins change, with
+  every other net held. On a trial copy of release 2.0's top with scratch
+  spares it used two AND2 spares, rerouted 7 nets on M2 and M3, and passed
+  sign-off's `frozen` (base layers, clock tree and every layer from V4 up) and
+  `equiv`. It has not run on release 2.1's top.
+- The top's incremental global routes after clock edits end with congestion
+  because the incremental router puts rerouted non-leaf clock nets below M4
+  ([runs/rxfe_grt_incremental.rst](runs/rxfe_grt_incremental.rst)); no hook
+  setting cured it, and the fresh-route fallback stays. The ECO reroutes
+  signal nets only.
+
+Open for releases 2.1 and 2.2: the top's sign-off with the spares, the ECO on
+it with its whole sign-off and checks, `make signoff` building and signing off
+all three configurations, and the release run from a clean checkout.
+
 ### Release 2.0
 
 What changed since release 1.1:
