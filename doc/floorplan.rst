@@ -252,26 +252,25 @@ sinks, so such an ECO lists the flop under the ``except`` of its
      - top
    * - clusters (in control tiles)
      - 60 (40)
-     - 47 (22) in the trial top
+     - 47 (22)
    * - spare cells
      - 720
-     - 564 in the trial top
+     - 564
    * - spare area, share of the standard-cell area
      - 76.98 um\ :sup:`2`, 1.43%
-     - 60.30 um\ :sup:`2`, 1.03% in the trial top
+     - 60.30 um\ :sup:`2`, 1.02%
    * - worst reach of any kind (target 24 um)
      - 22.30 um (``TIEHIx1``)
-     - 22.49 um (``INVx2``) in the trial top
+     - 22.44 um (``NAND2x1``)
    * - SLVT share without and with the spares
      - 2.72%, 2.67%
-     - 32.82%, 32.43% in the trial top
+     - 32.55%, 32.15%
    * - utilization at the floorplan, and placed with the spares
      - 51.46%, 51.41%
-     - 54.01% at the floorplan
+     - 54.01%, 55.65% (of the area outside the partitions and channels)
 
-The partition's figures are those of its release 2.1 build (``6bc1fc6``). The
-top's are those of a trial top built on an earlier partition, since the
-release 2.1 top was still being built. The outlines are those of release 2.0.
+The figures are those of the release 2.1 builds of the partition (``6bc1fc6``)
+and the top (``14dbac7``). The outlines are those of release 2.0.
 ``make check-targets`` reports each
 figure of the table from the routed databases and fails on a reach over the
 target, on a spare that is not tied or not ``dont_touch``, and on a spare

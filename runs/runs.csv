@@ -109,3 +109,5 @@ rxfe_signoff_release_7e9af05,rxfe,signoff,16.23,0.00,5.70,,0,5796.2,45676,7e9af0
 rxfe_trib_spares_1_signoff,rxfe_trib,signoff,27.53,0.00,11.68,,0,5382.6,43101,337fb4a,17.521
 rxfe_trib_spares_2_signoff,rxfe_trib,signoff,17.44,0.00,10.66,,0,5384.3,43132,128f584,17.360
 rxfe_trib_spares_3_signoff,rxfe_trib,signoff,18.84,0.00,14.26,,0,5386.1,43151,6bc1fc6,17.361
+rxfe_spares_trial_final,rxfe,final,30.92,0.00,7.30,,0,,,6c6ead8-dirty,
+rxfe_spares_1_final,rxfe,final,7.65,0.00,6.14,,0,,,14dbac7,

@@ -91,11 +91,17 @@ a `FLOOR` status bit is set. The RTL of the base is release 2.0's.
   ([runs/rxfe_trib_spares.rst](runs/rxfe_trib_spares.rst), with the two
   failed builds: clocked spare flops cost 1.35% of logic power and broke the
   clock slew limit, and a 10% slew margin left 0.321 ns on one FIR net).
-- The top of release 2.1 was being rebuilt with the spares when this was
-  written. A trial top with the spares (47 clusters, worst reach 22.49 um)
-  failed only the clock slew limit (71.2 ps on a Gram-Schmidt coefficient
-  leaf of five registers), and the tree step now cuts register leaves from two
-  loads on (`14dbac7`).
+- The top of release 2.1 is built with 47 clusters (564 cells, 1.02% of its
+  standard-cell area, worst reach 22.44 um, SLVT 32.55% without and 32.15%
+  with the spares) but not signed off: its sign-off at `14dbac7` failed the
+  port-register skew (57.6 ps at SS against 47.1 ps; every other check that
+  had finished passed, setup +7.65 ps and hold +6.14 ps in the flow). The
+  global-route step's timing repair moved the port registers from 37.7 to
+  60.0 ps off the registers' mean, and the cause was not traced
+  ([runs/rxfe_spares_top.rst](runs/rxfe_spares_top.rst)). A trial top before
+  it failed only the clock slew limit (71.2 ps on a Gram-Schmidt coefficient
+  leaf of five registers), and the tree step now cuts register leaves from
+  two loads on (`14dbac7`).
 - The change of release 2.2 is specified cycle by cycle in the interface and
   the specification ("History"). The RTL patch `eco/rtl_hist_freeze.patch`
   gates the record write with the two `STATUS` flags, and the bench patch
@@ -109,16 +115,20 @@ a `FLOOR` status bit is set. The RTL of the base is release 2.0's.
   every other net held. On a trial copy of release 2.0's top with scratch
   spares it used two AND2 spares, rerouted 7 nets on M2 and M3, and passed
   sign-off's `frozen` (base layers, clock tree and every layer from V4 up) and
-  `equiv`. It has not run on release 2.1's top.
+  `equiv`. On release 2.1's routed top (not signed off) it used
+  `spare15_AND2x2` and `spare29_AND2x2`, moved one load, and routed 7 nets
+  again on M2 and M3 with 46,756 held; its sign-off was not run.
 - The top's incremental global routes after clock edits end with congestion
   because the incremental router puts rerouted non-leaf clock nets below M4
   ([runs/rxfe_grt_incremental.rst](runs/rxfe_grt_incremental.rst)); no hook
   setting cured it, and the fresh-route fallback stays. The ECO reroutes
   signal nets only.
 
-Open for releases 2.1 and 2.2: the top's sign-off with the spares, the ECO on
-it with its whole sign-off and checks, `make signoff` building and signing off
-all three configurations, and the release run from a clean checkout.
+Open for releases 2.1 and 2.2: the top's port-register skew with the spares,
+its sign-off with `--record`, the ECO's whole sign-off and checks on it,
+`make signoff` building and signing off all three configurations, and the
+release run from a clean checkout. CI (`.ci/run`) passed on a clean clone of
+`e0bb01d` with an empty HOME in 24 min 46 s, beside the top's build.
 
 ### Release 2.0
 
