@@ -40,8 +40,12 @@ The global-route step's clock edits left the port registers at most 37.7 ps
 from the registers' mean, and its timing repair after them took that to
 60.0 ps (``grt: port registers at most 60.0 ps from the registers' mean after
 repair``). Release 2.0 ended that step at 23.3 ps, and the trial top at
-37.5 ps. Which repair moved the port registers' leaves was not traced before
-the session ended, so the top of release 2.1 is not signed off.
+37.5 ps. Between the two figures the step also gave the history SRAMs' clock pins
+buffers of their own, replaced that edit's incremental route by a fresh
+global route (the third of the step), and ran ``repair_timing`` (12 buffers,
+322 hold buffers) and ``repair_design`` (40 buffers). Each of these is a
+candidate, and none was traced before the session ended. The top of release
+2.1 is therefore not signed off.
 
 .. list-table::
    :header-rows: 1

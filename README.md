@@ -96,8 +96,9 @@ a `FLOOR` status bit is set. The RTL of the base is release 2.0's.
   with the spares) but not signed off: its sign-off at `14dbac7` failed the
   port-register skew (57.6 ps at SS against 47.1 ps; every other check that
   had finished passed, setup +7.65 ps and hold +6.14 ps in the flow). The
-  global-route step's timing repair moved the port registers from 37.7 to
-  60.0 ps off the registers' mean, and the cause was not traced
+  global-route step moved the port registers from 37.7 to 60.0 ps off the
+  registers' mean after its last clock edits. Its fresh global route and its
+  repairs came in between, and the cause was not traced
   ([runs/rxfe_spares_top.rst](runs/rxfe_spares_top.rst)). A trial top before
   it failed only the clock slew limit (71.2 ps on a Gram-Schmidt coefficient
   leaf of five registers), and the tree step now cuts register leaves from
