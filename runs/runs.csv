@@ -111,3 +111,4 @@ rxfe_trib_spares_2_signoff,rxfe_trib,signoff,17.44,0.00,10.66,,0,5384.3,43132,12
 rxfe_trib_spares_3_signoff,rxfe_trib,signoff,18.84,0.00,14.26,,0,5386.1,43151,6bc1fc6,17.361
 rxfe_spares_trial_final,rxfe,final,30.92,0.00,7.30,,0,,,6c6ead8-dirty,
 rxfe_spares_1_final,rxfe,final,7.65,0.00,6.14,,0,,,14dbac7,
+rxfe_spares_1_signoff,rxfe,signoff,7.65,0.00,6.14,,0,5898.9,,14dbac7,21.819

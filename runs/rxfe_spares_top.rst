@@ -28,9 +28,11 @@ First release 2.1 top (``14dbac7``)
 
 The flow ended with setup +7.65 ps at SS and hold +6.14 ps at FF, after the
 route step mended 5 hold endpoints (``route-hold: 5 buffers, 0 endpoints
-left``). Sign-off (``signoff run signoff/rxfe.toml -j 12``) passed slack,
-electrical, power, IR drop, routing, LVS, equivalence, the bench and the
-mutants, and failed the port-register skew:
+left``). Sign-off (``signoff run signoff/rxfe.toml -j 12``) passed 28 checks, DRC,
+LVS, slack (setup +7.65 ps, hold +6.14 ps), electrical and IR drop among
+them, and failed the port-register skew alone. The top's own logic draws
+21.819 mW, 1.5% over release 2.0's 21.494 mW, so it misses the 1% budget too.
+That was not broken down by kind.
 
 .. code-block:: text
 

@@ -94,8 +94,9 @@ a `FLOOR` status bit is set. The RTL of the base is release 2.0's.
 - The top of release 2.1 is built with 47 clusters (564 cells, 1.02% of its
   standard-cell area, worst reach 22.44 um, SLVT 32.55% without and 32.15%
   with the spares) but not signed off: its sign-off at `14dbac7` failed the
-  port-register skew (57.6 ps at SS against 47.1 ps; every other check that
-  had finished passed, setup +7.65 ps and hold +6.14 ps in the flow). The
+  port-register skew (57.6 ps at SS against 47.1 ps) and passed the 28 other
+  checks, with setup +7.65 ps and hold +6.14 ps. Its own logic draws
+  21.819 mW, 1.5% over release 2.0's, which misses the 1% budget. The
   global-route step moved the port registers from 37.7 to 60.0 ps off the
   registers' mean after its last clock edits. Its fresh global route and its
   repairs came in between, and the cause was not traced
