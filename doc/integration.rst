@@ -139,7 +139,8 @@ Resets
 own two-flop synchronizers on ``clk`` and ``pclk``. Behind the synchronizers
 every register is reset synchronously (the synchronizer flops are the only ones
 with an asynchronous reset), so each clock must run while its reset is low and
-for a few cycles after. The order of release inside the core is in
+for a few cycles after. ``rst_n`` must stay low across at least one rising edge
+of ``clk``. The order of release inside the core is in
 :doc:`clocking`, "Resets", and the rules for APB accesses across a reset in
 :doc:`interface`, "Resets". Counting the first ``clk`` edge that sees
 ``rst_n`` high as edge 1:
@@ -170,11 +171,6 @@ both synchronizers, so that the tester drives the resets directly.
    "``prdata``", "unchanged", "not reset. It keeps its last value (undefined after power-up) until the next transfer starts."
    "``scan_out``", "not reset", "not reset"
 
-``prdata`` is cleared when a transfer to the core starts and takes the read
-data at the acknowledge. An access refused because the core is in reset never
-starts such a transfer, so a refused read returns the data of the previous
-read, not 0. The "returns 0" of :doc:`interface`, "APB", holds only for a read
-in flight when ``rst_n`` falls, or for a refused read that follows a write.
 Software must ignore ``prdata`` whenever ``PSLVERR`` is high.
 
 In the layout every ``scan_out`` is driven by the last flop of its chain, and

@@ -447,8 +447,9 @@ A write to a preset or snapshot word must strobe all four bytes. A partial
 write to a memory word returns ``PSLVERR`` with its last byte and changes
 nothing, and a write with no strobes at all counts as partial. A snapshot
 access while ``HELD`` is 0 returns ``PSLVERR`` on every byte and changes
-nothing, and a refused read returns 0. ``HELD`` and ``LMS_BUSY`` never read 1
-together in one ``STATUS`` read.
+nothing, and a refused read returns 0. An access during which ``HELD`` rises
+ends with ``PSLVERR``, and a write may then have written its word whole.
+``HELD`` and ``LMS_BUSY`` never read 1 together in one ``STATUS`` read.
 
 ``DC_SHIFT`` and the gain that the AGC prepares for the next block start are
 held in local registers, so a change of ``DC_SHIFT``, ``AGC_EN``,
@@ -485,6 +486,9 @@ Requests that meet on one resource
    * - ``GS_SCALE``
      - software write, estimate
      - one estimate uses one value for both polarizations
+   * - ``EMA_SHIFT``
+     - software write, average update
+     - each average uses the value of its own update cycle, statistic 0 first, so a write during the update can reach only the later ones
    * - sticky status bit
      - set event, W1C clear in one cycle
      - the set event wins
@@ -501,10 +505,13 @@ asserts asynchronously and is released through a two-flop synchronizer, then
 pipelined to the partitions, which leave reset before the pin register and the
 ``in_valid`` gate.
 
-* While ``rst_n`` is low, ``in_valid`` is ignored and ``out_valid`` is low.
+* ``rst_n`` must stay low across at least one rising edge of ``clk``. While
+  ``rst_n`` is low, ``in_valid`` is ignored and ``out_valid`` is low.
   ``out_valid`` falls as soon as ``rst_n`` falls.
-* An APB access that starts while the core is in reset ends after one wait
-  state with ``PSLVERR`` and changes nothing. An access in flight when
+* An APB access that starts while the core is in reset ends with ``PSLVERR``
+  and changes nothing, after one wait state once the reset has reached the APB
+  side, at most three ``pclk`` cycles after ``rst_n`` falls. An access that
+  starts before that can wait longer. An access in flight when
   ``rst_n`` falls ends with ``PSLVERR`` unless it was already acknowledged. A
   write refused in this way may still have committed, and a preset or snapshot
   word then holds the new value whole. An access that completes without

@@ -145,7 +145,8 @@ measurement and latches no statistics.
 The timing rules below hold when every block lasts at least 200 cycles. After a
 shorter block, a change of taps, AGC gain or Gram-Schmidt coefficients may come
 one block later than the rules give. A complete block lasts at least 256
-cycles, so only a block with a framing error can be that short.
+cycles, so only a block with a framing error can be that short. A block start
+that falls among a pass's tap writes applies the taps written so far.
 
 Tributary partition
 -------------------
@@ -210,7 +211,8 @@ start word reaches the AGC:
   block ``b`` follows from the output of block ``b - 2``.
 * If ``AGC_EN`` is clear, ``G`` takes ``AGC_GAIN`` at every block start.
 
-``G`` is 16384 after reset.
+A block start less than four cycles after the previous one keeps ``G`` or
+updates it again from the same ``Mlat``. ``G`` is 16384 after reset.
 
 Capture (``trib_capture``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -309,7 +311,8 @@ sign-error LMS, which suits a two-level signal. A dispersed, nearly Gaussian
 signal needs the recorded targets, because a correct skew preset otherwise
 shows a non-zero sum and is pulled toward zero.
 
-After reading, the pass updates one tap per cycle. Its last write to ``W``
+After reading, the pass updates the side taps in ascending order of ``k``,
+one a cycle (the centre tap's cycle writes nothing). Its last write to ``W``
 lands 148 cycles after the swap at 5 taps (150 at 7, 152 at 9), and an
 assertion in the RTL checks that every pass ends within 200 cycles. The new
 taps therefore reach ``W`` before the next block start and apply from the block
@@ -397,11 +400,14 @@ Estimator (``rxfe_isqrt_div``)
 
 If ``EST_EN`` is set when an average update finishes, the estimator starts and
 latches the averages, which include the block just ended, with ``GS_SCALE`` and
-``POWER_FLOOR``. It is shared by the two polarizations and is busy for 167
-cycles. It has a restoring divider and a restoring square root that take a
-radix-4 digit per cycle, and an iterative radix-4 Booth multiplier of 8 cycles
-a product. The X set is loaded about 88 cycles after the start and the Y set as
-the estimator finishes. For a polarization with ``PI = avg II``, ``PQ = avg QQ`` and
+``POWER_FLOOR``. It is shared by the two polarizations and is busy for at
+most 167 cycles. It skips the work of a polarization under its floor, the
+divide when ``k`` is clamped and the divide and square root of a gain that
+saturates, so ``EST_BUSY`` falls and the loads come earlier then. It has a
+restoring divider and a restoring square root that take a radix-4 digit per
+cycle, and an iterative radix-4 Booth multiplier of 8 cycles a product. The X
+set is loaded at most about 88 cycles after the start and the Y set as the
+estimator finishes. For a polarization with ``PI = avg II``, ``PQ = avg QQ`` and
 ``R = avg IQ``:
 
 .. code-block:: text
@@ -418,9 +424,9 @@ equals ``isqrt(floor(a^2 / b))`` for positive integers, so a restoring divider
 and a restoring square root give the result exactly. If ``PI < floor`` or
 ``PQo < floor``, that polarization keeps its coefficients and sets its
 ``FLOOR`` status bit. New coefficients apply at the next block start that
-enters the Gram-Schmidt unit after the load. The loads come about 100 cycles
-(X) and 180 cycles (Y) after the block start that ended the block entered the
-unit.
+enters the Gram-Schmidt unit after the load. The loads come at most about 100
+cycles (X) and 180 cycles (Y) after the block start that ended the block
+entered the unit.
 
 History (``rxfe_hist``)
 ~~~~~~~~~~~~~~~~~~~~~~~
