@@ -1,12 +1,12 @@
 # CONTINUOUS INTEGRATION
 # RTL checks at both levels, the partition through placement,
 # the top's synthesis on the partition's placed views and its floorplan, the early sign-off of
-# both levels and the floorplan checks of both levels.
+# both levels, the floorplan checks of both levels and the power window of both sign-offs.
 SIGNOFF_CORES ?= 6
 
 .PHONY: ci ci-rtl ci-model ci-flow ci-early
 
-ci: ci-model ci-rtl ci-flow ci-early check-floorplan-rxfe_trib check-floorplan-rxfe
+ci: ci-model ci-rtl ci-flow ci-early check-floorplan-rxfe_trib check-floorplan-rxfe workload-window
 	@echo "ci: every step passed"
 
 ci-model:

@@ -65,3 +65,11 @@ power-table-rxfe_trib power-table-rxfe: power-table-%:
 	python3 $(POWER_ROOT)/scripts/power_table.py --kinds $$out/tt.tsv --power $(POWER_RUN)/power/instances.tsv \
 	  --logic-units --title "$(POWER_TITLE), by unit" > $$out/units.rst || exit 1; \
 	column -s, -t $$out/table.csv
+
+# The power-virus window of [power] in both sign-off configurations, from the bench's
+# workload run on the RTL; fails where either configuration's window differs
+WINDOW_WORK ?= $(POWER_ROOT)/build/workload_window
+.PHONY: workload-window
+workload-window:
+	python3 $(POWER_ROOT)/scripts/workload_window.py --work $(WINDOW_WORK) --threads $(POWER_THREADS) \
+	  --check signoff/rxfe_trib.toml signoff/rxfe_setup.toml

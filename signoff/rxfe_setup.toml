@@ -111,6 +111,10 @@ reason = "scan flops are swapped in and stitched by location in the placed datab
 
 [power]
 workload = "test=workload"
+# The power-virus stream alone: its first word to the first idle cycle after its last,
+# 16,385 cycles without reset, idle time or the APB groups (make workload-window)
+from_ns = 2370.637
+to_ns = 17805.307
 # Bump landing points on the M9 straps under each 16 um pad, written by
 # flow/scripts/ir_estimate.tcl (make ir-rxfe) for the current outline.
 sources.VDD = [

@@ -78,6 +78,10 @@ reason = "scan flops are swapped in and stitched by location in the placed datab
 
 [power]
 workload = "test=workload"
+# The power-virus stream alone: its first word to the first idle cycle after its last,
+# 16,385 cycles without reset, idle time or the APB groups (make workload-window)
+from_ns = 2370.637
+to_ns = 17805.307
 
 # POWER (doc/power.rst)
 # The goal of release 2.0 was at least a tenth less logic power than release 1.1 on the
