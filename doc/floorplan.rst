@@ -321,7 +321,7 @@ and those between M8 and M9 0.114 um, because the default arrays break the
 deck's via spacing.
 
 The limit is 3% per rail at 1.25 times the power-virus power. Static drop is
-linear in current, so that is 2.4% at the workload's own power, shared as 1.9%
+linear in current, so that is 2.4% at the stream's own power, shared as 1.9%
 for the top and 0.5% for the partition.
 
 The early estimate of the placed top (``make ir-rxfe``, typical corner, 0.70 V,

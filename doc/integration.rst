@@ -79,13 +79,16 @@ For the chip this means:
 * the bumps over a slice are those of the array whose pads fit its outline
   (figures table).
 
-The supply current is the sign-off power on the power-virus workload
-(``+test=workload``, TT, ``func``) divided by the nominal 0.7 V, and the same
-current returns through VSS. The figures table gives it at the workload's own
-power and at 1.25 times, per rail and per VDD bump.
+The supply current is the sign-off power on the power-virus stream divided by
+the nominal 0.7 V, and the same current returns through VSS. That power is
+taken at TT in ``func`` mode over the 16,385 cycles of the stream of
+``+test=workload`` alone (``[power]`` ``from_ns`` and ``to_ns``), without the
+reset, idle cycles and APB groups around it. The figures table gives the
+current at the stream's own power and at 1.25 times, per rail and per VDD
+bump.
 
 The IR drop limit is 3% per rail at 1.25 times the power-virus power. Static
-drop is linear in current, so this is 2.4% at the workload's own power, shared
+drop is linear in current, so this is 2.4% at the stream's own power, shared
 as 1.9% for the top and 0.5% for the partition (:doc:`floorplan`, "Power grid
 and IR drop", and ``signoff/*.limits.toml``). Both levels are analysed with
 ideal sources at the landing points, and the documents give the chip's side of

@@ -12,9 +12,11 @@ How the figures are made
 ========================
 
 Sign-off's ``power`` check runs the bench's workload (``+test=workload``,
-22 us, the power-virus case of the specification) on the final netlist in
-Verilator, without cell delays, sets the activity of that run on every pin of
-the final database, reads the extracted parasitics at TT (``func`` mode) and
+the power-virus case of the specification) on the final netlist in Verilator,
+without cell delays, and takes the activity of its stream alone, 16,385
+cycles from 2370.637 to 17805.307 ns of the 22 us run (``[power]``
+``from_ns`` and ``to_ns``, checked against the RTL run by ``make
+workload-window``). It sets that activity on every pin of the final database, reads the extracted parasitics at TT (``func`` mode) and
 gives ``power_mw`` with its parts; ``power/instances.tsv`` in the run folder
 has each instance's internal, switching and leakage power. Glitches are not
 counted.
@@ -63,7 +65,9 @@ Ideas are judged at global route (``make power-estimate-LEVEL``): the global
 route's netlist runs the same workload in Verilator with cells from Liberty
 (``scripts/power_sim.py``; for the partition, ``u_trib0`` takes the netlist
 and the rest of the top stays RTL), the activity is set on every pin, and
-OpenROAD reads parasitics estimated from the global route. On release 1.1's
+OpenROAD reads parasitics estimated from the global route. Verilator's SAIF
+counts from time 0, so the stream's activity is the difference of two runs
+that stop at the ends of sign-off's window. On release 1.1's
 partition the estimate at global route gave 18.53 mW of logic power, 3.5%
 above sign-off's 17.90 mW on the routed database of the same build. On the
 top it gave 22.25 mW, 0.9% under sign-off's 22.46 mW. The top's netlist builds

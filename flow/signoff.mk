@@ -70,6 +70,7 @@ signoff:
 	  wait $$trib; echo "signoff: failed: final-rxfe"; exit 1; fi; \
 	wait $$trib; tail -40 $(SIGNOFF_LOGS)/rxfe_trib.log; \
 	test "$$(cat $(SIGNOFF_LOGS)/rxfe_trib.status)" = 0 || failed="$$failed signoff-rxfe_trib"; \
+	$(MAKE) --no-print-directory workload-window || failed="$$failed workload-window"; \
 	$(MAKE) --no-print-directory signoff-rxfe || failed="$$failed signoff-rxfe"; \
 	$(MAKE) --no-print-directory worst-paths || failed="$$failed worst-paths"; \
 	$(MAKE) --no-print-directory ir-maps || failed="$$failed ir-maps"; \

@@ -3,10 +3,13 @@ import argparse
 import json
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 import numpy as np
 import odb
+
+ROOT = Path(__file__).resolve().parent.parent
 
 PERIOD_PS = 941.176
 TRIB_RESULTS = "build/rxfe_trib/results/asap7/rxfe_trib/base"
@@ -227,10 +230,30 @@ def rail_drops(path):
     return drops
 
 
+# The drops count only where each run's power covers the power-virus stream of its configuration.
+WINDOW_CONFIGS = {"rxfe": "signoff/rxfe_setup.toml", "rxfe_trib": "signoff/rxfe_trib.toml"}
+
+
+def check_power_window(level, path):
+    config = ROOT / WINDOW_CONFIGS[level]
+    try:
+        power = tomllib.loads(config.read_text()).get("power", {})
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise Unreadable(f"{config} ({error})")
+    if not isinstance(power.get("from_ns"), float) or not isinstance(power.get("to_ns"), float):
+        raise Unreadable(f"{config} (no [power] from_ns and to_ns)")
+    window = power["to_ns"] - power["from_ns"]
+    covered = figure(load_report(path), "workload_ns", path)
+    verdict(abs(covered - window) <= 1.0,
+            f"power window {level}: {covered:.1f} ns of activity, the stream {window:.1f} ns "
+            f"({power['from_ns']} to {power['to_ns']} ns in {WINDOW_CONFIGS[level]})")
+
+
 def check_ir(args):
     levels = {}
     for level, path in (("rxfe", args.top_report), ("rxfe_trib", args.partition_report)):
         try:
+            check_power_window(level, path)
             levels[level] = rail_drops(path)
         except Unreadable as error:
             unreadable(f"IR drop {level}", error)

@@ -387,10 +387,10 @@ def figures(args):
     rows += [(f"{edge} pins", pin_row(edge, pins), args.layout_name) for edge, pins in plan["pins"].items() if pins]
     rows += [
         ("bumps over the outline", bump_text, listed(args.layout_name, f"``{args.config}``")),
-        ("power on the workload, TT", f"{power:.1f} mW, of which {partition_power:.2f} mW in each partition", both_runs),
-        (f"supply current per rail, workload and {args.ir_scale:g} times",
+        ("power on the power-virus stream, TT", f"{power:.1f} mW, of which {partition_power:.2f} mW in each partition", both_runs),
+        (f"supply current per rail, stream and {args.ir_scale:g} times",
          f"{current:.1f} mA and {args.ir_scale * current:.1f} mA", f"derived ({power:.1f} mW at {supply:g} V)"),
-        (f"mean current per VDD bump, workload and {args.ir_scale:g} times",
+        (f"mean current per VDD bump, stream and {args.ir_scale:g} times",
          f"{current / vdd_bumps:.1f} mA and {args.ir_scale * current / vdd_bumps:.1f} mA",
          f"derived ({vdd_bumps} VDD bumps)"),
     ]

@@ -706,7 +706,10 @@ def main():
     partition_supply = read_supply(partition["run"] / "ir" / "VDD.log")
     if abs(partition_supply - supply) > 1e-6:
         raise InputError(f"the partition's run is at {partition_supply} V, the top's at {supply} V")
-    workload = config.get("power", {}).get("workload", "the workload")
+    power = config.get("power", {})
+    workload = power.get("workload", "the workload")
+    if "from_ns" in power or "to_ns" in power:
+        workload += f" from {power.get('from_ns', 0)} to {power.get('to_ns', 'its end')} ns"
     boxes = outlines(top["geometry"], partition["geometry"])
 
     def figure(value):
