@@ -126,18 +126,6 @@ for { set pass 1 } { $pass <= 3 } { incr pass } {
 }
 puts [format "grt: %d long clock nets split; port registers at most %.1f ps from the registers' mean" $split_count $spread]
 
-# PORT REGISTER LEAVES
-# Leaves whose port registers lie more than RXFE_PORT_LATE ps from the registers' mean are
-# fed from a level higher (late) or delayed (early), each edit routed globally and judged
-# (clock_port_balance in clock_procs.tcl). On the fourth build's global route, the cut above
-# left the west end 57.4 ps after the mean; raising the buffer that feeds its far leaves put
-# 190 um of wire on its new parent and made it 65.3 ps, but the tree there drops from level 2
-# to level 3 through a buffer 35 um away and back, which raising the level-3 buffer skips.
-# On the clock-gated top the middle of the band came 41 to 49 ps early and its west end up to
-# 72 ps late (runs/power_top_2.rst), so both kinds of edit are needed.
-set ::clock_port_delay_count [grt_last_number clock_port_delay_]
-clock_port_balance $port_pins $::env(RXFE_PORT_LATE) 1 grt_edit_begin grt_edit_end grt
-
 # SRAM CLOCK PINS
 # post_cts.tcl hangs each SRAM clock pin on the nearest free leaf. Its 25 fF on a leaf of 30
 # flops gave the fourth build 66.3 ps of clock slew at the typical corner on that leaf
@@ -171,6 +159,18 @@ foreach inst [$block getInsts] {
 }
 grt_edit_end
 
+# PORT REGISTER LEAVES
+# Leaves whose port registers lie more than RXFE_PORT_LATE ps from the registers' mean are
+# fed from a level higher (late) or delayed (early), each edit routed globally and judged
+# (clock_port_balance in clock_procs.tcl). On the fourth build's global route, the cut above
+# left the west end 57.4 ps after the mean; raising the buffer that feeds its far leaves put
+# 190 um of wire on its new parent and made it 65.3 ps, but the tree there drops from level 2
+# to level 3 through a buffer 35 um away and back, which raising the level-3 buffer skips.
+# On the clock-gated top the middle of the band came 41 to 49 ps early and its west end up to
+# 72 ps late (runs/power_top_2.rst), so both kinds of edit are needed.
+set ::clock_port_delay_count [grt_last_number clock_port_delay_]
+clock_port_balance $port_pins $::env(RXFE_PORT_LATE) 1 grt_edit_begin grt_edit_end grt
+
 # LEGAL PLACEMENT, CONSTRAINTS AND REPAIR
 # The new buffers are legalised. Port budgets count from the mean arrival of the tree, so the
 # SDC is read again, as after the tree. Timing is repaired for the moved clocks, and then
@@ -202,8 +202,19 @@ repair_design_helper
 grt_edit_begin
 detailed_placement
 grt_edit_end
-check_placement -verbose
 puts [format "grt: port registers at most %.1f ps from the registers' mean after repair" \
+  [lindex [clock_port_measure $port_pins $::env(RXFE_PORT_LATE)] 0]]
+
+# SECOND BALANCE
+# The repairs' legalisation can end in a fresh global route, which moves every clock wire.
+# On the first top with spares that took the port registers from 37.7 to 60.0 ps after the
+# balance above (runs/rxfe_spares_top.rst), so the balance runs once more on the final route.
+clock_port_balance $port_pins $::env(RXFE_PORT_LATE) 1 grt_edit_begin grt_edit_end grt
+grt_edit_begin
+detailed_placement
+grt_edit_end
+check_placement -verbose
+puts [format "grt: port registers at most %.1f ps from the registers' mean at the end" \
   [lindex [clock_port_measure $port_pins $::env(RXFE_PORT_LATE)] 0]]
 puts "grt: $::grt_fresh_routes incremental routes replaced by a fresh global route"
 report_check_types -max_slew -max_capacitance -violators -digits 3
