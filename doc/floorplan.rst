@@ -328,11 +328,15 @@ The early estimate of the placed top (``make ir-rxfe``, typical corner, 0.70 V,
 activity 0.5 on the data inputs, each partition at its sign-off power) reads
 3.54% on VDD and 3.08% on VSS for the third build; its activity propagation
 overstates the top's own logic, so it serves to compare grids and placements,
-not as a figure. The sign-off run of the routed third build on the power-virus
-workload (147.1 mW with its partitions) read 1.27% on VDD and 1.14% on VSS,
-and that of the fifth build at the 54% outline (145.8 mW) reads 1.47% and
-1.48%, within the top's 1.9% share. With the partition's 0.27% on each rail,
-both levels at 1.25 times the workload come to 2.18% on each rail in the
-fifth build, within the 3% limit (``make check-targets``, ``8986215``). The
-second build, with the sparser M8 and M9 straps, read 1.98% and 1.72% at the
-top.
+not as a figure. The grids were chosen on sign-off runs that took the mean
+power of the whole workload run: there the second build, with the sparser M8
+and M9 straps, read 1.98% on VDD and 1.72% on VSS at the top, and the third,
+with the denser ones, 1.27% and 1.14%.
+
+Sign-off takes the power of the power-virus stream alone. On it the top of
+release 2.0 (173.05 mW with its partitions) reads 1.862% on VDD and 1.643% on
+VSS, within the top's 1.9% share, and the partition 0.268% and 0.271%. Both
+levels at 1.25 times come to 2.663% on VDD and 2.392% on VSS, within the 3%
+limit (``make check-targets``, ``runs/power_window.rst``). The top's VDD
+margin to its share is 0.04 points, at a clock leaf buffer at the east end of
+the south band (313.2, 19.7 um).

@@ -16,10 +16,17 @@ the power-virus case of the specification) on the final netlist in Verilator,
 without cell delays, and takes the activity of its stream alone, 16,385
 cycles from 2370.637 to 17805.307 ns of the 22 us run (``[power]``
 ``from_ns`` and ``to_ns``, checked against the RTL run by ``make
-workload-window``). It sets that activity on every pin of the final database, reads the extracted parasitics at TT (``func`` mode) and
-gives ``power_mw`` with its parts; ``power/instances.tsv`` in the run folder
-has each instance's internal, switching and leakage power. Glitches are not
+workload-window``). It sets that activity on every pin of the final
+database, reads the extracted parasitics at TT (``func`` mode) and gives
+``power_mw`` with its parts; ``power/instances.tsv`` in the run folder has
+each instance's internal, switching and leakage power. Glitches are not
 counted.
+
+The goals of release 2.0 and every table from "Release 1.1: the partition"
+to "Clock gating" were measured on the mean of the whole run, reset, idle
+cycles and APB groups included, and compare builds on that basis. The power
+of the stream, which the IR drop and the supply currents rest on, is in
+"Power on the power-virus stream" at the end of this page.
 
 The SRAM figure is made by sign-off as follows: the power that the fakeram
 Liberty gives each macro on the workload's activity (its internal power on the
@@ -575,3 +582,38 @@ registers to more cells (+0.36 mW an instance); its six gated branches are
 balanced by the global-route step, and the gated coefficient branch's late
 capture needed the hold step on the routed wires (``runs/power_top_3.rst``,
 ``runs/power_top_4.rst``).
+
+Power on the power-virus stream
+===============================
+
+Over the stream alone the data path toggles on every cycle, so the logic
+draws about a third more than the whole run's mean, and the SRAM figure,
+which follows the clock, stays the same. These figures carry the IR drop and
+the supply currents (:doc:`integration`, figures table).
+
+.. list-table:: Sign-off power on the stream at TT (mW)
+   :header-rows: 1
+
+   * - build
+     - partition power
+     - partition logic
+     - top with partitions
+     - top's own logic
+     - slice logic
+   * - release 2.0
+     - 35.056
+     - 23.197
+     - 173.05
+     - 28.541
+     - 121.330
+   * - release 2.1 (top not signed off)
+     - 35.142
+     - 23.283
+     - 173.85
+     - 28.999
+     - 122.131
+
+The rise lies in the data path and the repair buffers on it: in the
+partition of release 2.0 the other logic draws 13.135 mW against 9.290 mW
+and the repair buffers 3.420 mW against 2.421 mW, while the clock tree
+draws 2.245 mW against 2.043 mW (``runs/power_window.rst``, by kind).

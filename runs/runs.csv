@@ -112,3 +112,8 @@ rxfe_trib_spares_3_signoff,rxfe_trib,signoff,18.84,0.00,14.26,,0,5386.1,43151,6b
 rxfe_spares_trial_final,rxfe,final,30.92,0.00,7.30,,0,,,6c6ead8-dirty,
 rxfe_spares_1_final,rxfe,final,7.65,0.00,6.14,,0,,,14dbac7,
 rxfe_spares_1_signoff,rxfe,signoff,7.65,0.00,6.14,,0,5898.9,,14dbac7,21.819
+rxfe_trib_signoff_window_7e9af05,rxfe_trib,signoff,23.05,0.00,11.85,,0,5304.0,42411,7e9af05-dirty,23.197
+rxfe_signoff_window_7e9af05,rxfe,signoff,16.23,0.00,5.70,,0,5796.2,45676,7e9af05-dirty,28.541
+rxfe_trib_signoff_window_2_1,rxfe_trib,signoff,18.84,0.00,14.26,,0,5386.1,43151,1dc6f34,23.283
+rxfe_spares_2_final,rxfe,final,2.70,0.00,0.71,,0,,,7b549ea,
+rxfe_spares_2_signoff,rxfe,signoff,2.70,0.00,6.19,,0,5892.9,46692,7b549ea,28.999

@@ -7,10 +7,10 @@ rxfe,die_area_um2,63548.8
 rxfe,excepted_endpoints,400
 rxfe,exceptions,17
 rxfe,hold_slack_ns,0.005698
-rxfe,logic_power_mw,21.4938
+rxfe,logic_power_mw,28.5412
 rxfe,max_delays_ns,0.941176
 rxfe,period_ns,0.941176
-rxfe,power_mw,142.376
+rxfe,power_mw,173.046
 rxfe,setup_slack_ns,0.016226
 rxfe,synth_cells,42289
 rxfe,timed_endpoints,15094
@@ -38,9 +38,9 @@ rxfe_trib,die_area_um2,12101.3
 rxfe_trib,excepted_endpoints,0
 rxfe_trib,exceptions,2
 rxfe_trib,hold_slack_ns,0.014257
-rxfe_trib,logic_power_mw,17.3612
+rxfe_trib,logic_power_mw,23.283
 rxfe_trib,period_ns,0.941176
-rxfe_trib,power_mw,29.2185
+rxfe_trib,power_mw,35.142
 rxfe_trib,setup_slack_ns,0.018843
 rxfe_trib,synth_cells,41218
 rxfe_trib,timed_endpoints,10840

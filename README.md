@@ -30,7 +30,13 @@ their best figures (Status below). Release 1.1 (`ed54a6d`) and release 1.0
 The table gives the figures of the release 2.0 run (`make signoff
 SIGNOFF_OPTIONS=--release` of `7e9af05` from a clean clone,
 [runs/release_2_0.rst](runs/release_2_0.rst)): the partition's and the top's
-sign-off and the project's checks in the same run.
+sign-off and the project's checks in the same run. Power and IR drop are
+taken on the power-virus stream alone (the 16,385 cycles of `+test=workload`
+between `[power]` `from_ns` and `to_ns`). Their rows come from release 2.0
+built again from synthesis at `7e9af05` with the window of `1dc6f34` and signed off with
+`--record` (SIGNOFF PASS at both levels; every other recorded figure equal to
+the release run's), with `check-targets` and `ir-maps` on those runs
+([runs/power_window.rst](runs/power_window.rst)).
 
 | target | specification | measured | check in the release 2.0 run |
 |---|---|---|---|
@@ -40,12 +46,12 @@ sign-off and the project's checks in the same run.
 | partition hold at FF | slack at least 0 | +11.85 ps | `rxfe_trib` sign-off |
 | top setup at SS | slack at least 0 | +16.23 ps (sign-off), +16.2 ps (flat) | `rxfe` sign-off, `flat-timing-all` |
 | top hold | slack at least 0 | +5.70 ps at FF (sign-off), +5.7 ps (flat) | `rxfe` sign-off, `flat-timing-all` |
-| partition IR drop | 0.5% (partition's share) | 0.27% VDD, 0.27% VSS | `rxfe_trib` sign-off |
-| top IR drop | 1.9% (top's share) | 1.48% VDD, 1.34% VSS | `rxfe` sign-off |
-| IR drop of both levels at 1.25 times the workload | at most 3% per rail | 2.19% VDD, 2.01% VSS (sum of both levels' worst); 1.85% VDD and 1.67% VSS on the map of the whole top | `check-targets`, `ir-maps` |
+| partition IR drop | 0.5% (partition's share) | 0.268% VDD, 0.271% VSS | `rxfe_trib` sign-off on the stream |
+| top IR drop | 1.9% (top's share) | 1.862% VDD, 1.643% VSS | `rxfe` sign-off on the stream |
+| IR drop of both levels at 1.25 times the power-virus power | at most 3% per rail | 2.663% VDD, 2.392% VSS (sum of both levels' worst); 2.33% VDD and 2.05% VSS on the map of the whole top | `check-targets`, `ir-maps` on the stream runs |
 | DRC and LVS | no error beyond a stock block's | clean at both levels (DRC on the windows that sign-off draws) | each sign-off |
-| power on the workload | | 29.1 mW a partition, 142.4 mW the top with its partitions | each sign-off |
-| logic power (power less the SRAM estimate) | goal: 10% under release 1.1 | 17.288 mW a partition (-3.4%), 21.494 mW the top's own (-4.3%), 90.648 mW the slice (-3.6%): missed, listed | each sign-off's `goals`, `check-targets` |
+| power on the power-virus stream | | 35.06 mW a partition, 173.05 mW the top with its partitions | each sign-off on the stream |
+| logic power (power less the SRAM estimate) | goal: 10% under release 1.1, on the mean of the whole workload run | stream: 23.197 mW a partition, 28.541 mW the top's own, 121.330 mW the slice. Whole-run mean: 17.288 mW (-3.4%), 21.494 mW (-4.3%), 90.648 mW (-3.6%): missed, listed | each sign-off's `goals`, `check-targets`; the means from the release 2.0 run |
 | cells | about 116,000 placed | 42,411 per partition and 45,676 in the top, 215,320 in all (taps and fill left out) | `check-targets` |
 | SLVT share | at most 35% of cells | 2.43% partition, 32.99% top, 8.92% all levels | `check-targets` |
 | partition utilization | 52% | 51.46% at the floorplan | `check-targets` |
@@ -62,7 +68,7 @@ products are mapped to plain gates because the kit's full-adder cells missed
 the clock ([runs/cell_count.rst](runs/cell_count.rst)). Figures that rest on
 the fakeram models are estimates, because their timing views are typical
 only. The SRAM power is sign-off's: the fakeram Liberty's own power plus the
-limits' per-access figure (11.86 mW of a partition's 29.1 mW).
+limits' per-access figure (11.86 mW of a partition's 35.06 mW).
 
 ## Status
 
@@ -83,27 +89,33 @@ a `FLOOR` status bit is set. The RTL of the base is release 2.0's.
   reports their count, area, reach, wiring and the SLVT share with and
   without them.
 - The partition of release 2.1 is signed off step by step with `--record`
-  at `6bc1fc6` (SIGNOFF PASS, 28 checks): 60 clusters (720 cells, 76.98 um2,
-  1.43% of the standard-cell area), worst reach 22.30 um, setup +18.84 ps,
-  hold +14.26 ps, worst slew 0.264 ns, logic power 17.361 mW (release 2.0
-  17.288 mW, +0.4%), IR drop 0.27% on each rail, utilization 51.46% at the
-  floorplan and 51.41% placed with the spares
+  (SIGNOFF PASS, 28 checks), built at `6bc1fc6` and signed off again on the
+  power-virus stream ([runs/power_window.rst](runs/power_window.rst)): 60
+  clusters (720 cells, 76.98 um2, 1.43% of the standard-cell area), worst
+  reach 22.30 um, setup +18.84 ps, hold +14.26 ps, worst slew 0.264 ns, logic
+  power 23.283 mW on the stream (release 2.0 23.197 mW, +0.4%), IR drop
+  0.268% VDD and 0.271% VSS, utilization 51.46% at the floorplan and 51.41%
+  placed with the spares
   ([runs/rxfe_trib_spares.rst](runs/rxfe_trib_spares.rst), with the two
   failed builds: clocked spare flops cost 1.35% of logic power and broke the
   clock slew limit, and a 10% slew margin left 0.321 ns on one FIR net).
 - The top of release 2.1 is built with 47 clusters (564 cells, 1.02% of its
-  standard-cell area, worst reach 22.44 um, SLVT 32.55% without and 32.15%
-  with the spares) but not signed off: its sign-off at `14dbac7` failed the
-  port-register skew (57.6 ps at SS against 47.1 ps) and passed the 28 other
-  checks, with setup +7.65 ps and hold +6.14 ps. Its own logic draws
-  21.819 mW, 1.5% over release 2.0's, which misses the 1% budget. The
-  global-route step moved the port registers from 37.7 to 60.0 ps off the
-  registers' mean after its last clock edits. Its fresh global route and its
-  repairs came in between, and the cause was not traced
-  ([runs/rxfe_spares_top.rst](runs/rxfe_spares_top.rst)). A trial top before
-  it failed only the clock slew limit (71.2 ps on a Gram-Schmidt coefficient
-  leaf of five registers), and the tree step now cuts register leaves from
-  two loads on (`14dbac7`).
+  standard-cell area, worst reach 22.44 um, SLVT 32.91% without and 32.52%
+  with the spares) but not signed off. In its first build (`14dbac7`) a fresh
+  global route after the port-register balance took the port registers from
+  37.7 to 60.0 ps off the registers' mean
+  ([runs/rxfe_spares_top.rst](runs/rxfe_spares_top.rst)). The global-route
+  step now balances them after the SRAM clock edits and again after the
+  repairs, which left 38.9 ps on the global route. Sign-off of that build
+  still failed the port-register skew (59.9 ps at SS against 47.1 ps, three
+  registers beside the clock entry, early on the routed wires) and passed 27
+  checks, with setup +2.70 ps and hold +6.19 ps. Its own logic draws
+  28.999 mW on the stream, 1.6% over release 2.0's 28.541 mW, which misses
+  the 1% budget; IR drop 1.797% VDD and 1.650% VSS
+  ([runs/power_window.rst](runs/power_window.rst)). A trial top before the
+  first build failed only the clock slew limit (71.2 ps on a Gram-Schmidt
+  coefficient leaf of five registers), and the tree step cuts register
+  leaves from two loads on (`14dbac7`).
 - The change of release 2.2 is specified cycle by cycle in the interface and
   the specification ("History"). The RTL patch `eco/rtl_hist_freeze.patch`
   gates the record write with the two `STATUS` flags, and the bench patch
@@ -119,18 +131,23 @@ a `FLOOR` status bit is set. The RTL of the base is release 2.0's.
   sign-off's `frozen` (base layers, clock tree and every layer from V4 up) and
   `equiv`. On release 2.1's routed top (not signed off) it used
   `spare15_AND2x2` and `spare29_AND2x2`, moved one load, and routed 7 nets
-  again on M2 and M3 with 46,756 held; its sign-off was not run.
+  again on M2 and M3 with 46,756 held; its sign-off was not run. The top has
+  been built again since, so the ECO must be redone on it.
 - The top's incremental global routes after clock edits end with congestion
   because the incremental router puts rerouted non-leaf clock nets below M4
   ([runs/rxfe_grt_incremental.rst](runs/rxfe_grt_incremental.rst)); no hook
   setting cured it, and the fresh-route fallback stays. The ECO reroutes
   signal nets only.
 
-Open for releases 2.1 and 2.2: the top's port-register skew with the spares,
-its sign-off with `--record`, the ECO's whole sign-off and checks on it,
-`make signoff` building and signing off all three configurations, and the
-release run from a clean checkout. CI (`.ci/run`) passed on a clean clone of
-`e0bb01d` with an empty HOME in 24 min 46 s, beside the top's build.
+Open for releases 2.1 and 2.2: the top's port-register skew with the spares
+(three registers beside the clock entry come early on the routed wires), its
+setup margin and its power over the 1% budget, its sign-off with `--record`,
+the ECO redone and signed off on it, `make signoff` building and signing off
+all three configurations, and the release run from a clean checkout. The
+ECO's configuration (`signoff/rxfe_eco.toml`) takes the same power window but
+has not been run with it. CI (`.ci/run`) passed on a clean clone of
+`7ebf08c` with an empty HOME in 27 min 44 s, beside two sign-off runs; the
+commits after it change the top's global-route step, documents and records.
 
 ### Release 2.0
 
@@ -157,8 +174,10 @@ What changed since release 1.1:
 - Timing improved at both levels (table above; release 1.1: partition +10.9
   and +11.4 ps, top +6.8 and +3.8 ps).
 
-Power by kind, sign-off at TT on the workload (`make power-table-LEVEL` on
-release 1.1's sign-off and on the release 2.0 run), mW:
+Power by kind, sign-off at TT on the mean of the whole workload run, on which
+the goals were set (`make power-table-LEVEL` on release 1.1's sign-off and on
+the release 2.0 run), mW. The same table on the stream is in
+[runs/power_window.rst](runs/power_window.rst).
 
 | kind | partition 1.1 | partition 2.0 | top's own 1.1 | top's own 2.0 |
 |---|---|---|---|---|
@@ -284,7 +303,10 @@ stuck open changes no port of the partition (`tests/proofs/lms_gate.sh`), the
 bench, coverage and mutation checks at
 both levels, the partition through placement,
 the partition's views, the top's synthesis and floorplan, the early sign-off
-of both levels, and the floorplan checks of both levels. The physical stages
+of both levels, the floorplan checks of both levels, and `make
+workload-window`, which finds the power-virus stream in the bench's RTL run
+and fails unless both sign-off configurations take their power over exactly
+that window. The physical stages
 of the partition are `make synth-rxfe_trib`, `floorplan-rxfe_trib`,
 `place-rxfe_trib`, `cts-rxfe_trib`, `route-rxfe_trib`, `final-rxfe_trib` and
 `views-rxfe_trib`, and those of the top `synth-rxfe`, `floorplan-rxfe`,
@@ -297,7 +319,8 @@ partition (`build/signoff/rxfe_trib`, beside the top's build) and on the top
 (`build/signoff/rxfe_full`), then the project's own checks of what `signoff`
 does not measure: the worst paths, the IR maps of the whole top, flat timing
 of both levels in both modes at SS and FF, `make check-targets` (SLVT share,
-utilization, channels, port-register skew, IR drop of both levels), `make
+utilization, channels, port-register skew, the power window of both reports,
+IR drop of both levels), `make
 scan-shift` (every chain of both levels), `make xcheck` (four-state simulation
 in Icarus), the hand-off views (`build/handoff/`) with their SDC
 check, the pin order and the integration figures. It runs
@@ -309,9 +332,10 @@ procedure of release 1.1 (`flow/eco.mk`, `flow/eco/`,
 a release run (the partition's in `build/signoff/rxfe_trib_release`, followed
 by a plain one that flat timing reads).
 
-`make power-estimate-rxfe_trib` (or `-rxfe`) estimates the workload's power on
-the global-route database: the netlist runs the bench's workload in Verilator,
-the activity is set on every pin and OpenROAD reads it at TT. `make
+`make power-estimate-rxfe_trib` (or `-rxfe`) estimates the power-virus
+stream's power on the global-route database: the netlist runs the bench's
+workload in Verilator, the activity of the sign-off window is set on every pin
+and OpenROAD reads it at TT. `make
 power-table-LEVEL POWER_RUN=build/signoff/NAME` tabulates a sign-off run's
 power by kind, with leakage at SS beside TT ([doc/power.rst](doc/power.rst)).
 `tests/proofs/clock_gating.sh` proves the clock gating of release 2.0
