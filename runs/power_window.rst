@@ -35,7 +35,10 @@ on a copy of a report with 22,000 ns). The global-route estimate
 takes the difference of the two SAIF readings, because Verilator's SAIF
 counts from time 0 whatever ``$dumpvars`` or ``$dumpoff`` say (seen on a
 small module). On the partition's placed netlist that gave 350,661 nets and
-1.998 clock transitions a period.
+1.998 clock transitions a period. On release 2.1's partition at global route
+(``make power-estimate-rxfe_trib``, 9 min 32 s on 4 threads) it gave
+24.043 mW of logic, 3.3% over sign-off's 23.283 mW on the routed database of
+the same build.
 
 Runs
 ----

@@ -203,7 +203,7 @@ def main():
     except (Unusable, subprocess.TimeoutExpired, OSError, KeyError, ValueError) as error:
         print(f"power-sim: {error}")
         return 1
-    print(f"power-sim: {args.level}: workload passed, activity of {pins} nets under {scope} from "
+    print(f"power-sim: {args.level}: no error to the window's end, activity of {pins} nets under {scope} from "
           f"{power['from_ns']} to {power['to_ns']} ns in {work / 'pins.tsv'}")
     return 0
 
