@@ -156,7 +156,15 @@ export RXFE_PORT_LATE = 25
 # With the repairs at global route alone, the clock-gated top read +9.35 ps of hold at FF
 # there and -0.54 ps once routed; a hold margin of 18 ps at global route took 509 buffers and
 # left +12.14 ps there (runs/power_top_4.rst).
-export POST_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/post_detail_route.tcl
+# Before that, the port registers are read on the routed wires (flow/rxfe/route_ports.tcl,
+# which then runs post_detail_route.tcl). Those of a leaf more than RXFE_ROUTE_PORT_LIMIT ps
+# early against the registers' mean (sign-off's limit is 47.1 ps) move behind a chain of BUFx12
+# clock buffers fed from their leaf, RXFE_ROUTE_PORT_STEP ps a buffer, as many as bring the
+# earliest nearest RXFE_ROUTE_PORT_AIM ps early.
+export POST_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/route_ports.tcl
+export RXFE_ROUTE_PORT_LIMIT = 40
+export RXFE_ROUTE_PORT_AIM = 25
+export RXFE_ROUTE_PORT_STEP = 27
 export RXFE_ROUTE_HOLD_TARGET = 6
 export RXFE_ROUTE_SETUP_GUARD = 10
 export RXFE_ROUTE_HOLD_CELL = BUFx2_ASAP7_75t_R

@@ -115,11 +115,14 @@ grt-rxfe: cts-rxfe
 	  --results $(TOP_RESULTS)/5_1_grt.odb, \
 	  $(TOP_ORFS) clean_route && $(TOP_ORFS) do-5_1_grt)
 
-# The detailed route keeps the global route that was judged. Its hook mends the last hold
-# misses on the routed wires (flow/rxfe/post_detail_route.tcl).
+# The detailed route keeps the global route that was judged. Its hook balances the port
+# registers and mends the last hold misses on the routed wires (flow/rxfe/route_ports.tcl,
+# which runs post_detail_route.tcl).
 route-rxfe: grt-rxfe
 	$(call top_stage,route,grt,--sections ROUTING \
 	  --variables PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL --files $(RXFE_ROOT)/flow/rxfe/route_hold_check.tcl \
+	  $(RXFE_ROOT)/flow/rxfe/route_ports_check.tcl $(RXFE_ROOT)/flow/rxfe/post_detail_route.tcl \
+	  $(RXFE_ROOT)/flow/rxfe/clock_procs.tcl \
 	  --results $(TOP_RESULTS)/5_route.odb, \
 	  rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* \
 	  && $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
