@@ -127,6 +127,33 @@ load are repaired once more after these edits. The fifth build's routed top
 reads 28.7 ps of port-register skew and 50.5 ps of clock slew
 (``runs/rxfe_build_5.rst``).
 
+Both tree steps find the port registers by following each ``in_*`` and
+``out_*`` port through buffers and inverters only. That misses the registers
+behind logic: on the top of release 2.1 it finds 255 of the 292 registers
+that sign-off counts, and misses the 34 ``pin_data`` registers, ``pin_valid``
+(behind its reset gate), ``output_valid`` and the reset synchronizer's second
+stage. Three of these, on one leaf beside the clock entry, lay 59.9 ps early on
+the routed wires of the second release 2.1 build, against the limit of
+47.1 ps. So the route step reads all 292 once more, on the extracted wires
+after the detailed route (``flow/rxfe/route_ports.tcl``, timing in a session
+of its own, ``route_ports_check.tcl``), with the registers that an input port
+reaches or that reach an output port through any logic. Where registers lie
+more than 40 ps early, they move from their leaf to a chain of BUFx12 clock
+buffers fed from it, one buffer for each 27 ps that brings the earliest
+nearest 25 ps early (27 ps is the Liberty delay of the LVT BUFx12 at the slow
+corner at light load). The leaf's other registers keep their clock. A chain is
+shortened where a moved register would end more than 25 ps late, or where the
+setup slack of the paths that the moved registers launch would fall under
+10 ps. Only the new buffers are placed, and only the nets whose pins changed
+are routed again. Late registers are reported and not edited. The hold repair
+on the routed wires follows and reads the timing again. The tree steps still
+balance only the 255 registers that their walk finds; that is a known
+weakness, left because a change there rebuilds the top from the tree.
+On release 2.1's top the step read three registers on the leaf beside the
+clock entry 59.0 ps early and moved them behind one buffer, to 31.8 ps; its
+sign-off reads 33.2 ps of port-register skew at SS
+(``runs/rxfe_route_ports.rst``).
+
 Resets
 ------
 

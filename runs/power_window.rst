@@ -200,8 +200,9 @@ near the clock entry that come early, and the build lost setup:
    route-hold: 24 buffers, 0 endpoints left; hold 0.71 ps at FF, setup 2.70 ps at SS
 
 ``pin_valid`` hangs on ``clkbuf_leaf_39_clk_regs``, a leaf of 31 loads
-beside the clock port, whose arrival the global route's estimate puts about
-20 ps later than the routed wires do. Setup +2.70 ps and hold +6.19 ps at
+beside the clock port. The global-route step's balance does not see it: its
+walk from the ports finds 255 of the 292 port registers, and misses
+``pin_valid`` and the other two over the limit (``runs/rxfe_route_ports.rst``). Setup +2.70 ps and hold +6.19 ps at
 sign-off; 27 checks passed, ``clocks`` failed, and ``levels`` and ``record``
 failed because the partition's plain run predates its recording run. This
 top is not signed off; its figures above are for comparison only.

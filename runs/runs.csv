@@ -117,3 +117,5 @@ rxfe_signoff_window_7e9af05,rxfe,signoff,16.23,0.00,5.70,,0,5796.2,45676,7e9af05
 rxfe_trib_signoff_window_2_1,rxfe_trib,signoff,18.84,0.00,14.26,,0,5386.1,43151,1dc6f34,23.283
 rxfe_spares_2_final,rxfe,final,2.70,0.00,0.71,,0,,,7b549ea,
 rxfe_spares_2_signoff,rxfe,signoff,2.70,0.00,6.19,,0,5892.9,46692,7b549ea,28.999
+rxfe_route_ports_final,rxfe,final,2.69,0.00,0.74,,0,,,7a5ede9,
+rxfe_route_ports_signoff,rxfe,signoff,2.69,0.00,6.12,,0,5893.3,46696,7a5ede9,29.006

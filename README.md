@@ -101,21 +101,28 @@ a `FLOOR` status bit is set. The RTL of the base is release 2.0's.
   clock slew limit, and a 10% slew margin left 0.321 ns on one FIR net).
 - The top of release 2.1 is built with 47 clusters (564 cells, 1.02% of its
   standard-cell area, worst reach 22.44 um, SLVT 32.91% without and 32.52%
-  with the spares) but not signed off. In its first build (`14dbac7`) a fresh
-  global route after the port-register balance took the port registers from
-  37.7 to 60.0 ps off the registers' mean
-  ([runs/rxfe_spares_top.rst](runs/rxfe_spares_top.rst)). The global-route
-  step now balances them after the SRAM clock edits and again after the
-  repairs, which left 38.9 ps on the global route. Sign-off of that build
-  still failed the port-register skew (59.9 ps at SS against 47.1 ps, three
-  registers beside the clock entry, early on the routed wires) and passed 27
-  checks, with setup +2.70 ps and hold +6.19 ps. Its own logic draws
-  28.999 mW on the stream, 1.6% over release 2.0's 28.541 mW, which misses
-  the 1% budget; IR drop 1.797% VDD and 1.650% VSS
-  ([runs/power_window.rst](runs/power_window.rst)). A trial top before the
-  first build failed only the clock slew limit (71.2 ps on a Gram-Schmidt
-  coefficient leaf of five registers), and the tree step cuts register
-  leaves from two loads on (`14dbac7`).
+  with the spares). `make signoff` of the commit that brings
+  `flow/rxfe/route_ports.tcl` (`7a5ede9`) ended "signoff: every step
+  passed", with SIGNOFF PASS on the top (30 passed, `clocks`, `levels` and
+  `record` among them) and on the partition (29 passed), both levels built from synthesis in the working checkout, not a
+  clean clone (the top's route and final stages ran a second time with the
+  new step) ([runs/rxfe_route_ports.rst](runs/rxfe_route_ports.rst)):
+  port-register skew 33.2 ps at SS (limit 47.1 ps), setup +2.69 ps, hold
+  +6.12 ps, own logic 29.006 mW on the stream. Before that step, sign-off
+  read three registers beside the clock entry 59.9 ps early. The tree steps
+  find the port registers by a walk through buffers and inverters that reaches
+  255 of the 292 that sign-off counts, and these three were among the 37 it
+  misses. The route step now reads all 292 on the extracted wires after the
+  detailed route and moves registers more than 40 ps early behind clock
+  buffers fed from their leaf: here the three, behind one BUFx12, to 31.8 ps.
+  The tree steps still balance only the 255 (listed as open). The first build
+  (`14dbac7`) failed on `pin_data[33]`, 57.6 ps late, also one of the 37
+  ([runs/rxfe_spares_top.rst](runs/rxfe_spares_top.rst)). The top's own logic
+  draws 1.6% more than release 2.0's 28.541 mW, which misses the 1% budget;
+  its setup margin is thin. A trial top before the first build failed only the
+  clock slew limit (71.2 ps on a Gram-Schmidt coefficient leaf of five
+  registers), and the tree step cuts register leaves from two loads on
+  (`14dbac7`).
 - The change of release 2.2 is specified cycle by cycle in the interface and
   the specification ("History"). The RTL patch `eco/rtl_hist_freeze.patch`
   gates the record write with the two `STATUS` flags, and the bench patch
@@ -139,15 +146,15 @@ a `FLOOR` status bit is set. The RTL of the base is release 2.0's.
   setting cured it, and the fresh-route fallback stays. The ECO reroutes
   signal nets only.
 
-Open for releases 2.1 and 2.2: the top's port-register skew with the spares
-(three registers beside the clock entry come early on the routed wires), its
-setup margin and its power over the 1% budget, its sign-off with `--record`,
-the ECO redone and signed off on it, `make signoff` building and signing off
-all three configurations, and the release run from a clean checkout. The
-ECO's configuration (`signoff/rxfe_eco.toml`) takes the same power window but
-has not been run with it. CI (`.ci/run`) passed on a clean clone of
-`7ebf08c` with an empty HOME in 27 min 44 s, beside two sign-off runs; the
-commits after it change the top's global-route step, documents and records.
+Open for releases 2.1 and 2.2: the tree steps' port-register walk (255 of
+292 registers), the top's setup margin (+2.69 ps) and its power over the 1%
+budget, the top's sign-off with `--record`, the ECO redone and signed off on
+this top, `make signoff` building and signing off the ECO's configuration,
+and the release run from a clean checkout. The ECO's configuration
+(`signoff/rxfe_eco.toml`) takes the same power window but has not been run
+with it. CI (`.ci/run`) passed on a clean clone of `7ebf08c` with an empty
+HOME in 27 min 44 s; the later commits change the top's global-route and
+route steps, documents and records, none of which CI reaches.
 
 ### Release 2.0
 
